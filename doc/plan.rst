@@ -1,0 +1,269 @@
+.. ===========================================================================
+.. plan.rst : Angelica-SEQ implementation specification
+.. ===========================================================================
+
+=============================================
+Angelica-SEQ implementation specification
+=============================================
+
+Angelica-SEQ is one flat IHP SG13G2 chip with its pad ring. A sequencer in
+the core clock domain fetches 64-bit instructions from one SRAM and hands
+segment descriptors to three prefetch engines. Each engine reads its own SRAM
+banks, and the two DAC engines scale every sample by a gain and an offset.
+The engines write whole 64-bit words with a segment tag into three
+asynchronous FIFOs. In the sample clock domain a central hub holds the
+armed head of each stream, takes the trigger decision, unpacks each stream at
+its rate divider and feeds one sample per sample clock to the output
+registers at the east, south and west edges. An SPI slave on its own clock
+loads the registers and all eleven memories.
+
+What is seen at the pins and registers is specified in the interface
+specification. This document gives the implementation: units, memories,
+clocks, crossings, budgets, floorplan, power and test.
+
+1. Units
+========
+
+The RTL has one module per file. The following table lists the units with
+their clock domains and planned sizes in cells, scan flip-flops included.
+
+==================  ================  ===========  ==============================================  ========
+Unit                Module            Domain       Function                                        Cells
+==================  ================  ===========  ==============================================  ========
+Chip top            angelica_seq      all          pads, scan output muxes                         300
+Core                seq_core          all          wiring                                          0
+SPI slave           spi_slave         SPI          frame shift, command decode, MISO shift         500
+SPI bridge          spi_bridge        SPI, core    request and response handshake                  400
+Register file       reg_file          core         registers, address decode, status               900
+Stream control      stream_ctrl       core, sample stream reset handshake, settings copy, status   300
+Sequencer           seq_ctrl          core         fetch, decode, loop stack, descriptor queues    2,000
+Memory port         mem_port          core         SPI access station, read-back register          900
+DAC engine (2)      wave_engine       core         addresses, DOUT registers, bank mux, packing    1,000
+Gain lane (8)       gain_offset       core         14 x 16 multiply, offset, saturation            1,400
+Pattern engine      pattern_engine    core         addresses, DOUT registers, bank mux             700
+Stream FIFO (3)     async_fifo        core, sample 8 entries of 83 bits, Gray pointers             950
+Hub                 stream_hub        sample       three realign units, trigger unit               0
+Realignment (3)     realign           sample       head, divider, unpack, idle value               400
+Trigger unit        trigger_unit      sample       synchronizers, edge detection, decision         150
+Edge output (3)     edge_out          sample       station, output registers, forwarded clock      150
+==================  ================  ===========  ==============================================  ========
+
+The wrappers sram_512x64, clock_gate, clock_invert, scan_mux, sync_cell and
+reset_sync hold every kit cell that the RTL names outside the pad ring.
+
+2. Memories
+===========
+
+All eleven memories are RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 um x
+191.34 um, 0.1501 mm2) behind the wrapper sram_512x64, which ties the BIST
+inputs inactive, ``A_DLY`` to 1 and the bit mask to all ones. The eleven
+macros take 1.651 mm2.
+
+The SRAM gives DOUT 6.6 ns after its clock at the slow corner, 6.9 ns with
+5% OCV. Its DOUT pins may carry 64 fF. Every DOUT is therefore registered
+right at the macro, which leaves 8.51 - 6.9 - 0.26 (uncertainty) - 0.15
+(setup) = 1.2 ns for the wire and for the skew between the SRAM clock pin and
+its registers. The bank mux works one cycle later from those registers.
+
+The flip-flops that drive SRAM address, data and enables have no
+asynchronous reset. Their valid bits are cleared by a copy of ``rst_n`` that
+is synchronized on both edges, so that an SRAM cycle in progress is finished
+before a chip reset takes effect. The SRAM needs about 1.0 ns of hold on
+``A_DIN`` and 0.9 ns on ``A_ADDR`` at the slow corner against about 0.4 ns of
+flip-flop clock-to-output, so the layout adds hold buffers at these pins.
+
+3. Clocks, resets and crossings
+===============================
+
+3.1 Clocks
+----------
+
+The three clocks enter on their own north pads and are mutually
+asynchronous. The following table gives their periods by mode.
+
+=================================  ===========  ===========  ===========================================
+Clock                              func         shift        Sinks
+=================================  ===========  ===========  ===========================================
+``clk_core``                       8.5106 ns    40 ns        sequencer, engines, SRAMs, FIFO write sides
+``clk_sample``                     10 ns        40 ns        FIFO read sides, hub, edge outputs
+``spi_sclk``                       50 ns        40 ns        SPI slave, SPI half of the bridge
+``dac_a_clk``, ``dac_b_clk``,      10 ns        --           generated on the output ports
+``pat_clk``
+=================================  ===========  ===========  ===========================================
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps, with
+5% OCV derates at every corner.
+
+3.2 Resets
+----------
+
+The chip reset enters the core and sample domains through reset_sync
+(asynchronous assertion, release after two clocks). The SPI domain takes
+``rst_n`` directly, because ``spi_sclk`` is stopped between frames and a
+synchronizer would swallow the first two bits of the first frame. A flag set
+by ``rst_n`` and cleared only while ``spi_cs_n`` is high makes the rest of a
+frame that a reset interrupts void.
+
+The stream reset is a four-phase handshake in stream_ctrl. The core side
+raises a request when ``run`` is low or for 16 cycles after
+``CONTROL.STREAM_RESET``. The sample side asserts its own stream reset and
+acknowledges. Each side is released only after the request has fallen and
+the acknowledge has fallen again, so both domains leave the stream reset
+together. The configuration registers are copied into the stream path while
+the stream reset is asserted and frozen at its release. The hub arms only
+after the sample-domain copy has arrived.
+
+In test mode every asynchronous reset pin is driven from ``rst_n`` alone, so
+that shifting through ``spi_cs_n`` (a scan input) cannot reset a chain.
+
+3.3 Crossings
+-------------
+
+The following table lists every crossing and its scheme.
+
+==============================  ===============  ==============  ===============================================
+Crossing                        From             To              Scheme
+==============================  ===============  ==============  ===============================================
+``trig[3:0]``                   pin              sample          two-flop synchronizer each
+``run``                         pin              core            two-flop synchronizer
+``rst_n``                       pin              core, sample    reset synchronizer
+FIFO write pointer              core             sample          Gray code, two-flop synchronizer
+FIFO read pointer               sample           core            Gray code, two-flop synchronizer
+FIFO words and tags             core             sample          qualified by the write pointer
+Stream reset request, ack       core, sample     sample, core    four-phase handshake, synchronizers
+Settings copy                   core             sample          held data, toggle through a synchronizer
+Software trigger                core             sample          toggle through a synchronizer
+Hub status and missed count     sample           core            levels through synchronizers, held count
+SPI request                     SPI              core            held data, toggle with sequence bit
+SPI response                    core             SPI             held data, toggle with sequence bit
+Core reset state                core             SPI             two-flop synchronizer
+==============================  ===============  ==============  ===============================================
+
+4. Timing budgets
+=================
+
+4.1 Trigger to output
+---------------------
+
+The path from a trigger pin to the output pins has six registers in the
+sample domain: synchronizer stage 1 and stage 2, the decision register, the
+hub's head-out register, one station on each edge's bus and the output
+register at the pad. The following table gives the worst case.
+
+==========================================  ==========
+Part                                        Time
+==========================================  ==========
+Capture phase (edge arrives just after)     10.0 ns
+Five register stages                        50.0 ns
+Input pad                                   1.0 ns
+Clock tree and flip-flop                    2.0 ns
+Output pad into 10 pF                       4.3 ns
+Total, against 70 ns (7 sample clocks)      67.3 ns
+==========================================  ==========
+
+No stage may be added to this path. The three edges have the same count, so
+they switch on the same sample clock.
+
+4.2 Forwarded clocks
+--------------------
+
+A data pin changes at T\ :sub:`d` after the output register's clock edge and
+the forwarded clock rises at T\ :sub:`c`. The DAC window (valid 4.0 ns before
+to 1.0 ns after the rising edge) holds for 4.0 ns <= T\ :sub:`c` -
+T\ :sub:`d` <= 9.0 ns, centred at 6.5 ns, which leaves 2.5 ns each side.
+The pattern window (4.5 ns, 1.0 ns) is centred at 6.75 ns with 2.25 ns each
+side. An inverted sample clock alone gives about 5.0 ns, which leaves only
+1.0 ns of setup margin for the DAC and 0.5 ns for the pattern bus. Each
+forwarded clock is therefore the local sample clock leaf, inverted in its own
+edge_out and delayed by about 1.5 ns (DAC) or 1.75 ns (pattern) through delay
+cells, and checked at both corners. Data and forwarded clock use the same pad
+type and the same load.
+
+4.3 SPI
+-------
+
+``spi_mosi`` and ``spi_cs_n`` are sampled on the rising edge of
+``spi_sclk`` with 20 ns of input delay, which leaves 30 ns for the input
+pad and the setup. ``spi_miso`` must meet a 22 ns output delay at the next
+rising edge, which leaves 28 ns. Launched on a falling edge it would have
+3 ns for a clock pad, a flip-flop and an output pad, about 6 ns, so MISO is
+launched on the rising edge that samples the previous bit. A read frame has
+eight turnaround clocks (400 ns) between the address and the status byte for
+the transfer through the core domain.
+
+5. Floorplan
+============
+
+5.1 Die
+-------
+
+Utilization is counted as standard cells and macros over the core inside the
+pad ring. At 56%, about 0.64 mm2 of cells after the clock tree and repair and
+1.651 mm2 of SRAM need a core of 4.09 mm2, a square of about 2,030 um. The
+die adds 70 um of seal-ring offset, 70 um of bond pad, 180 um of pad cell and
+about 40 um of core ring on each side, 2,750 um in all. The outline is fixed
+at RTL freeze from the measured areas of the first routed layout.
+
+Each edge has at most 22 pads. After the 180 um corners and the seal-ring
+and bond-pad offsets, 2,110 um are left for them, a pitch of about 95 um for
+80 um wide pads, so the pad ring does not limit the die.
+
+5.2 Macros and bands
+--------------------
+
+The SRAMs form three horizontal strips. In each strip two rows of two SRAMs
+face each other across a channel of about 100 um that holds their DOUT
+registers, address drivers and hold buffers. The SRAM pins lie on the bottom
+edge, so the upper row is placed R0 and the lower row MX. The south strip
+holds DAC B, the middle strip DAC A and the north strip the two pattern
+banks and the instruction SRAM, with one slot left for the sequencer. A
+vertical spine of about 200 um at the core's centre crosses the strips. It
+carries the vertical buses, the FIFO read sides and, at its centre, the hub
+and the trigger decision. A band of about 150 um beside each strip holds that
+stream's bank mux, gain lanes, word packing and FIFO storage. The north band
+holds the SPI slave, the register file, the synchronizers and the reset cells
+beside their pads. Bands of about 80 um along the east, south and west edges
+hold the output registers, each within 50 um of its pad.
+
+5.3 Layers
+----------
+
+The kit's preferred directions are Metal5 horizontal, TopMetal1 vertical and
+TopMetal2 horizontal, and the SRAMs block Metal1 to Metal4. Signals route on
+Metal1 to Metal5, and on TopMetal1 where the grid leaves tracks. TopMetal2
+carries power only.
+
+6. Power
+========
+
+The core supply enters on four ``vdd``/``vss`` pairs (north 2, east 1,
+south 1) and the pad ring on seven ``iovdd``/``iovss`` pairs. A core ring on
+TopMetal2 and TopMetal1 joins the pad cells. Horizontal TopMetal2 straps
+carry power only, vertical TopMetal1 straps leave a gap over the spine's bus
+tracks, and horizontal Metal5 straps cross the SRAMs' vertical Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). Metal1 rails feed the rows. The
+west side has no core pads and is fed through the ring and the TopMetal2
+straps.
+
+The static IR drop is at most 3% of 1.2 V (36 mV) per rail at the power of
+the sustained workload. The chip is one level, so the whole budget belongs to
+it. The supply pads and the ring must stay inside the DC current limits of
+the technology LEF.
+
+7. Test
+=======
+
+Scan is full. Every flip-flop that is not a synchronizer's first stage is
+swapped for its scan twin after the floorplan and stitched by location after
+the first global placement. Clock gates are instantiated through clock_gate
+(``sg13g2_slgcp_1``) with the test enable on ``scan_en``, and synthesis adds
+more of the same cell. No chain crosses a clock domain, so no lockup latch is
+needed. The following table gives the chains.
+
+=======  ==============  ==============================  ==============================
+Chains   Domain          Scan input                      Scan output
+=======  ==============  ==============================  ==============================
+0 to 3   ``clk_core``    ``trig[0]`` to ``trig[3]``      ``pat_data[0]`` to ``[3]``
+4        ``clk_sample``  ``spi_mosi``                    ``pat_data[4]``
+5        ``spi_sclk``    ``spi_cs_n``                    ``pat_data[5]``
+=======  ==============  ==============================  ==============================
