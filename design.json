@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_invert.sv",
     "rtl/scan_mux.sv",
+    "rtl/reset_mux.sv",
     "rtl/sram_512x64.sv",
     "rtl/async_fifo.sv",
     "rtl/spi_slave.sv",
@@ -27,24 +28,57 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.5106, "target_ns": 8.5106},
-    {"port": "clk_sample", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "spi_sclk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.5106,
+      "target_ns": 8.5106
+    },
+    {
+      "port": "clk_sample",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "angelica_seq_tb",
-    "files": ["tb/angelica_seq_tb.sv"],
+    "files": [
+      "tb/angelica_seq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/seq_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/angelica_seq/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_stream_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/angelica_seq/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_stream_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -127,9 +127,11 @@ Memory contents survive every reset. An SRAM write in progress when
 ``rst_n`` falls is completed. A write whose SPI frame has not ended when
 ``rst_n`` falls is not performed.
 
-If ``rst_n`` is asserted while ``spi_cs_n`` is low, the rest of that frame is
-ignored, even when ``rst_n`` rises again before ``spi_cs_n`` does. The next
-frame is decoded normally.
+If ``rst_n`` is asserted while ``spi_cs_n`` is low, after the first rising
+edge of ``spi_sclk`` in that frame, the rest of the frame is ignored, even
+when ``rst_n`` rises again before ``spi_cs_n`` does. The next frame is
+decoded normally. A reset that ends between ``spi_cs_n`` falling and the
+first rising edge leaves the frame to be decoded in full.
 
 2.3 Reset of one domain alone
 -----------------------------
@@ -196,7 +198,8 @@ A write is issued once bit 87 has been received. Further bits in the frame
 are ignored. A frame that ends before bit 87 writes nothing. A read is
 issued once bit 23 has been received. One access is issued per frame.
 
-A frame with any other command is ignored, and ``ERRORS.BAD_COMMAND`` is set.
+A frame with any other command is ignored, and ``ERRORS.BAD_COMMAND`` is set
+once its eighth bit has been received.
 An access to an address that is not mapped (section 4) is refused: a write
 is dropped and sets ``ERRORS.BAD_ADDRESS``, a read returns status ``ERROR``
 and sets ``ERRORS.BAD_ADDRESS``.
@@ -219,7 +222,12 @@ Bit    Name          Meaning
 =====  ============  =================================================================
 
 The response of a register or memory read always arrives within the eight
-turnaround bits at 20 MHz. If ``VALID`` is 0 the data bits are 0.
+turnaround bits at 20 MHz. If ``VALID`` is 0 the data bits are 0. A read of
+an unmapped address returns status 0xC0 with zero data. A read refused
+because the core domain is in chip reset returns status 0x40 with zero data.
+``WR_FAIL`` is set by a write refused for either reason and is cleared when
+a read frame sends its status byte, so a read frame that ends before bit 32
+leaves it set.
 
 3.3 Timing at the pins
 ----------------------
