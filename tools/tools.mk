@@ -1,0 +1,140 @@
+# ============================================================================
+# tools.mk : tool commands, synthesis, equivalence and scan shift rules
+# ============================================================================
+
+DESIGN      ?= angelica_seq
+RESULTS_DIR ?= build/$(DESIGN)
+NUM_THREADS ?= 4
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+SYNTH       := gatesyn
+PNR         := laypnr
+SIM         := poppy
+EQCHECK     := eqcheck
+
+PNR_FLAGS   := -no_splash
+SIM_FLAGS   := --threads $(NUM_THREADS) -nospecify
+EQ_BUDGET_S ?= 3600
+
+KIT_DIR     := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIBS    := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(KIT_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+               $(KIT_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+KIT_MODELS  := $(KIT_DIR)/verilog/sg13g2_stdcell.v \
+               $(KIT_DIR)/verilog/sg13g2_io.v \
+               $(KIT_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: synth-netlist eqcheck eqcheck-broken scan-sim scan-sim-broken tools-inputs
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_NETLIST := $(RESULTS_DIR)/1_synth.v
+SYNTH_SDC     := $(RESULTS_DIR)/1_synth.sdc
+SYNTH_INPUTS  := tools/synth.tcl design.json constraints/func.sdc constraints/common.sdc $(RTL_FILES)
+
+# Synthesis reruns when the content of its inputs changes, not their dates
+$(RESULTS_DIR)/1_synth.stamp: $(SYNTH_INPUTS) tools-inputs
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(SYNTH_INPUTS); $(SYNTH) --version; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+
+$(SYNTH_NETLIST): $(RESULTS_DIR)/1_synth.stamp
+	@mkdir -p $(RESULTS_DIR)/logs
+	$(SYNTH) tools/synth.tcl $(RESULTS_DIR) constraints/func.sdc $(NUM_THREADS) $(RTL_FILES) \
+	  > $(RESULTS_DIR)/logs/1_synth.log 2>&1 || { tail -30 $(RESULTS_DIR)/logs/1_synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(RESULTS_DIR)/logs/1_synth.log || true
+
+# The layout reads one file, so the common part is written into it
+$(SYNTH_SDC): constraints/func.sdc constraints/common.sdc
+	@mkdir -p $(dir $@)
+	awk '/^source .*common\.sdc/ { while ((getline line < "constraints/common.sdc") > 0) print line; next } { print }' \
+	  constraints/func.sdc > $@
+
+synth-netlist: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+tools-inputs:
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The last netlist of the CI flow, after global placement with scan stitched.
+# eqcheck refuses paths through links and inputs in its working folder, so
+# it runs in the real build folder with its inputs one level below.
+EQ_NETLIST ?= $(RESULTS_DIR)/3_place.v
+EQ_NAME    ?= eqcheck
+EQ_DIR      = $(RESULTS_DIR)/$(EQ_NAME)
+
+# The signal pads are read as the wires of tools/eqcheck/pads.v, so their
+# library is left out. Supply pads, pad fillers, corners and bond pads hold
+# no logic and are left out of the netlist's copy.
+EQ_LIBS    := $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(KIT_LIBS))
+EQ_DRAWN   := 'bondpad_70x70|sg13g2_Corner|sg13g2_Filler[0-9]+|sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss)'
+
+eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/pads.v tools/eqcheck/strip_cells.py
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top $(DESIGN) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --threads $(NUM_THREADS) \
+	  --findings $(EQ_DIR)/in/reference.found -o $(EQ_DIR)/in/reference.v $(RTL_FILES) tools/eqcheck/pads.v \
+	  > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	python3 tools/eqcheck/strip_cells.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v $(EQ_DRAWN)
+	cp tools/eqcheck/pads.v $(EQ_DIR)/in/pads.v
+	cp -r $(RESULTS_DIR)/stages $(EQ_DIR)/in/stages
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/in/reference.found; then golden_x=dont_care; fi; \
+	sed -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" \
+	    -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(NUM_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
+	    tools/eqcheck/job.yaml.in > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
+
+# The same job must fail on a copy with one gate changed
+eqcheck-broken: $(EQ_NETLIST) tests/cases/break_gate.py
+	@mkdir -p $(RESULTS_DIR)/tests
+	python3 tests/cases/break_gate.py $(EQ_NETLIST) $(RESULTS_DIR)/tests/broken_gate.v
+	@if $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(RESULTS_DIR)/tests/broken_gate.v EQ_NAME=eqcheck_broken > /dev/null 2>&1; then \
+	  echo "FAIL the equivalence check passed a netlist with a changed gate"; exit 1; \
+	else \
+	  grep -h 'Verdict' $(RESULTS_DIR)/eqcheck_broken/run.log; \
+	  echo "PASS the equivalence check refused the changed gate"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+# The stitched netlist and the chains that the stitching wrote
+SCAN_NETLIST ?= $(RESULTS_DIR)/3_place.v
+SCAN_CHAINS  ?= $(RESULTS_DIR)/scan_chains.tsv
+SCAN_FLOPS   ?= $(RESULTS_DIR)/scan_chains_flops.tsv
+SCAN_RUN     ?= stitched
+SCAN_SIM_DIR  = $(RESULTS_DIR)/scan_sim
+SCAN_LENGTHS  = $(shell awk '$$1 ~ /^[0-9]+$$/ { printf "+length_%s=%s ", $$1, $$5 }' $(SCAN_CHAINS))
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv tests/scan/scan_cells.v
+	@mkdir -p $(SCAN_SIM_DIR)
+	printf '%s\n' tests/scan/scan_cells.v tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) \
+	  $(foreach model,$(KIT_MODELS),-v $(model)) > $(SCAN_SIM_DIR)/$(SCAN_RUN).f
+	$(SIM) sim $(SIM_FLAGS) -f $(SCAN_SIM_DIR)/$(SCAN_RUN).f --top scan_shift_tb $(SCAN_LENGTHS) \
+	  > $(SCAN_SIM_DIR)/$(SCAN_RUN).log 2>&1; status=$$?; \
+	  grep -E '^(CHAIN|SCAN)' $(SCAN_SIM_DIR)/$(SCAN_RUN).log; exit $$status
+
+# The same simulation must fail on a copy with one chain cut
+scan-sim-broken: $(SCAN_NETLIST) $(SCAN_FLOPS) tests/cases/break_chain.py
+	@mkdir -p $(SCAN_SIM_DIR)
+	python3 tests/cases/break_chain.py $(SCAN_NETLIST) $(SCAN_FLOPS) $(SCAN_SIM_DIR)/broken.v
+	@if $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(SCAN_SIM_DIR)/broken.v SCAN_RUN=broken > /dev/null 2>&1; then \
+	  echo "FAIL the scan shift simulation passed a netlist with a cut chain"; exit 1; \
+	else \
+	  grep -E '^(CHAIN|SCAN)' $(SCAN_SIM_DIR)/broken.log; \
+	  echo "PASS the scan shift simulation refused the cut chain"; \
+	fi
