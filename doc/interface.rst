@@ -22,7 +22,7 @@ reference model of the testbench is written from it.
 1.1 Signal pins
 ---------------
 
-The chip has 86 bonded pads, of which 49 carry signals. The signal pins are
+The chip has 86 bonded pads, of which 64 carry signals and 22 supplies. The signal pins are
 listed in the following table. All inputs are 3.3 V CMOS inputs
 (``sg13g2_IOPadIn``), all outputs are 16 mA push-pull drivers
 (``sg13g2_IOPadOut16mA``).
@@ -438,8 +438,10 @@ DAC A, DAC B        4.0 ns                     1.0 ns
 Pattern             4.5 ns                     1.0 ns
 ==================  =========================  ========================
 
-A sample is held on the pins for one sample clock per divider step: a stream
-with divider d changes its data pins at most once every d sample clocks.
+Within a segment, a stream with divider d holds each sample on its pins for
+d sample clocks. A segment whose 4 x ``LEN`` sample clocks end inside a
+sample cuts that last sample short, and the next segment or the idle value
+follows on the next sample clock.
 
 8. Shared resources
 ===================

@@ -15,7 +15,8 @@ module async_fifo #(
   input  logic                   rd_rst_n,
   output logic                   rd_valid,
   output logic [WIDTH-1:0]       rd_data,
-  input  logic                   rd_pop
+  input  logic                   rd_pop,
+  input  logic                   scan_en
 );
 
   localparam int ADDR_BITS = $clog2(DEPTH);
@@ -95,12 +96,10 @@ module async_fifo #(
 
     assign row_enable[row] = wr_accept & (wr_pointer[ADDR_BITS-1:0] == ADDR_BITS'(row));
 
-    // The FIFO boundary carries no scan enable, so the gate's test enable is
-    // tied low here and must be joined to scan_en when the chains are stitched
     clock_gate u_clock_gate (
       .clk       (wr_clk),
       .enable    (row_enable[row]),
-      .scan_en   (1'b0),
+      .scan_en   (scan_en),
       .gated_clk (row_clk[row])
     );
 

@@ -23,6 +23,11 @@ module reset_sync (
   end
 
   // Scan shift must never reset a chain, so test mode takes the pin
-  assign rst_sync_n = test_mode ? rst_n : sync_stage2;
+  reset_mux u_test_select (
+    .test_mode        (test_mode),
+    .test_rst_n       (rst_n),
+    .functional_rst_n (sync_stage2),
+    .rst_out_n        (rst_sync_n)
+  );
 
 endmodule

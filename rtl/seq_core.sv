@@ -485,7 +485,8 @@ module seq_core
     .rd_rst_n (rst_stream_sample_n),
     .rd_valid (fifo_a_rd_valid),
     .rd_data  (fifo_a_rd_data),
-    .rd_pop   (fifo_a_rd_pop)
+    .rd_pop   (fifo_a_rd_pop),
+    .scan_en  (scan_en)
   );
 
   async_fifo #(.WIDTH(FIFO_WIDTH), .DEPTH(FIFO_DEPTH)) u_fifo_b (
@@ -498,7 +499,8 @@ module seq_core
     .rd_rst_n (rst_stream_sample_n),
     .rd_valid (fifo_b_rd_valid),
     .rd_data  (fifo_b_rd_data),
-    .rd_pop   (fifo_b_rd_pop)
+    .rd_pop   (fifo_b_rd_pop),
+    .scan_en  (scan_en)
   );
 
   async_fifo #(.WIDTH(FIFO_WIDTH), .DEPTH(FIFO_DEPTH)) u_fifo_p (
@@ -511,7 +513,8 @@ module seq_core
     .rd_rst_n (rst_stream_sample_n),
     .rd_valid (fifo_p_rd_valid),
     .rd_data  (fifo_p_rd_data),
-    .rd_pop   (fifo_p_rd_pop)
+    .rd_pop   (fifo_p_rd_pop),
+    .scan_en  (scan_en)
   );
 
   // ==========================================================================

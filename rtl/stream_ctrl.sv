@@ -152,8 +152,19 @@ module stream_ctrl (
     .data_out (sample_released_core)
   );
 
-  assign rst_stream_core_n   = test_mode ? rst_n : stream_core_released;
-  assign rst_stream_sample_n = test_mode ? rst_n : stream_sample_released;
+  reset_mux u_core_select (
+    .test_mode        (test_mode),
+    .test_rst_n       (rst_n),
+    .functional_rst_n (stream_core_released),
+    .rst_out_n        (rst_stream_core_n)
+  );
+
+  reset_mux u_sample_select (
+    .test_mode        (test_mode),
+    .test_rst_n       (rst_n),
+    .functional_rst_n (stream_sample_released),
+    .rst_out_n        (rst_stream_sample_n)
+  );
 
   // ==========================================================================
   // Configuration snapshot
