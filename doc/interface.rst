@@ -233,8 +233,10 @@ leaves it set.
 ----------------------
 
 ``spi_mosi`` and ``spi_cs_n`` are sampled on the rising edge of
-``spi_sclk``. They must be valid from 20 ns before the rising edge at the
-pin (input delay of 20 ns in a 50 ns period) until the edge. ``spi_miso``
+``spi_sclk``. They may change until 20 ns after a rising edge at the pin
+(an input delay of 20 ns) and must then stay stable through the next rising
+edge. The timing of the chip also holds for changes until 30 ns after the
+edge. ``spi_miso``
 is valid at the pin 28 ns after the rising edge that launches it, which
 meets an output delay of 22 ns at the master. It holds its old value for at
 least 1 ns after that edge, which is the hold time that the master may

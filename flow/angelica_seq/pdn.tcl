@@ -1,0 +1,75 @@
+# =============================================================================
+# pdn.tcl : Angelica-SEQ core ring, straps and SRAM grid
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+
+define_pdn_grid -name core_grid -voltage_domains CORE
+
+# Ring in the 40 um between core and pads: 6 + 10 + 4 + 10 = 30 um.
+add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} \
+  -widths 10.0 -spacings 4.0 -core_offsets 6.0 -connect_to_pads
+
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+
+# Vertical TopMetal1 straps in two fields, west and east of the spine, so
+# that its vertical buses keep the TopMetal1 tracks above it. The SRAMs block
+# Metal1 to Metal4, so over the strips TopMetal1 holds the only vertical
+# signal tracks. A strap every 120 um leaves it 95 % of them and still puts
+# six straps across each SRAM for its Metal5 grid.
+set strap_pitch   240.0
+set strap_width   6.0
+set strap_gap     20.0
+set west_field    [expr {$spine_x0 - $strap_gap - $core_x0}]
+set east_offset   [expr {$spine_x1 + $strap_gap - $core_x0}]
+set east_field    [expr {$core_x1 - $spine_x1 - $strap_gap}]
+
+# -number_of_straps counts VDD and VSS pairs.
+set west_pairs    [expr {int(($west_field - $strap_width - $strap_pitch / 2.0) / $strap_pitch) + 1}]
+set east_pairs    [expr {int(($east_field - $strap_width - $strap_pitch / 2.0) / $strap_pitch) + 1}]
+set west_offset   [expr {$west_field - $strap_width - ($west_pairs - 1) * $strap_pitch - $strap_pitch / 2.0}]
+
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+  -offset $west_offset -number_of_straps $west_pairs -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+  -offset $east_offset -number_of_straps $east_pairs -extend_to_core_ring
+
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 10.0 -pitch 150.0 -offset 40.0 \
+  -extend_to_core_ring
+
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# -----------------------------------------------------------------------------
+# SRAM grid
+# -----------------------------------------------------------------------------
+
+# Metal5 straps cross the SRAM's upright Metal4 pins. The short VDD! pins lie
+# along the SRAM's bottom edge (the first 38.8 um), so a VDD strap must fall
+# there in either orientation: in R0 the set starts with VDD at 10 um, in MX
+# with VSS, which puts a VDD strap at 160 um.
+foreach {orient first} {R0 POWER MX GROUND} {
+  define_pdn_grid -name sram_$orient -voltage_domains CORE -macro \
+    -cells $sram_master -orient $orient -grid_over_boundary
+  add_pdn_stripe -grid sram_$orient -layer Metal5 -width 4.0 -pitch 60.0 -offset 10.0 \
+    -starts_with $first
+  add_pdn_connect -grid sram_$orient -layers {Metal4 Metal5}
+  add_pdn_connect -grid sram_$orient -layers {Metal5 TopMetal1}
+}
+
+pdngen

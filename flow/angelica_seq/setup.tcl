@@ -1,0 +1,194 @@
+# =============================================================================
+# setup.tcl : Angelica-SEQ design settings for every stage
+# =============================================================================
+
+set design_name       angelica_seq
+set platform_dir      $::env(PLATFORM_DIR)
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+
+set tech_lef          $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
+
+# The SRAM has no -40 C view, so its -55 C view stands in at the fast corner.
+set corner_libs [dict create \
+  slow [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $platform_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib] \
+  fast [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $platform_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]]
+
+set sram_master       RM_IHPSG13_1P_512x64_c2_bm_bist
+set site_name         CoreSite
+set rc_rules          $platform_dir/rcx_patterns.rules
+
+# Pads never serve as buffers. The rest follows the platform's list, less the
+# scan clock gate that the RTL instantiates.
+set dont_use_cells {
+  sg13g2_IOPad*
+  sg13g2_lgcp_1
+  sg13g2_sighold
+  sg13g2_dfrbp_2
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# The outline is the only free size. Each side loses 70 (seal ring) + 70
+# (bond pad) + 180 (pad) + 40 (core ring) = 360 um. The first layout on a
+# 2750 um die reached 57.24 % at global route, 2.359 mm2 of cells and SRAM in
+# a 2030 um core. A 2780 um die gives a 2060 um core (4.244 mm2), where the
+# same layout stands at 55.6 % and leaves about 0.4 points for hold repair.
+set die_size          2780.0
+set seal_offset       70.0
+set bondpad_size      70.0
+set pad_depth         180.0
+set ring_space        40.0
+
+set io_offset         [expr {$seal_offset + $bondpad_size}]
+set core_margin       [expr {$io_offset + $pad_depth + $ring_space}]
+set utilization_target 56.0
+
+# -----------------------------------------------------------------------------
+# Pad order
+# -----------------------------------------------------------------------------
+
+# Counted counter-clockwise from the south-west corner, as in the pin list:
+# south west to east, east south to north, north east to west, west north to
+# south. Signal pads are named by their port, supply pads by rail and edge.
+set pad_order [dict create \
+  south {
+    dac_b_data[0] dac_b_data[1] dac_b_data[2] dac_b_data[3] iovdd_s0 iovss_s0
+    dac_b_data[4] dac_b_data[5] dac_b_data[6] vdd_s0 dac_b_clk vss_s0
+    dac_b_data[7] dac_b_data[8] dac_b_data[9] iovdd_s1 iovss_s1
+    dac_b_data[10] dac_b_data[11] dac_b_data[12] dac_b_data[13] dac_b_marker
+  } \
+  east {
+    dac_a_data[0] dac_a_data[1] dac_a_data[2] dac_a_data[3] iovdd_e0 iovss_e0
+    dac_a_data[4] dac_a_data[5] dac_a_data[6] vdd_e0 dac_a_clk vss_e0
+    dac_a_data[7] dac_a_data[8] dac_a_data[9] iovdd_e1 iovss_e1
+    dac_a_data[10] dac_a_data[11] dac_a_data[12] dac_a_data[13] dac_a_marker
+  } \
+  north {
+    error spi_miso spi_mosi spi_cs_n spi_sclk vdd_n0 vss_n0 trig[3] trig[2]
+    clk_core iovss_n0 iovdd_n0 clk_sample trig[1] trig[0] vss_n1 vdd_n1
+    run rst_n test_mode scan_en
+  } \
+  west {
+    pat_data[15] pat_data[14] pat_data[13] pat_data[12] iovss_w0 iovdd_w0
+    pat_data[11] pat_data[10] pat_data[9] pat_data[8] pat_clk
+    pat_data[7] pat_data[6] pat_data[5] pat_data[4] iovss_w1 iovdd_w1
+    pat_data[3] pat_data[2] pat_data[1] pat_data[0]
+  }]
+
+set supply_rails      {vdd vss iovdd iovss}
+set io_fillers {
+  sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+  sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+set io_corner         sg13g2_Corner
+set bondpad_master    bondpad_70x70
+
+# -----------------------------------------------------------------------------
+# Macro strips
+# -----------------------------------------------------------------------------
+
+# Sizes in um, from the south edge of the core up. A strip is two SRAM rows
+# (191.34 um each) across a 100 um channel, so 482.68 um. Three strips and
+# three 150 um bands above a 70 um south band and a 20 um gap leave about
+# 190 um for the north band. Across the core, two SRAMs (1568.96 um) and two
+# edge bands leave 321 um, of which the spine takes 280 and the rest parts
+# the SRAMs from the edge bands. The edge units hold some 30 cells each, so
+# their bands stay narrow, and the spine is widened for the hub (about 4,000
+# cells) and the vertical buses, for which 200 um left too few tracks.
+set edge_band         70.0
+set edge_gap          20.0
+set spine_width       280.0
+set channel_height    100.0
+set stream_band       150.0
+set macro_halo        10.0
+
+# Strips from south to north, each slot as {instance pattern, side, row}.
+# The upper row faces down (R0) and the lower row faces up (MX), so that the
+# pins on the SRAM's bottom edge open into the channel.
+set macro_strips {
+  {dac_b {
+    {u_core/u_wave_b/u_bank_0/* west upper}
+    {u_core/u_wave_b/u_bank_1/* west lower}
+    {u_core/u_wave_b/u_bank_2/* east upper}
+    {u_core/u_wave_b/u_bank_3/* east lower}}}
+  {dac_a {
+    {u_core/u_wave_a/u_bank_0/* west upper}
+    {u_core/u_wave_a/u_bank_1/* west lower}
+    {u_core/u_wave_a/u_bank_2/* east upper}
+    {u_core/u_wave_a/u_bank_3/* east lower}}}
+  {north {
+    {u_core/u_pattern/u_bank_0/* west upper}
+    {u_core/u_pattern/u_bank_1/* west lower}
+    {u_core/u_seq/u_imem/*       east upper}}}
+}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# TopMetal2 carries power only.
+set signal_layers     Metal2-TopMetal1
+set clock_layers      Metal2-Metal5
+set layer_adjustments {
+  Metal2    0.65
+  Metal3    0.50
+  Metal4    0.15
+  Metal5    0.15
+  TopMetal1 0.15
+}
+
+# -----------------------------------------------------------------------------
+# Placement and timing
+# -----------------------------------------------------------------------------
+
+set place_density     0.60
+set test_ports        {scan_en test_mode}
+set fill_cells        {sg13g2_fill_2 sg13g2_fill_1}
+set max_fanout        8
+
+# Pin registers stand this far inside the core edge, DOUT registers this
+# far from the SRAM edge (halo and one row).
+set pin_inset         10.0
+set dout_offset       16.0
+
+# Hold into the SRAM inputs needs 0.1 ns of margin.
+set hold_margin       0.1
+
+# Delay behind each forwarded clock's inverter at the slow corner, so that
+# the forwarded edge falls near the middle of its data window.
+set forwarded_clocks {
+  u_core/u_edge_a/u_clock_invert/u_inv dac_a_clk 1.50
+  u_core/u_edge_b/u_clock_invert/u_inv dac_b_clk 1.50
+  u_core/u_edge_p/u_clock_invert/u_inv pat_clk   1.75
+}
+set delay_cell        sg13g2_dlygate4sd3_1
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# Chain, scan input, scan output and the clock pad of every flop on it.
+set scan_chains {
+  0 trig[0]  pat_data[0] clk_core
+  1 trig[1]  pat_data[1] clk_core
+  2 trig[2]  pat_data[2] clk_core
+  3 trig[3]  pat_data[3] clk_core
+  4 spi_mosi pat_data[4] clk_sample
+  5 spi_cs_n pat_data[5] spi_sclk
+}

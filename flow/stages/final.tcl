@@ -1,0 +1,21 @@
+# =============================================================================
+# final.tcl : finish stage, final checks and views
+# =============================================================================
+
+set flow_dir $::env(FLOW_DIR)
+source $flow_dir/lib/stage.tcl
+source $flow_dir/lib/query.tcl
+source $flow_dir/lib/report.tcl
+source $flow_dir/[flow_env DESIGN]/setup.tcl
+
+open_stage 5_route 1
+source_hook final
+
+check_placement
+
+extract_parasitics -for_timing -ext_model_file $rc_rules
+write_spef [result_path 6_final.spef]
+write_sdc [result_path 6_final.sdc]
+report_stage_timing 6_final slow
+report_stage_figures 6_final slow
+save_stage 6_final
