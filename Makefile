@@ -174,7 +174,9 @@ check-floorplan-flipped: $(FLIPPED_DB)
 	  echo "FAIL check_floorplan passed a database with a flipped SRAM"; exit 1; \
 	fi
 
-ci-flow: place check-floorplan
+include scripts/checks.mk
+
+ci-flow: place check-floorplan check-ci-flow
 
 # -----------------------------------------------------------------------------
 # Clean
