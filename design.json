@@ -52,13 +52,26 @@
   "bench": {
     "top": "angelica_seq_tb",
     "files": [
+      "tb/seq_model.sv",
+      "tb/spi_master.sv",
       "tb/angelica_seq_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=triggers +seed=2",
+      "+test=dividers +seed=3",
+      "+test=registers +seed=4",
+      "+test=traffic +seed=5",
+      "+test=chip_reset +seed=6",
+      "+test=stream_reset +seed=7",
+      "+test=start_state +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=errors +seed=9",
+      "+test=review +seed=10",
+      "+test=frames +seed=11",
+      "+test=stream_reset +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

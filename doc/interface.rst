@@ -152,6 +152,11 @@ While the core domain is in chip reset and the SPI domain is not (during the
 two ``clk_core`` periods after ``rst_n`` rises, or while ``clk_core`` is
 stopped), every SPI access is refused: a read returns status ``ERROR`` and
 zero data, and a write is dropped and reported in the next read's status.
+The SPI slave learns that the core domain has left its chip reset on the
+second rising edge of ``spi_sclk`` after it has, so an access issued within
+two ``spi_sclk`` periods of the core domain's release can still be refused.
+The first frame after ``rst_n`` rises is never affected, because its access
+is issued at bit 23 at the earliest.
 
 2.4 Start and stop
 ------------------
