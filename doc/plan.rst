@@ -25,28 +25,48 @@ clocks, crossings, budgets, floorplan, power and test.
 ========
 
 The RTL has one module per file. The following table lists the units with
-their clock domains and planned sizes in cells, scan flip-flops included.
+their clock domains, their planned sizes and the cells that synthesis gave
+them (run S3 in the run table, FIFO depth 8, scan flip-flops not yet
+swapped in), both in cells.
 
-==================  ================  ===========  ==============================================  ========
-Unit                Module            Domain       Function                                        Cells
-==================  ================  ===========  ==============================================  ========
-Chip top            angelica_seq      all          pads, scan output muxes                         300
-Core                seq_core          all          wiring                                          0
-SPI slave           spi_slave         SPI          frame shift, command decode, MISO shift         500
-SPI bridge          spi_bridge        SPI, core    request and response handshake                  400
-Register file       reg_file          core         registers, address decode, status               900
-Stream control      stream_ctrl       core, sample stream reset handshake, settings copy, status   300
-Sequencer           seq_ctrl          core         fetch, decode, loop stack, descriptor queues    2,000
-Memory port         mem_port          core         SPI access station, read-back register          900
-DAC engine (2)      wave_engine       core         addresses, DOUT registers, bank mux, packing    1,000
-Gain lane (8)       gain_offset       core         14 x 16 multiply, offset, saturation            1,400
-Pattern engine      pattern_engine    core         addresses, DOUT registers, bank mux             700
-Stream FIFO (3)     async_fifo        core, sample 8 entries of 83 bits, Gray pointers             950
-Hub                 stream_hub        sample       three realign units, trigger unit               0
-Realignment (3)     realign           sample       head, divider, unpack, idle value               400
-Trigger unit        trigger_unit      sample       synchronizers, edge detection, decision         150
-Edge output (3)     edge_out          sample       station, output registers, forwarded clock      150
-==================  ================  ===========  ==============================================  ========
+==================  ================  ============  ==============================================  =======  =========
+Unit                Module            Domain        Function                                        Planned  Synthesis
+==================  ================  ============  ==============================================  =======  =========
+Chip top            angelica_seq      all           pads, scan output muxes                         300      102
+Core                seq_core          all           wiring                                          0        929
+SPI slave           spi_slave         SPI           frame shift, command decode, MISO shift         500      301
+SPI bridge          spi_bridge        SPI, core     request and response handshake                  400      410
+Register file       reg_file          core          registers, address decode, status               900      801
+Stream control      stream_ctrl       core, sample  stream reset handshake, settings copy, status   --       991
+Sequencer           seq_ctrl          core          fetch, decode, loop stack, descriptor queues    2,000    1,938
+Memory port         mem_port          core          SPI access station, read-back register          900      504
+DAC engine (2)      wave_engine       core          addresses, DOUT registers, bank mux, packing    1,000    1,048
+Gain lane (8)       gain_offset       core          14 x 16 multiply, offset, saturation            1,400    1,070
+Pattern engine      pattern_engine    core          addresses, DOUT registers, bank mux             700      676
+Stream FIFO (3)     async_fifo        core, sample  8 entries of 83 bits, Gray pointers             950      750
+Realignment (3)     realign           sample        head, divider, unpack, idle value               400      1,300
+Trigger unit        trigger_unit      sample        synchronizers, edge detection, decision         150      115
+Edge output (3)     edge_out          sample        station, output registers, forwarded clock      150      32
+Total                                                                                               25,500   23,692
+==================  ================  ============  ==============================================  =======  =========
+
+The total counts the 86 pads and the 11 SRAMs. The wiring level holds the
+logic that synthesis placed between units. The realignment units came out
+larger than planned, mostly in reset flip-flops and their enables for the
+head and current words, the stream control unit was not in the first plan,
+and the gain lanes and FIFOs came out smaller.
+
+1.1 FIFO depth
+--------------
+
+``FIFO_DEPTH`` is the sizing parameter. Synthesis gave 22,099 cells at
+depth 4, 23,951 at depth 8 and 28,070 at depth 16 (run S1). The shortest
+segment that chains without a gap is four times the depth, so depth 16
+would give 64 samples and break the requirement that 32-sample segments
+chain without a gap. Depth 8 is therefore kept, as the nearest to 31,000
+cells of the depths that allow 32-sample segments. The corrected planned
+size of the chip is 24,000 cells at synthesis. No logic is added to reach
+the first estimate of 31,000.
 
 The wrappers sram_512x64, clock_gate, clock_invert, scan_mux, sync_cell and
 reset_sync hold every kit cell that the RTL names outside the pad ring.
@@ -201,11 +221,16 @@ Utilization is counted as standard cells and macros over the core inside the
 pad ring. At 56%, about 0.64 mm2 of cells after the clock tree and repair and
 1.651 mm2 of SRAM need a core of 4.09 mm2, a square of about 2,030 um. The
 die adds 70 um of seal-ring offset, 70 um of bond pad, 180 um of pad cell and
-about 40 um of core ring on each side, 2,750 um in all. The outline is fixed
-at RTL freeze from the measured areas of the first routed layout.
+about 40 um of core ring on each side, 2,750 um in all.
+
+The first layout on that die reached 57.24% at global route, 2.359 mm2 of
+cells and SRAM (run R1). The die is therefore 2,780 um, with a core of
+2,060 um (4.244 mm2), where the same layout stands at 55.4% at global route
+(run R2) and leaves room for hold repair and the detailed router. The
+outline is frozen at RTL freeze from the first routed layout.
 
 Each edge has at most 22 pads. After the 180 um corners and the seal-ring
-and bond-pad offsets, 2,110 um are left for them, a pitch of about 95 um for
+and bond-pad offsets, 2,140 um are left for them, a pitch of about 97 um for
 80 um wide pads, so the pad ring does not limit the die.
 
 5.2 Macros and bands
@@ -217,7 +242,8 @@ registers, address drivers and hold buffers. The SRAM pins lie on the bottom
 edge, so the upper row is placed R0 and the lower row MX. The south strip
 holds DAC B, the middle strip DAC A and the north strip the two pattern
 banks and the instruction SRAM, with one slot left for the sequencer. A
-vertical spine of about 200 um at the core's centre crosses the strips. It
+vertical spine of 280 um at the core's centre crosses the strips (200 um
+in the first plan left too few tracks for the hub's 4,000 cells). It
 carries the vertical buses, the FIFO read sides and, at its centre, the hub
 and the trigger decision. A band of about 150 um beside each strip holds that
 stream's bank mux, gain lanes, word packing and FIFO storage. The north band
