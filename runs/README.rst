@@ -1,0 +1,33 @@
+.. ===========================================================================
+.. README.rst : table of the runs that decided something
+.. ===========================================================================
+
+==========
+Run table
+==========
+
+Every run below was made with the flow of the named commit, at 4 or 8
+threads. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specified uncertainty, hold at the slow and fast corners. Figures at
+placement use ideal clocks. A dash marks a figure that the stage does not
+give. The records beside this file give each run's cause, fix and figures.
+
+=====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
+Run    Commit       Stage        WNS core     WNS sample    TNS       Hold (worst) Overflow    DRC    Area, utilization
+=====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
+S1     before       synthesis    -2.05 ns     +1.83 ns      -72.9 ns  --           --          --     23,951 cells
+       55462a2
+S2     before       synthesis    -0.76 ns     +2.98 ns      --        --           --          --     23,662 cells
+       55462a2
+S3     30a134e      synthesis    +0.26 ns     +1.88 ns      --        --           --          --     23,692 cells
+                                 (see rec.)
+R1     before       global       +0.60 ns     -20.78 ns     --        -1.14 ns     4,155       --     57.24 %
+       d421059      route
+R2     d421059      global       +0.63 ns     +1.51 ns      0.00 ns   +0.09 ns     3,805       --     55.44 %
+                    route
+=====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
+
+Records:
+
+* ``synthesis.rst``: runs S1 to S3, the gain lane's first stage.
+* ``first_layout.rst``: runs R1 and R2, the outline and the scan input path.
