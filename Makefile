@@ -146,6 +146,13 @@ $(RESULTS_DIR)/%.png: $(RESULTS_DIR)/%.odb $(FLOW_DIR)/stages/image.tcl
 
 images: $(RESULTS_DIR)/2_floorplan.png $(RESULTS_DIR)/3_place.png
 
+# The README's picture, generated from the last layout stage that has one
+README_STAGE  ?= 3_place
+
+readme-image: $(RESULTS_DIR)/$(README_STAGE).png
+	@mkdir -p doc/images
+	convert $< -resize 480x480 -strip doc/images/layout.png
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
