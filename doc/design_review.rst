@@ -20,34 +20,34 @@ The following table gives the findings of the first review.
 =====  ==================================================  ========  ====================================================  ==============================
 No.    Failing case                                        Severity  Fix                                                   Covered by
 =====  ==================================================  ========  ====================================================  ==============================
-R1     A trigger wait between two back-to-back segments    high      Every FIFO entry carries a tag (start, wait,          ``test=triggers``,
-       could not reach the hub, because the words of                 trigger source, length).                              ``test=review``
+R1     A trigger wait between two back-to-back segments    high      Every FIFO entry carries a tag (start, wait,          ``test=review``
+       could not reach the hub, because the words of                 trigger source, length).                              ``test=triggers``
        the second follow the first in the FIFO with
        nothing marking its start.
 R2     The sizing rule could pick a FIFO depth at which    high      The depth is chosen only among depths at which        ``test=workload``
        32-sample segments no longer chain without a gap.             32-sample segments chain without a gap.
-R3     With the FIFO full, an engine word waits in a       medium    Engines read only with room downstream, the SRAM     ``test=spi``
+R3     With the FIFO full, an engine word waits in a       medium    Engines read only with room downstream, the SRAM     ``test=traffic``
        DOUT register, and an SPI read of that bank                   and DOUT clocks are enabled by either access, and
        replaces it.                                                  SPI words go to a separate read-back register.
 R4     A free-running divider lets a divider-8 stream      medium    The decision restarts every divider phase.            ``test=dividers``
        start up to 7 clocks after a divider-1 stream.
-R5     The frame reset cleared the SPI holding registers   high      Holding registers and the request toggle are         ``test=spi_resets``
+R5     The frame reset cleared the SPI holding registers   high      Holding registers and the request toggle are         ``test=frames``
        before the core captured them, and a read cut                 cleared only by the chip reset. Each request
        short left a stale response.                                  carries a sequence bit that its response returns.
-R6     The SPI domain could not leave the chip reset       high      The SPI domain takes ``rst_n`` directly and leaves    ``test=spi_resets``
+R6     The SPI domain could not leave the chip reset       high      The SPI domain takes ``rst_n`` directly and leaves    ``test=chip_reset``
        without ``spi_sclk``, losing the first bits.                  it at once.
-R7     A stream reset of the sample domain alone left      high      One stream reset covers both domains and is           ``test=resets``
+R7     A stream reset of the sample domain alone left      high      One stream reset covers both domains and is           ``test=stream_reset``
        the engines pushing words that armed out of step.             released when both have released it. The settings
                                                                      are copied again before the hub may arm.
-R8     A core soft reset cleared the bridge that wrote     high      The stream reset leaves the register file and the    ``test=resets``
+R8     A core soft reset cleared the bridge that wrote     high      The stream reset leaves the register file and the    ``test=stream_reset``
        it, so the write repeated without end.                        bridge running, and its bit clears itself.
 R9     ``spi_cs_n`` (a scan input) and reset              medium    In test mode every asynchronous reset pin is driven   scan shift simulation
        synchronizers on a chain reset the design                     from ``rst_n`` alone.
        while shifting.
-R10    ``run`` falling and rising restarted the streams    medium    ``run`` low asserts the stream reset, the hub stops   ``test=resets``
+R10    ``run`` falling and rising restarted the streams    medium    ``run`` low asserts the stream reset, the hub stops   ``test=stream_reset``
        through separate pointer synchronizers, a cycle               all three streams on one edge, and a restart goes
        apart.                                                        through armed heads and one decision.
-R11    ``rst_n`` falling in the SRAM address hold window   medium    SRAM input flip-flops have no asynchronous reset,     ``test=spi_resets``
+R11    ``rst_n`` falling in the SRAM address hold window   medium    SRAM input flip-flops have no asynchronous reset,     ``test=frames``
        during an SPI write mixed the written address.                and the memory path is cleared by a reset
                                                                      synchronized on both edges.
 R12    The spine could not hold the gain lanes, FIFOs      high      Each stream's bank mux, gain lanes, packing and       first placement
@@ -76,18 +76,21 @@ S1     A first segment without a trigger wait starts on    high      Whenever th
        each stream as soon as its own words arrive, so               through the decision once all three heads are
        the pattern bus leads the DACs.                               armed. A segment without a wait only omits the
                                                                      trigger condition.
-S2     With different dividers the segment length has      high      One segment length, counted in sample clocks. Each    ``test=dividers``
+S2     With different dividers the segment length has      high      One segment length, counted in sample clocks. Each    ``test=review``
        no single meaning, and either a queue fills or a              engine fetches only the words that its divider
        stream idles.                                                 needs, and all three switch at that count.
-S3     The stream reset cleared the DOUT registers and     high      DOUT registers, their marks and ``mem_port`` are on   ``test=spi``
+S3     The stream reset cleared the DOUT registers and     high      DOUT registers, their marks and ``mem_port`` are on   ``test=review``
        the read-back path, so memory reads with ``run``              the chip reset only. The stream reset discards
        low returned nothing.                                         only the engines' own reads.
-S4     The SPI domain left the chip reset only after two   high      As R6, the SPI domain leaves the chip reset at once   ``test=spi_resets``
+S4     The SPI domain left the chip reset only after two   high      As R6, the SPI domain leaves the chip reset at once   ``test=chip_reset``
        clock edges inside the first frame, so its first              when ``rst_n`` rises.
        two command bits were lost.
-S5     ``rst_n`` released in mid-frame turned the rest     high      A flag set by ``rst_n`` blocks decoding until         ``test=spi_resets``
-       of the frame into a new command.                              ``spi_cs_n`` is high.
-S6     ``rst_n`` asserted just before a clock edge could   medium    The memory path is cleared by a reset synchronized    ``test=spi_resets``
+S5     ``rst_n`` released in mid-frame turned the rest     high      Two flags that only ``spi_cs_n`` clears mark a       ``test=frames``
+       of the frame into a new command.                              frame whose bit counter a reset has cleared, and
+                                                                     the rest of it is ignored. A reset that ends before
+                                                                     the frame's first clock edge leaves it whole, as
+                                                                     the interface specification states.
+S6     ``rst_n`` asserted just before a clock edge could   medium    The memory path is cleared by a reset synchronized    ``test=frames``
        clear the station that feeds the SRAM inputs in               on both edges, after the SRAM cycle in progress.
        part, with write enable still set.
 =====  ==================================================  ========  ====================================================  ==============================
