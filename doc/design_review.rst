@@ -26,12 +26,12 @@ R1     A trigger wait between two back-to-back segments    high      Every FIFO 
        nothing marking its start.
 R2     The sizing rule could pick a FIFO depth at which    high      The depth is chosen only among depths at which        ``test=workload``
        32-sample segments no longer chain without a gap.             32-sample segments chain without a gap.
-R3     With the FIFO full, an engine word waits in a       medium    Engines read only with room downstream, the SRAM     ``test=traffic``
+R3     With the FIFO full, an engine word waits in a       medium    Engines read only with room downstream, the SRAM      ``test=traffic``
        DOUT register, and an SPI read of that bank                   and DOUT clocks are enabled by either access, and
        replaces it.                                                  SPI words go to a separate read-back register.
 R4     A free-running divider lets a divider-8 stream      medium    The decision restarts every divider phase.            ``test=dividers``
        start up to 7 clocks after a divider-1 stream.
-R5     The frame reset cleared the SPI holding registers   high      Holding registers and the request toggle are         ``test=frames``
+R5     The frame reset cleared the SPI holding registers   high      Holding registers and the request toggle are          ``test=frames``
        before the core captured them, and a read cut                 cleared only by the chip reset. Each request
        short left a stale response.                                  carries a sequence bit that its response returns.
 R6     The SPI domain could not leave the chip reset       high      The SPI domain takes ``rst_n`` directly and leaves    ``test=chip_reset``
@@ -39,9 +39,9 @@ R6     The SPI domain could not leave the chip reset       high      The SPI dom
 R7     A stream reset of the sample domain alone left      high      One stream reset covers both domains and is           ``test=stream_reset``
        the engines pushing words that armed out of step.             released when both have released it. The settings
                                                                      are copied again before the hub may arm.
-R8     A core soft reset cleared the bridge that wrote     high      The stream reset leaves the register file and the    ``test=stream_reset``
+R8     A core soft reset cleared the bridge that wrote     high      The stream reset leaves the register file and the     ``test=stream_reset``
        it, so the write repeated without end.                        bridge running, and its bit clears itself.
-R9     ``spi_cs_n`` (a scan input) and reset              medium    In test mode every asynchronous reset pin is driven   scan shift simulation
+R9     ``spi_cs_n`` (a scan input) and reset               medium    In test mode every asynchronous reset pin is driven   scan shift simulation
        synchronizers on a chain reset the design                     from ``rst_n`` alone.
        while shifting.
 R10    ``run`` falling and rising restarted the streams    medium    ``run`` low asserts the stream reset, the hub stops   ``test=stream_reset``
@@ -85,7 +85,7 @@ S3     The stream reset cleared the DOUT registers and     high      DOUT regist
 S4     The SPI domain left the chip reset only after two   high      As R6, the SPI domain leaves the chip reset at once   ``test=chip_reset``
        clock edges inside the first frame, so its first              when ``rst_n`` rises.
        two command bits were lost.
-S5     ``rst_n`` released in mid-frame turned the rest     high      Two flags that only ``spi_cs_n`` clears mark a       ``test=frames``
+S5     ``rst_n`` released in mid-frame turned the rest     high      Two flags that only ``spi_cs_n`` clears mark a        ``test=frames``
        of the frame into a new command.                              frame whose bit counter a reset has cleared, and
                                                                      the rest of it is ignored. A reset that ends before
                                                                      the frame's first clock edge leaves it whole, as

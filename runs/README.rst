@@ -13,7 +13,7 @@ placement use ideal clocks. A dash marks a figure that the stage does not
 give. The records beside this file give each run's cause, fix and figures.
 
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
-Run    Commit       Stage        WNS core     WNS sample    TNS       Hold (worst) Overflow    DRC    Area, utilization
+Run    Commit       Stage        WNS core     WNS sample    TNS       Hold         Overflow    DRC    Area, utilization
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 S1     before       synthesis    -2.05 ns     +1.83 ns      -72.9 ns  --           --          --     23,951 cells
        55462a2
