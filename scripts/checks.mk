@@ -57,3 +57,51 @@ check-bus-plan-broken: $(MOVED_STATION)
 	  grep -E '^FAIL dac_a_stream' $(LOG_DIR)/check_bus_plan.log; \
 	  echo "PASS check_bus_plan refused the moved station"; \
 	else echo "FAIL check_bus_plan passed a station moved to the west edge"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Trigger latency on a netlist
+# -----------------------------------------------------------------------------
+
+# The testbench's trigger run on a layout netlist, with cell models made from
+# the kit's typical Liberty and zero delays. It prints the latency figure and
+# fails unless all three edges start on one sample clock.
+LATENCY_NETLIST ?= $(RESULTS_DIR)/3_place.v
+LATENCY_RUN     ?= latency
+LATENCY_DIR      = $(RESULTS_DIR)/$(LATENCY_RUN)
+KIT_REF         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS     := $(RESULTS_DIR)/models/cells_lib.v
+SIM_MODELS      := $(CELL_MODELS) tests/models/sg13g2_slgcp_1.v tests/models/pad_ring.v \
+                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_FILES     := tb/seq_model.sv tb/spi_master.sv tb/angelica_seq_tb.sv
+
+.PHONY: netlist-latency netlist-latency-broken
+
+$(CELL_MODELS):
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	  read_liberty -ignore_miss_func $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib; \
+	  write_verilog -noattr $@"
+
+netlist-latency: $(LATENCY_NETLIST) $(SIM_MODELS) $(BENCH_FILES)
+	@mkdir -p $(LATENCY_DIR)
+	verilator --binary --timing -j $(NUM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  --top-module angelica_seq_tb -Mdir $(LATENCY_DIR)/obj -DFUNCTIONAL \
+	  $(SIM_MODELS) $(LATENCY_NETLIST) $(BENCH_FILES) > $(LATENCY_DIR)/build.log 2>&1 \
+	  || { tail -20 $(LATENCY_DIR)/build.log; exit 1; }
+	$(LATENCY_DIR)/obj/Vangelica_seq_tb +test=triggers +seed=2 +period_ns=8.5106 > $(LATENCY_DIR)/run.log 2>&1; \
+	  grep -E '^(GROUP|FIGURE|BENCH)' $(LATENCY_DIR)/run.log; \
+	  grep -v '^- ' $(LATENCY_DIR)/run.log | tail -1 | grep -q '^BENCH PASS' || \
+	  { grep -m 5 'FAIL' $(LATENCY_DIR)/run.log; exit 1; }
+
+# The same simulation must fail on a netlist whose DAC B station bit holds
+netlist-latency-broken: $(LATENCY_NETLIST) tests/cases/hold_station.py
+	@mkdir -p $(RESULTS_DIR)/tests
+	python3 tests/cases/hold_station.py $(LATENCY_NETLIST) $(RESULTS_DIR)/tests/held_station.v
+	@if $(MAKE) --no-print-directory netlist-latency LATENCY_NETLIST=$(RESULTS_DIR)/tests/held_station.v \
+	    LATENCY_RUN=latency_broken > /dev/null 2>&1; then \
+	  echo "FAIL the netlist simulation passed a held station bit"; exit 1; \
+	else \
+	  grep -m 3 'FAIL' $(RESULTS_DIR)/latency_broken/run.log; \
+	  echo "PASS the netlist simulation refused the held station bit"; \
+	fi
