@@ -138,3 +138,43 @@ scan-sim-broken: $(SCAN_NETLIST) $(SCAN_FLOPS) tests/cases/break_chain.py
 	  grep -E '^(CHAIN|SCAN)' $(SCAN_SIM_DIR)/broken.log; \
 	  echo "PASS the scan shift simulation refused the cut chain"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Four-state check after reset
+# ----------------------------------------------------------------------------
+
+# tests/xcheck_tb.sv in four states, on the RTL and on a layout netlist, with
+# cell models made from the kit's Liberty. No output may be unknown after
+# reset, in an idle period and through an SPI read.
+XCHECK_NETLIST ?= $(RESULTS_DIR)/3_place.v
+XCHECK_RUN     ?= netlist
+XCHECK_DIR      = $(RESULTS_DIR)/xcheck
+XCHECK_MODELS   = $(RESULTS_DIR)/models/cells_lib.v tests/models/sg13g2_slgcp_1.v tests/models/pad_ring.v \
+                  -DFUNCTIONAL $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: xcheck xcheck-netlist xcheck-broken
+
+xcheck: $(RESULTS_DIR)/models/cells_lib.v tests/xcheck_tb.sv $(RTL_FILES)
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_MODELS) $(RTL_FILES) tests/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	$(SIM) sim -f $(XCHECK_DIR)/rtl.f --top xcheck_tb --seed 1 > $(XCHECK_DIR)/rtl.log 2>&1; status=$$?; \
+	  grep -E 'passed|XCHECK' $(XCHECK_DIR)/rtl.log | tail -3; exit $$status
+
+xcheck-netlist: $(RESULTS_DIR)/models/cells_lib.v tests/xcheck_tb.sv $(XCHECK_NETLIST)
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_MODELS) $(XCHECK_NETLIST) tests/xcheck_tb.sv > $(XCHECK_DIR)/$(XCHECK_RUN).f
+	$(SIM) sim -f $(XCHECK_DIR)/$(XCHECK_RUN).f --top xcheck_tb --seed 1 > $(XCHECK_DIR)/$(XCHECK_RUN).log 2>&1; status=$$?; \
+	  grep -E 'passed|XCHECK' $(XCHECK_DIR)/$(XCHECK_RUN).log | tail -3; exit $$status
+
+# The same check must fail on a netlist whose first ERRORS bit has no reset
+xcheck-broken: $(XCHECK_NETLIST) tests/cases/unreset_error.py
+	@mkdir -p $(RESULTS_DIR)/tests
+	python3 tests/cases/unreset_error.py $(XCHECK_NETLIST) $(RESULTS_DIR)/tests/unreset_error.v
+	@if $(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(RESULTS_DIR)/tests/unreset_error.v \
+	    XCHECK_RUN=broken > /dev/null 2>&1; then \
+	  echo "FAIL the four-state check passed an unreset ERRORS bit"; exit 1; \
+	else \
+	  grep -m 2 'XCHECK FAIL' $(RESULTS_DIR)/xcheck/broken.log; \
+	  echo "PASS the four-state check refused the unreset ERRORS bit"; \
+	fi
