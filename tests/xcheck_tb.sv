@@ -9,9 +9,9 @@ module xcheck_tb;
   logic        clk_core = 1'b0;
   logic        clk_sample = 1'b0;
   logic        spi_sclk = 1'b0;
-  logic        spi_cs_n = 1'b1;
+  logic        spi_cs_n = 1'b0;
   logic        spi_mosi = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        run = 1'b0;
   logic [3:0]  trig = 4'b0000;
   logic        test_mode = 1'b0;
@@ -37,7 +37,7 @@ module xcheck_tb;
   always #5.0 clk_sample = ~clk_sample;
 
   // Every output pin, as one vector
-  wire [53:0] outputs = {spi_miso, error, dac_a_data, dac_a_marker, dac_a_clk,
+  wire [50:0] outputs = {spi_miso, error, dac_a_data, dac_a_marker, dac_a_clk,
                          dac_b_data, dac_b_marker, dac_b_clk, pat_data, pat_clk};
 
   task automatic check_known(input string phase);
@@ -73,7 +73,13 @@ module xcheck_tb;
     #100;
   endtask
 
+  // rst_n and spi_cs_n take their levels with an edge at 1 ns, because a
+  // level held from time zero gives an event-driven simulation nothing to
+  // act on, where the chip's reset acts on the level.
   initial begin
+    #1;
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
     #200;
     rst_n = 1'b1;
     #100;
