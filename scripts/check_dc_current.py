@@ -1,0 +1,276 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_dc_current.py : supply grid currents against the LEF's DC limits
+# =============================================================================
+
+"""Holds every segment of the supply grid, from the sign-off current files,
+to the DC current limits of the technology LEF.
+
+Each line of a current file is one segment between two grid nodes with its
+current in amperes. A segment on one layer is a piece of wire: its width is
+the extent across the current of the widest supply shape of the net
+(special wire, via array, or pin of an SRAM, a pad cell or a bond pad on
+that net) that holds both nodes, and its limit is the layer's DCCURRENTDENSITY in
+mA per um times that width. A segment between two layers is a via: its
+current is summed over the via array that holds the node, and the limit is
+the cut layer's DCCURRENTDENSITY in mA per cut times the cuts of the array.
+A segment that no shape holds, a line that does not parse or a layer with
+no limit fails the check.
+"""
+
+import argparse
+import collections
+import csv
+import re
+import sys
+
+# -----------------------------------------------------------------------------
+# Technology limits
+# -----------------------------------------------------------------------------
+
+
+def read_limits(lef_path):
+    limits = {}
+    kinds = {}
+    cut_above = {}
+    layer = None
+    previous_routing = None
+    for line in open(lef_path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif layer and len(words) >= 2 and words[0] == "TYPE":
+            kinds[layer] = words[1].rstrip(";")
+            if kinds[layer] == "ROUTING":
+                previous_routing = layer
+            elif kinds[layer] == "CUT" and previous_routing:
+                cut_above[previous_routing] = layer
+        elif layer and len(words) >= 3 and words[0] == "DCCURRENTDENSITY" and words[1] == "AVERAGE":
+            limits[layer] = float(words[2].rstrip(";"))
+        elif layer and words[:1] == ["END"] and words[1:2] == [layer]:
+            layer = None
+    return limits, kinds, cut_above
+
+
+# -----------------------------------------------------------------------------
+# Supply shapes of the layout
+# -----------------------------------------------------------------------------
+
+
+def read_macro_pins(lef_paths):
+    """{macro: ((width, height), {pin: [(layer, x0, y0, x1, y1)]})} in um."""
+    macros = {}
+    for lef_path in lef_paths:
+        macro = pin = layer = None
+        for line in open(lef_path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                macros[macro] = [None, collections.defaultdict(list)]
+            elif macro and words[0] == "SIZE":
+                macros[macro][0] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "LAYER":
+                layer = words[1]
+            elif macro and pin and words[0] == "RECT":
+                macros[macro][1][pin].append((layer, *map(float, words[1:5])))
+            elif macro and pin and words[0] == "END" and words[1:2] == [pin]:
+                pin = None
+    return {name: (size, pins) for name, (size, pins) in macros.items() if pins}
+
+
+def orient(rect, orientation, width, height):
+    """A rectangle of a cell, in the placed cell's frame (DEF orientations)."""
+    layer, x0, y0, x1, y1 = rect
+    moves = {
+        "N":  lambda x, y: (x, y),
+        "S":  lambda x, y: (width - x, height - y),
+        "W":  lambda x, y: (height - y, x),
+        "E":  lambda x, y: (y, width - x),
+        "FN": lambda x, y: (width - x, y),
+        "FS": lambda x, y: (x, height - y),
+        "FW": lambda x, y: (y, x),
+        "FE": lambda x, y: (height - y, width - x),
+    }
+    if orientation not in moves:
+        raise ValueError(f"orientation {orientation} not handled")
+    (ax, ay), (bx, by) = moves[orientation](x0, y0), moves[orientation](x1, y1)
+    return layer, min(ax, bx), min(ay, by), max(ax, bx), max(ay, by)
+
+
+def read_def(def_path, macros):
+    """Shapes {(net, layer): [(x0, y0, x1, y1)]} and vias {(net, cut): [(box, cuts)]}."""
+    text = open(def_path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+    vias = {}
+    block = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+    for entry in re.finditer(r"- (\S+)(.*?);", block.group(1) if block else "", re.S):
+        name, body = entry.group(1), entry.group(2)
+        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", body)
+        cut = re.search(r"\+ CUTSIZE (\d+) (\d+)", body)
+        spacing = re.search(r"\+ CUTSPACING (\d+) (\d+)", body)
+        rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", body)
+        if not (layers and cut and spacing and rowcol):
+            sys.exit(f"check_dc_current: via {name} does not parse")
+        rows, cols = int(rowcol.group(1)), int(rowcol.group(2))
+        width = (cols * int(cut.group(1)) + (cols - 1) * int(spacing.group(1))) / scale
+        height = (rows * int(cut.group(2)) + (rows - 1) * int(spacing.group(2))) / scale
+        vias[name] = (layers.group(2), rows * cols, width, height, layers.group(1), layers.group(3))
+
+    shapes = collections.defaultdict(list)
+    via_boxes = collections.defaultdict(list)
+    block = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    instance_pins = {}
+    cell_pins = {}
+    for entry in re.finditer(r"^\s*- (\S+)(.*?);\s*$", block.group(1), re.S | re.M):
+        net, body = entry.group(1), entry.group(2)
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body.split("+")[0]):
+            if instance == "PIN":
+                continue
+            if instance == "*":
+                cell_pins[pin] = net
+            else:
+                instance_pins[(instance, pin)] = net
+        for wire in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+)(.*?)(?=NEW |\Z)", body, re.S):
+            layer, width, rest = wire.group(1), int(wire.group(2)) / scale, wire.group(3)
+            points = [(float(x) / scale if x != "*" else None, float(y) / scale if y != "*" else None)
+                      for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", rest)]
+            via_name = re.search(r"\)\s+(\S+)\s*$", rest.strip() + " ")
+            if via_name and via_name.group(1) in vias and len(points) == 1:
+                cut_layer, cuts, via_width, via_height, bottom, top = vias[via_name.group(1)]
+                x, y = points[0]
+                box = (x - via_width / 2, y - via_height / 2, x + via_width / 2, y + via_height / 2)
+                via_boxes[(net, cut_layer)].append((box, cuts))
+                # A stack of vias joins its middle layers through the metal
+                # that covers each array, which the grid models as wire.
+                shapes[(net, bottom)].append(box)
+                shapes[(net, top)].append(box)
+                continue
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                x1 = x0 if x1 is None else x1
+                y1 = y0 if y1 is None else y1
+                half = width / 2
+                if y0 == y1:
+                    shapes[(net, layer)].append((min(x0, x1), y0 - half, max(x0, x1), y0 + half))
+                else:
+                    shapes[(net, layer)].append((x0 - half, min(y0, y1), x0 + half, max(y0, y1)))
+
+    block = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    for entry in re.finditer(r"- (\S+) (\S+)(.*?);", block.group(1), re.S):
+        if entry.group(2) not in macros:
+            continue
+        size, pins = macros[entry.group(2)]
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry.group(3))
+        x, y, orientation = int(place.group(1)) / scale, int(place.group(2)) / scale, place.group(3)
+        for pin, rects in pins.items():
+            net = instance_pins.get((entry.group(1), pin)) or cell_pins.get(pin)
+            if net is None:
+                continue
+            for rect in rects:
+                layer, x0, y0, x1, y1 = orient(rect, orientation, *size)
+                shapes[(net, layer)].append((x + x0, y + y0, x + x1, y + y1))
+    return shapes, via_boxes
+
+
+# -----------------------------------------------------------------------------
+# Check
+# -----------------------------------------------------------------------------
+
+
+def holds(box, x, y, slack=0.002):
+    return box[0] - slack <= x <= box[2] + slack and box[1] - slack <= y <= box[3] + slack
+
+
+def check_net(net, current_file, shapes, via_boxes, limits, kinds, cut_above, report):
+    worst = {}
+    unmatched = []
+    via_current = collections.defaultdict(float)
+    rows = 0
+    with open(current_file) as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if not header or len(header) != 7 or "Current" not in header[6]:
+            sys.exit(f"check_dc_current: {current_file} has no header of seven columns")
+        for row in reader:
+            if len(row) != 7:
+                sys.exit(f"check_dc_current: {current_file} line {reader.line_num} does not parse")
+            layer0, x0, y0, layer1, x1, y1, amperes = row
+            x0, y0, x1, y1 = map(float, (x0, y0, x1, y1))
+            milliamperes = abs(float(amperes)) * 1000.0
+            rows += 1
+            if layer0 == layer1:
+                boxes = shapes.get((net, layer0), [])
+                across = (lambda box: box[3] - box[1]) if abs(x1 - x0) >= abs(y1 - y0) else (lambda box: box[2] - box[0])
+                widths = [across(box) for box in boxes if holds(box, x0, y0) and holds(box, x1, y1)]
+                if not widths:
+                    # A segment across two abutting shapes, such as a pad cell's
+                    # pin and its bond pad, takes the narrower of the two
+                    first = [across(box) for box in boxes if holds(box, x0, y0)]
+                    second = [across(box) for box in boxes if holds(box, x1, y1)]
+                    if first and second:
+                        widths = [min(max(first), max(second))]
+                if not widths:
+                    unmatched.append(f"{layer0} ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
+                    continue
+                if layer0 not in limits:
+                    sys.exit(f"check_dc_current: layer {layer0} has no DC limit in the LEF")
+                width = max(widths)
+                ratio = milliamperes / (limits[layer0] * width)
+                if ratio > worst.get(layer0, (0.0, ""))[0]:
+                    worst[layer0] = (ratio, f"{milliamperes:.3f} mA at ({x0:.1f}, {y0:.1f}), width {width:.2f} um")
+            else:
+                lower = layer0 if layer0 in cut_above and cut_above[layer0] else layer1
+                cut = cut_above.get(layer0) or cut_above.get(layer1)
+                candidates = [index for index, (box, cuts) in enumerate(via_boxes.get((net, cut), []))
+                              if holds(box, x0, y0)]
+                if not candidates:
+                    unmatched.append(f"{cut} ({x0:.3f}, {y0:.3f})")
+                    continue
+                via_current[(cut, candidates[0])] += milliamperes
+    for (cut, index), milliamperes in via_current.items():
+        box, cuts = via_boxes[(net, cut)][index]
+        if cut not in limits:
+            sys.exit(f"check_dc_current: cut layer {cut} has no DC limit in the LEF")
+        ratio = milliamperes / (limits[cut] * cuts)
+        if ratio > worst.get(cut, (0.0, ""))[0]:
+            worst[cut] = (ratio, f"{milliamperes:.3f} mA through {cuts} cuts at ({(box[0] + box[2]) / 2:.1f}, {(box[1] + box[3]) / 2:.1f})")
+    report.append((net, rows, worst, unmatched))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--macro-lef", action="append", required=True, help="LEF of the SRAM, the pad cells or the bond pad")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--current", action="append", required=True, help="NET=FILE, once for each supply net")
+    arguments = parser.parse_args()
+
+    limits, kinds, cut_above = read_limits(arguments.tech_lef)
+    macros = read_macro_pins(arguments.macro_lef)
+    shapes, via_boxes = read_def(arguments.def_path, macros)
+
+    report = []
+    for entry in arguments.current:
+        net, _, path = entry.partition("=")
+        check_net(net, path, shapes, via_boxes, limits, kinds, cut_above, report)
+
+    failures = 0
+    for net, rows, worst, unmatched in report:
+        print(f"net {net}: {rows} segments")
+        for layer, (ratio, where) in sorted(worst.items(), key=lambda item: -item[1][0]):
+            verdict = "PASS" if ratio <= 1.0 else "FAIL"
+            failures += verdict == "FAIL"
+            print(f"  {verdict} {layer:10s} {100.0 * ratio:7.2f} % of the DC limit, worst {where}")
+        if unmatched:
+            failures += 1
+            print(f"  FAIL {len(unmatched)} segments on no supply shape, first {unmatched[0]}")
+    print("FAIL check_dc_current" if failures else "PASS check_dc_current: every supply segment within its DC limit")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
