@@ -54,6 +54,18 @@ set_max_delay -ignore_clock_latency $spi_bound -from [get_clocks clk_core] -to [
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sclk]
 
+# No functional path joins spi_sclk and clk_sample. The one path between them
+# runs from spi_mosi, chain 4's scan input, into the scan data pin of that
+# chain's first flop in the sample domain. The flop's own mux lies inside the
+# cell, where the case analysis of scan_en cannot reach, so the path stays
+# timed in func mode. It carries data only in shift mode, so it keeps the
+# bound of one shift period and no hold check.
+set shift_bound 40.0
+set_max_delay -ignore_clock_latency $shift_bound -from [get_clocks spi_sclk] -to [get_clocks clk_sample]
+set_max_delay -ignore_clock_latency $shift_bound -from [get_clocks clk_sample] -to [get_clocks spi_sclk]
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk_sample]
+set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks spi_sclk]
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

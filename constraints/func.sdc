@@ -84,22 +84,4 @@ set_false_path -hold -from $asynchronous_inputs
 set_max_delay -ignore_clock_latency $fastest_period -to [get_ports error]
 set_false_path -hold -to [get_ports error]
 
-# ----------------------------------------------------------------------------
-# Scan inputs
-# ----------------------------------------------------------------------------
-
-# The scan inputs share trig, spi_mosi and spi_cs_n, and each reaches the
-# first flop of its chain on the scan data pin. With scan_en at 0 that pin is
-# never selected, but the flop's own mux is inside the cell, where case
-# analysis cannot reach, so the path from spi_mosi would be timed as a
-# spi_sclk to clk_sample path. These paths keep the bound of one shift
-# period, the mode in which they carry data, and no hold check. Before the
-# scan swap there is no scan data pin and nothing to bound.
-set scan_data_pins [get_pins -quiet -hierarchical */SCD]
-if {[llength $scan_data_pins] > 0} {
-  set scan_inputs [get_ports {trig[*] spi_mosi spi_cs_n}]
-  set_max_delay -ignore_clock_latency 40.0 -from $scan_inputs -to $scan_data_pins
-  set_false_path -hold -from $scan_inputs -to $scan_data_pins
-}
-
 source [file join [file dirname [info script]] common.sdc]
