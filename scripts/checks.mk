@@ -135,3 +135,24 @@ check-dc-current-broken: $(DC_DEF) $(DC_VDD) tests/cases/scale_current.py
 	else \
 	  grep -m 3 FAIL $(RESULTS_DIR)/tests/dc_broken.log; echo "PASS the DC current check refused the scaled currents"; \
 	fi
+
+# -----------------------------------------------------------------------------
+# Signal layers of the routed design
+# -----------------------------------------------------------------------------
+
+# TopMetal2 carries power only. The sign-off's own layer check also counts
+# the pad cells' and bond pads' pin metal, which every bonded pad has there,
+# so this check of the routed wires stands beside it.
+TOP_DEF ?= $(RESULTS_DIR)/6_final.def
+
+.PHONY: check-top-layer check-top-layer-broken
+
+check-top-layer: $(TOP_DEF) scripts/check_top_layer.py
+	python3 scripts/check_top_layer.py $(TOP_DEF) TopMetal1 TopMetal2
+
+check-top-layer-broken: $(TOP_DEF) tests/cases/lift_wire.py
+	@mkdir -p $(RESULTS_DIR)/tests
+	python3 tests/cases/lift_wire.py $(TOP_DEF) $(RESULTS_DIR)/tests/lifted_wire.def
+	@if python3 scripts/check_top_layer.py $(RESULTS_DIR)/tests/lifted_wire.def TopMetal1 TopMetal2; then \
+	  echo "FAIL the layer check passed a signal wire on TopMetal2"; exit 1; \
+	else echo "PASS the layer check refused the signal wire on TopMetal2"; fi
