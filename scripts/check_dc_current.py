@@ -181,6 +181,35 @@ def read_def(def_path, macros):
 # -----------------------------------------------------------------------------
 
 
+BUCKET = 20.0
+
+
+class ShapeIndex:
+    """Boxes of one net and layer, found by the buckets of a coarse grid."""
+
+    def __init__(self, boxes):
+        self.buckets = collections.defaultdict(list)
+        for box in boxes:
+            for ix in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
+                for iy in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
+                    self.buckets[(ix, iy)].append(box)
+
+    def near(self, x, y):
+        return self.buckets.get((int(x // BUCKET), int(y // BUCKET)), [])
+
+
+class ViaIndex(ShapeIndex):
+    """Via arrays (box, cuts) of one net and cut layer, by grid bucket."""
+
+    def __init__(self, entries):
+        self.buckets = collections.defaultdict(list)
+        for entry in entries:
+            box = entry[0]
+            for ix in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
+                for iy in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
+                    self.buckets[(ix, iy)].append(entry)
+
+
 def holds(box, x, y, slack=0.002):
     return box[0] - slack <= x <= box[2] + slack and box[1] - slack <= y <= box[3] + slack
 
@@ -203,7 +232,8 @@ def check_net(net, current_file, shapes, via_boxes, limits, kinds, cut_above, re
             milliamperes = abs(float(amperes)) * 1000.0
             rows += 1
             if layer0 == layer1:
-                boxes = shapes.get((net, layer0), [])
+                index = shapes.get((net, layer0))
+                boxes = index.near(x0, y0) + index.near(x1, y1) if index else []
                 across = (lambda box: box[3] - box[1]) if abs(x1 - x0) >= abs(y1 - y0) else (lambda box: box[2] - box[0])
                 widths = [across(box) for box in boxes if holds(box, x0, y0) and holds(box, x1, y1)]
                 if not widths:
@@ -225,14 +255,13 @@ def check_net(net, current_file, shapes, via_boxes, limits, kinds, cut_above, re
             else:
                 lower = layer0 if layer0 in cut_above and cut_above[layer0] else layer1
                 cut = cut_above.get(layer0) or cut_above.get(layer1)
-                candidates = [index for index, (box, cuts) in enumerate(via_boxes.get((net, cut), []))
-                              if holds(box, x0, y0)]
+                index = via_boxes.get((net, cut))
+                candidates = [entry for entry in (index.near(x0, y0) if index else []) if holds(entry[0], x0, y0)]
                 if not candidates:
                     unmatched.append(f"{cut} ({x0:.3f}, {y0:.3f})")
                     continue
                 via_current[(cut, candidates[0])] += milliamperes
-    for (cut, index), milliamperes in via_current.items():
-        box, cuts = via_boxes[(net, cut)][index]
+    for (cut, (box, cuts)), milliamperes in via_current.items():
         if cut not in limits:
             sys.exit(f"check_dc_current: cut layer {cut} has no DC limit in the LEF")
         ratio = milliamperes / (limits[cut] * cuts)
@@ -252,6 +281,8 @@ def main():
     limits, kinds, cut_above = read_limits(arguments.tech_lef)
     macros = read_macro_pins(arguments.macro_lef)
     shapes, via_boxes = read_def(arguments.def_path, macros)
+    shapes = {key: ShapeIndex(boxes) for key, boxes in shapes.items()}
+    via_boxes = {key: ViaIndex(entries) for key, entries in via_boxes.items()}
 
     report = []
     for entry in arguments.current:

@@ -118,7 +118,8 @@ DC_VDD       ?= $(SIGNOFF_OUT)/ir/VDD.current.csv
 DC_VSS       ?= $(SIGNOFF_OUT)/ir/VSS.current.csv
 DC_LEFS      := --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                 --macro-lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-                --macro-lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --macro-lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+                --macro-lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --macro-lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                --macro-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 .PHONY: check-dc-current check-dc-current-broken
 
