@@ -26,7 +26,7 @@ KLAYOUT       ?= klayout
 
 export DESIGN RESULTS_DIR PLATFORM_DIR FLOW_DIR SCAN_DIR NETLIST SDC_FILE NUM_THREADS
 
-.PHONY: synth floorplan place cts groute route final gds images ci-flow \
+.PHONY: synth floorplan place cts groute route final gds handoff images ci-flow \
         check-floorplan check-floorplan-flipped clean FORCE
 .DELETE_ON_ERROR:
 
@@ -127,13 +127,33 @@ $(RESULTS_DIR)/6_merged.gds: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_seal_ri
 	  -rd seal_file=$(RESULTS_DIR)/6_seal_ring.gds -rd out_file=$@ \
 	  > $(LOG_DIR)/6_merge.log 2>&1 || { tail -20 $(LOG_DIR)/6_merge.log; exit 1; }
 
-# Metal fill only. The kit's Activ and poly fill is left out for its run time
-# at this die size, so Activ density stays open.
+# The merge adds Activ and GatPoly filler of its own, clear of every cell, and
+# the kit's script adds the metal filler. The kit's Activ and poly step is
+# left out for its run time at this die size.
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_merged.gds
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
 	  > $(LOG_DIR)/6_fill.log 2>&1 || { tail -20 $(LOG_DIR)/6_fill.log; exit 1; }
 
 gds: $(RESULTS_DIR)/6_final.gds
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# GDS, abstract LEF, Liberty and SPEF of each corner, netlist and SDC
+HANDOFF_DIR   := $(RESULTS_DIR)/handoff
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/stages/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit \
+	  -log $(LOG_DIR)/handoff_$*.log $(FLOW_DIR)/stages/handoff.tcl > /dev/null \
+	  || { tail -20 $(LOG_DIR)/handoff_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+handoff: $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN)_fast.lib $(HANDOFF_DIR)/$(DESIGN).gds
 
 # -----------------------------------------------------------------------------
 # Pictures

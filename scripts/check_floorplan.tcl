@@ -331,7 +331,9 @@ set expected_bottom [[$tech findLayer $bottom_layer] getRoutingLevel]
 if {$block_top != $expected_top || $block_bottom != $expected_bottom} {
   fail routing_layers "the database routes on levels $block_bottom to $block_top, $expected_bottom to $expected_top expected"
 }
-foreach {layer share} {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
+# TopMetal1 keeps all its tracks, since it is the only upright layer over
+# the SRAMs
+foreach {layer share} {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.0} {
   if {![dict exists $layer_adjustments $layer] || [dict get $layer_adjustments $layer] != $share} {
     fail routing_layers "the adjustment of $layer is not $share"
   }

@@ -166,3 +166,12 @@ scheme = "qualified"
 from   = ["u_core.u_bridge.held_address", "u_core.u_bridge.held_data", "u_core.u_bridge.held_write", "u_core.u_bridge.held_bad",
           "u_core.u_bridge.response_word", "u_core.u_bridge.response_fault"]
 reason = "SPI requests and responses, held while their toggle crosses"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and take over an hour on this die;
+# they are left out as at a release of over 10,000 cells.
+[decks]
+extra_rules = false

@@ -75,6 +75,31 @@ connect_by_abutment
 place_bondpad -bond $bondpad_master u_pad_* -offset [list 5.0 [expr {-$bondpad_size}]]
 remove_io_rows
 
+# Signals keep to TopMetal1 and below, ports too, so each signal port moves
+# from the bond pad's TopMetal2 to its TopMetal1, which the pad also holds.
+set port_layer [[ord::get_db_tech] findLayer TopMetal1]
+set moved_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $port_layer {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+  incr moved_ports
+}
+puts "floorplan: $moved_ports signal ports on TopMetal1"
+
 # -----------------------------------------------------------------------------
 # SRAM strips
 # -----------------------------------------------------------------------------
@@ -85,13 +110,16 @@ set sram_height   [dbu [$sram_cell getHeight]]
 set strip_height  [expr {2 * $sram_height + $channel_height}]
 
 # The spine is centred, and what the core has beyond two SRAMs, the spine
-# and two edge bands is shared out as margins on either side.
+# and two edge bands is left as margins on either side. The spine's edges
+# are moved out onto the global router's gcell grid: a gcell cut by an SRAM
+# edge keeps only part of its tracks, and the wires that round the SRAM
+# corners into the bands need all of them.
 set core_width    [expr {$core_x1 - $core_x0}]
 set core_height   [expr {$core_y1 - $core_y0}]
-set side_margin   [expr {($core_width - 2 * $edge_band - 2 * $sram_width - $spine_width) / 2.0}]
-set west_x        [expr {$core_x0 + $edge_band + $side_margin}]
-set spine_x0      [expr {$west_x + $sram_width}]
-set spine_x1      [expr {$spine_x0 + $spine_width}]
+set core_centre   [expr {($core_x0 + $core_x1) / 2.0}]
+set spine_x0      [expr {floor(($core_centre - $spine_width / 2.0) / $gcell_size) * $gcell_size}]
+set spine_x1      [expr {ceil(($core_centre + $spine_width / 2.0) / $gcell_size) * $gcell_size}]
+set west_x        [expr {$spine_x0 - $sram_width}]
 set east_x        $spine_x1
 
 # Macros stand on whole sites and rows.
@@ -133,8 +161,10 @@ foreach inst [insts_of_master $sram_master] {
 # Placement regions
 # -----------------------------------------------------------------------------
 
-# Boxes as {x0 y0 x1 y1} in um. A stream's region is its strip's channel and
-# the band above the strip.
+# Boxes as {x0 y0 x1 y1} in um. Wires between a strip's channel and its band
+# can cross the upper SRAM row only on TopMetal1, so each unit keeps to one
+# side of it. The channel holds the DOUT registers and the bank mux, and the
+# band above the strip the gain lanes and the rest of the engine.
 proc channel_boxes {strip_name} {
   lassign [dict get $::strip_boxes $strip_name] lower_y0 lower_y1 upper_y0 upper_y1
   set west [list $::west_x $lower_y1 $::spine_x0 $upper_y0]
@@ -142,13 +172,30 @@ proc channel_boxes {strip_name} {
   return [list $west $east]
 }
 
-# The band above a strip, west and east of the spine.
+# A FIFO's region crosses the spine at its band's height and reaches as far
+# into the band on either side as makes up fifo_area. The stream keeps the
+# rest of the band, and the spine beside the strip stays free for the
+# buses that run down it and the buffers that they turn into the channel
+# with.
+proc fifo_reach {} {
+  return [expr {max(0.0, ($::fifo_area / $::stream_band - $::spine_width) / 2.0)}]
+}
+
+proc fifo_boxes {strip_name} {
+  lassign [dict get $::strip_boxes $strip_name] lower_y0 lower_y1 upper_y0 upper_y1
+  set reach [fifo_reach]
+  return [list [list [expr {$::spine_x0 - $reach}] $upper_y1 \
+                     [expr {$::spine_x1 + $reach}] [expr {$upper_y1 + $::stream_band}]]]
+}
+
 proc band_above {strip_name} {
   lassign [dict get $::strip_boxes $strip_name] lower_y0 lower_y1 upper_y0 upper_y1
-  set y1 [expr {$upper_y1 + $::stream_band}]
-  set x0 [expr {$::core_x0 + $::edge_band}]
-  set x1 [expr {$::core_x1 - $::edge_band}]
-  return [list [list $x0 $upper_y1 $::spine_x0 $y1] [list $::spine_x1 $upper_y1 $x1 $y1]]
+  set y1    [expr {$upper_y1 + $::stream_band}]
+  set reach [fifo_reach]
+  set x0    [expr {$::core_x0 + $::edge_band}]
+  set x1    [expr {$::core_x1 - $::edge_band}]
+  return [list [list $x0 $upper_y1 [expr {$::spine_x0 - $reach}] $y1] \
+               [list [expr {$::spine_x1 + $reach}] $upper_y1 $x1 $y1]]
 }
 
 lassign [dict get $strip_boxes north] north_lower_y0 north_lower_y1 north_upper_y0 north_upper_y1
@@ -158,8 +205,12 @@ set band_x0       [expr {$core_x0 + $edge_band}]
 set band_x1       [expr {$core_x1 - $edge_band}]
 
 # The north band holds the pattern logic west of the spine and the SPI slave
-# and register file east of it, below their pads.
+# and register file east of it, below their pads. The pattern FIFO takes as
+# much of the band west of the spine as makes up fifo_area. The spine there
+# stays free, since the SPI buses turn down into it from the east.
 set north_band_y0 $north_upper_y1
+set pattern_fifo_x0 [expr {$spine_x0 - $fifo_area / ($core_y1 - $north_band_y0)}]
+
 # Pads at the ends of the south edge face the core corners, which the south
 # band shares with the east and west bands: it takes their lower halves.
 set half_band     [expr {$core_y0 + $edge_band / 2.0}]
@@ -168,25 +219,95 @@ set region_boxes [dict create \
                    [list $band_x0 $half_band $band_x1 [expr {$core_y0 + $edge_band}]]] \
   edge_east  [list [list $band_x1 $half_band $core_x1 $core_y1]] \
   edge_west  [list [list $core_x0 $half_band $band_x0 $core_y1]] \
-  stream_b   [concat [channel_boxes dac_b] [band_above dac_b]] \
-  stream_a   [concat [channel_boxes dac_a] [band_above dac_a]] \
-  stream_p   [concat [lrange [channel_boxes north] 0 0] \
-                     [list [list $band_x0 $north_band_y0 $spine_x0 $core_y1]]] \
+  fifo_b     [fifo_boxes dac_b] \
+  fifo_a     [fifo_boxes dac_a] \
+  fifo_p     [list [list $pattern_fifo_x0 $north_band_y0 $spine_x0 $core_y1]] \
+  channel_b  [channel_boxes dac_b] \
+  channel_a  [channel_boxes dac_a] \
+  channel_p  [lrange [channel_boxes north] 0 0] \
+  stream_b   [band_above dac_b] \
+  stream_a   [band_above dac_a] \
+  stream_p   [list [list $band_x0 $north_band_y0 $pattern_fifo_x0 $core_y1]] \
   sequencer  [concat [lrange [channel_boxes north] 1 1] \
                      [list [list $east_x $north_lower_y0 [expr {$east_x + $sram_width}] $north_lower_y1]]] \
-  hub        [list [list $spine_x0 $dac_b_upper_y1 $spine_x1 [expr {$dac_a_upper_y1 + $stream_band}]]] \
+  hub        [list [list $spine_x0 [expr {$dac_b_upper_y1 + $stream_band}] $spine_x1 $dac_a_lower_y1]] \
   control    [list [list $spine_x1 $north_band_y0 $band_x1 $core_y1]]]
 
+# Synthesis merges each FIFO's read mux into the hub's realign registers,
+# so the realign goes with its FIFO, and only its head and handshakes reach
+# the hub, which stands in the spine between the two DAC FIFOs. A channel
+# region also takes the gates in front of its bank mux registers, which
+# synthesis names by their unit or by u_core alone. A cell joins the first
+# region that names it.
 set region_members {
   edge_south {u_core/u_edge_b/*}
   edge_east  {u_core/u_edge_a/*}
   edge_west  {u_core/u_edge_p/*}
-  stream_b   {u_core/u_wave_b/* u_core/u_fifo_b/*}
-  stream_a   {u_core/u_wave_a/* u_core/u_fifo_a/*}
-  stream_p   {u_core/u_pattern/* u_core/u_fifo_p/*}
+  fifo_b     {u_core/u_fifo_b/* u_core/u_hub/u_realign_b/*}
+  fifo_a     {u_core/u_fifo_a/* u_core/u_hub/u_realign_a/*}
+  fifo_p     {u_core/u_fifo_p/* u_core/u_hub/u_realign_p/*}
+  channel_b  {u_core/u_wave_b/gen_dout* u_core/u_wave_b/mux_word*}
+  channel_a  {u_core/u_wave_a/gen_dout* u_core/u_wave_a/mux_word*}
+  channel_p  {u_core/u_pattern/gen_dout* u_core/u_pattern/mux_word*}
+  stream_b   {u_core/u_wave_b/*}
+  stream_a   {u_core/u_wave_a/*}
+  stream_p   {u_core/u_pattern/*}
   sequencer  {u_core/u_seq/*}
   hub        {u_core/u_hub/*}
   control    {u_core/u_spi/* u_core/u_bridge/* u_core/u_regs/*}
+}
+set bank_mux_registers {
+  channel_b  u_core/u_wave_b/mux_word*
+  channel_a  u_core/u_wave_a/mux_word*
+  channel_p  u_core/u_pattern/mux_word*
+}
+
+# Gates in front of the D pins of the given registers, up to a number of
+# levels, whose names match one of the patterns.
+proc fanin_gates {registers patterns levels} {
+  set expressions {}
+  foreach pattern $patterns {
+    lappend expressions [path_regexp $pattern]
+  }
+  set found [dict create]
+  set pins {}
+  foreach register $registers {
+    lappend pins [$register findITerm D]
+  }
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach pin $pins {
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || ![$master isCore] || [dict exists $found [$inst getName]]} {
+        continue
+      }
+      set named 0
+      foreach expression $expressions {
+        if {[regexp -- $expression [$inst getName]]} {
+          set named 1
+        }
+      }
+      if {!$named} {
+        continue
+      }
+      dict set found [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend next $input
+        }
+      }
+    }
+    set pins $next
+  }
+  return [dict values $found]
 }
 
 set block [ord::get_db_block]
@@ -196,17 +317,115 @@ foreach {region_name patterns} $region_members {
     lassign $box x0 y0 x1 y1
     odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
   }
-  set count 0
+  set insts {}
   foreach pattern $patterns {
-    foreach inst [insts_matching $pattern] {
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      $region addInst $inst
-      incr count
+    lappend insts {*}[insts_matching $pattern]
+  }
+  if {[dict exists $bank_mux_registers $region_name]} {
+    set pattern [dict get $bank_mux_registers $region_name]
+    set unit [join [lrange [split $pattern /] 0 end-1] /]/*
+    lappend insts {*}[fanin_gates [insts_matching $pattern] [list $unit u_core/_*] 6]
+  }
+  set count 0
+  foreach inst $insts {
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
+      continue
     }
+    $region addInst $inst
+    incr count
   }
   puts "floorplan: region $region_name holds $count cells"
+}
+
+# -----------------------------------------------------------------------------
+# SPI write data
+# -----------------------------------------------------------------------------
+
+# The write data reaches A_DIN of all eleven SRAMs, and each bit's pins stand
+# at one x in every strip. Its buffer trees ran straight down these columns
+# over the SRAMs, on TopMetal1 alone. Each bit therefore gets a buffer in
+# each half of each channel, held at the spine end, which feeds that half's
+# pins along the channel, so that the trunk runs down the spine.
+proc place_on_row {inst x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[um $y] < [$box yMin] || [um $y] >= [$box yMax] || [um $x] < [$box xMin] || [um $x] >= [$box xMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] row_x row_y
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {$row_x + (([um $x] - $row_x) / $site) * $site}] $row_y
+    $inst setPlacementStatus FIRM
+    return
+  }
+  error "floorplan: no row at $x $y for [$inst getName]"
+}
+
+set din_buffer_cell sg13g2_buf_4
+set din_bits        64
+set din_columns     4
+set din_pitch       4.8
+set din_buffers     0
+set din_insts       {}
+foreach strip $macro_strips {
+  lassign $strip strip_name slots
+  lassign [dict get $strip_boxes $strip_name] lower_y0 lower_y1 upper_y0 upper_y1
+  set rows_y0 [expr {$lower_y1 + $macro_halo + $row_height}]
+  foreach side {west east} {
+    set srams {}
+    foreach slot $slots {
+      lassign $slot pattern slot_side row
+      if {$slot_side eq $side} {
+        lappend srams [[sram_matching $pattern] getName]
+      }
+    }
+    if {[llength $srams] == 0} {
+      continue
+    }
+    for {set bit 0} {$bit < $din_bits} {incr bit} {
+      set column [expr {$bit % $din_columns}]
+      set y [expr {$rows_y0 + ($bit / $din_columns) * $row_height}]
+      if {$side eq "west"} {
+        set x [expr {$spine_x0 - ($column + 1) * $din_pitch}]
+      } else {
+        set x [expr {$spine_x1 + $column * $din_pitch + $site_width}]
+      }
+      set pins {}
+      foreach sram $srams {
+        lappend pins [get_pins "$sram/A_DIN\\\[$bit\\\]"]
+      }
+      set buffer [insert_buffer -buffer_cell $din_buffer_cell -load_pins $pins \
+        -buffer_name din_${strip_name}_${side}_$bit -net_name din_${strip_name}_${side}_$bit]
+      set inst [$block findInst [get_name $buffer]]
+      place_on_row $inst $x $y
+      lappend din_insts $inst
+      incr din_buffers
+    }
+  }
+}
+puts "floorplan: $din_buffers write data buffers in the channels"
+
+# Synthesis shared each bit's eleven pins between its register and a
+# buffer, so that every bit ran down the spine twice. The channel buffers
+# leave the register six loads, and the splitting buffers go.
+set splitters [dict create]
+foreach inst $din_insts {
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    continue
+  }
+  set source [$driver getInst]
+  if {[string match sg13g2_buf_* [[$source getMaster] getName]] && $source ni $din_insts} {
+    dict set splitters [$source getName] 1
+  }
+}
+if {[dict size $splitters] > 0} {
+  remove_buffers {*}[dict keys $splitters]
+}
+puts "floorplan: [dict size $splitters] write data splitting buffers removed"
+foreach inst $din_insts {
+  set_dont_touch [get_cells [$inst getName]]
 }
 
 # -----------------------------------------------------------------------------

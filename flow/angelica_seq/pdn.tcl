@@ -52,7 +52,10 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $stra
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 10.0 -pitch 150.0 -offset 40.0 \
   -extend_to_core_ring
 
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Each rail meets a strap in a via stack through Metal2 to Metal5, which
+# would block the upright tracks under the whole strap. Two columns of cuts
+# carry the rail's current and leave most of them free.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # -----------------------------------------------------------------------------

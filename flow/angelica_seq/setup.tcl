@@ -107,16 +107,21 @@ set bondpad_master    bondpad_70x70
 # (191.34 um each) across a 100 um channel, so 482.68 um. Three strips and
 # three 150 um bands above a 70 um south band and a 20 um gap leave about
 # 190 um for the north band. Across the core, two SRAMs (1568.96 um) and two
-# edge bands leave 321 um, of which the spine takes 280 and the rest parts
-# the SRAMs from the edge bands. The edge units hold some 30 cells each, so
-# their bands stay narrow, and the spine is widened for the hub (about 4,000
-# cells) and the vertical buses, for which 200 um left too few tracks.
+# edge bands leave 321 um, of which the spine takes 280 (288 once its edges
+# lie on the gcell grid) and the rest parts the SRAMs from the edge bands.
+# The edge units hold some 30 cells each, so their bands stay narrow. The
+# spine carries the vertical buses, for which 200 um left too few tracks,
+# and the FIFOs cross it at their bands.
 set edge_band         70.0
 set edge_gap          20.0
 set spine_width       280.0
 set channel_height    100.0
 set stream_band       150.0
 set macro_halo        10.0
+
+# A FIFO with its realign holds about 65,000 um2 of cells, and its region
+# gets about twice that.
+set fifo_area         140000.0
 
 # Strips from south to north, each slot as {instance pattern, side, row}.
 # The upper row faces down (R0) and the lower row faces up (MX), so that the
@@ -142,15 +147,19 @@ set macro_strips {
 # Routing
 # -----------------------------------------------------------------------------
 
-# TopMetal2 carries power only.
+# TopMetal2 carries power only. A share of 0.05 or 0.15 held back on
+# TopMetal1 cut its global routing capacity by 41 %, not by the share, and
+# over the SRAMs it is the only upright layer, so it keeps all its tracks.
+# The global router's gcells are 15 Metal2 pitches wide.
 set signal_layers     Metal2-TopMetal1
+set gcell_size        7.2
 set clock_layers      Metal2-Metal5
 set layer_adjustments {
   Metal2    0.65
   Metal3    0.50
   Metal4    0.15
   Metal5    0.15
-  TopMetal1 0.15
+  TopMetal1 0.0
 }
 
 # -----------------------------------------------------------------------------
@@ -159,8 +168,12 @@ set layer_adjustments {
 
 set place_density     0.60
 set test_ports        {scan_en test_mode}
-set fill_cells        {sg13g2_fill_2 sg13g2_fill_1}
 set max_fanout        8
+
+# The wider fill cells carry the most dummy Activ and GatPoly (37 and 36 %
+# of their area, against 29 and 23 % in sg13g2_fill_2), which the density
+# rules need.
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Pin registers stand this far inside the core edge, DOUT registers this
 # far from the SRAM edge (halo and one row).

@@ -149,6 +149,9 @@ set members [open [file join $::env(RESULTS_DIR) scan_chains_flops.tsv] w]
 puts $summary [join {chain clock scan_in scan_out length} \t]
 puts $members [join {chain position instance} \t]
 
+set block        [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+
 foreach {chain clock scan_in in_pad scan_out mux_name} $scan_chains {
   set flops [dict get $chain_flops $chain]
   if {![llength $flops]} {
@@ -167,6 +170,18 @@ foreach {chain clock scan_in in_pad scan_out mux_name} $scan_chains {
   if {$previous eq "NULL"} {
     error "scan stitch: $in_pad drives no net"
   }
+
+  # Each scan input reaches its chain through one delay cell. The input pin
+  # is also a functional input whose hold budget starts at 0 ns, and the first
+  # flop of the chain can stand right beside the pad, which left chain 5's
+  # first flop 0.45 ns short of hold at the slow corner.
+  set delay [odb::dbInst_create $block $delay_master scan_in_delay_$chain]
+  set delayed [odb::dbNet_create $block scan_in_delayed_$chain]
+  [$delay findITerm A] connect $previous
+  [$delay findITerm X] connect $delayed
+  $delay setLocation {*}[[lindex $flops 0] getLocation]
+  $delay setPlacementStatus PLACED
+  set previous $delayed
   set position 0
   foreach flop $flops {
     set data_in [$flop findITerm SCD]
@@ -197,3 +212,6 @@ foreach {chain clock scan_in in_pad scan_out mux_name} $scan_chains {
 
 close $summary
 close $members
+
+# The delay cells take their supplies from the floorplan's connection rules
+global_connect

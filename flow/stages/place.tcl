@@ -47,8 +47,17 @@ if {[source_if_present [flow_env SCAN_DIR]/stitch.tcl]} {
 # Congestion estimate
 # -----------------------------------------------------------------------------
 
+# Global route writes its report only where an edge overflows, so an old
+# report goes first and an empty one is written when none comes.
+set congestion_report [report_path 3_place_congestion.rpt]
+file delete -force $congestion_report
 estimate_parasitics -placement
-global_route -allow_congestion -congestion_report_file [report_path 3_place_congestion.rpt]
+global_route -allow_congestion -congestion_report_file $congestion_report
+if {![file exists $congestion_report]} {
+  set out [open $congestion_report w]
+  puts $out "global route: no gcell edge over its adjusted capacity"
+  close $out
+}
 
 # -----------------------------------------------------------------------------
 # Repair and legalization
@@ -70,5 +79,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_design_area
 report_stage_timing 3_place slow
-report_stage_figures 3_place slow [report_path 3_place_congestion.rpt]
+report_stage_figures 3_place slow $congestion_report
 save_stage 3_place
