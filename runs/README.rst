@@ -25,9 +25,12 @@ R1     before       global       +0.60 ns     -20.78 ns     --        -1.14 ns  
        d421059      route
 R2     d421059      global       +0.63 ns     +1.51 ns      0.00 ns   +0.09 ns     3,805       --     55.44 %
                     route
+R3     0f8e395      detailed     +0.74 ns     +3.22 ns      0.00 ns   +0.04 ns     0           0      55.65 %
+                    route
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
 
 * ``synthesis.rst``: runs S1 to S3, the gain lane's first stage.
 * ``first_layout.rst``: runs R1 and R2, the outline and the scan input path.
+* ``routing.rst``: run R3, global route without overflow and detailed route.
