@@ -24,7 +24,7 @@ buses connect.
 ==========================  ========================  ====================================
 Area                        x                         y
 ==========================  ========================  ====================================
-Spine                       1,250 to 1,530            core height
+Spine                       1,246 to 1,534            core height
 Hub (trigger, realignment)  spine, about 1,470        about 1,450 (middle strip channel)
 East edge band (DAC A)      2,350 to 2,420            pads from south to north
 South edge band (DAC B)     core width                360 to 430
@@ -38,30 +38,30 @@ North band                  core width                above the north strip
 The following table gives each long bus, its planned route and layers, and
 its station. The positions are the centres of each register group in the
 placed design, as the bus plan check prints them for the run named in the
-run table (runs/, run R2).
+run table (runs/, run R3).
 
 ================  =====  =========================================  ===================  =====================================
 Bus               Bits   Route and layers                           Station              Placed (source, station, sink)
 ================  =====  =========================================  ===================  =====================================
-DAC A stream      15     hub east along the middle strip channel,   ``u_edge_a``         1472,1455; 2368,1440; 2398,1406
+DAC A stream      15     hub east along the middle strip channel,   ``u_edge_a``         1448,1666; 2362,1617; 2397,1406
                          Metal5 over the SRAMs                      station registers
-DAC B stream      15     hub down the spine, Metal4 and TopMetal1   ``u_edge_b``         1382,988; 1415,403; 1395,370
+DAC B stream      15     hub down the spine, Metal4 and TopMetal1   ``u_edge_b``         1354,1033; 1410,390; 1397,371
                          across the south strip                     station registers
-Pattern stream    16     hub west along the north strip, Metal5     ``u_edge_p``         1317,1507; 394,1452; 361,1379
+Pattern stream    16     hub west along the north strip, Metal5     ``u_edge_p``         889,2262; 397,2157; 361,1379
                                                                     station registers
-Descriptors A     29     sequencer (north band) down the spine,     ``u_seq`` station    1782,1939; 2034,1786; 2004,1635
+Descriptors A     29     sequencer (north band) down the spine,     ``u_seq`` station    1735,1903; 2109,1760; 1925,1709
                          Metal5 into the DAC A band
-Descriptors B     29     sequencer down the spine, TopMetal1        ``u_seq`` station    1782,1939; 2042,1748; 2018,1048
+Descriptors B     29     sequencer down the spine, TopMetal1        ``u_seq`` station    1735,1903; 2092,1739; 1926,1052
                          over the middle strip
-Descriptors P     28     sequencer west along the north band        ``u_seq`` station    1782,1939; 1591,1931; 974,2250
-Gain A            24     stream control to the DAC A band           engine settings      1410,2092; 998,1680; 798,1586
+Descriptors P     28     sequencer west along the north band        ``u_seq`` station    1735,1903; 1617,1933; 556,2248
+Gain A            24     stream control to the DAC A band           engine settings      1443,2001; 833,1628; 1282,1599
                                                                     station
-Gain B            24     stream control down the spine              engine settings      1405,1973; 939,1058; 799,959
+Gain B            24     stream control down the spine              engine settings      1494,1961; 1731,979; 1135,970
                                                                     station
-SPI write data    64     memory port (north band) to all eleven     ``u_mem`` station    1624,2280; 1793,2112; 891,1104
+SPI write data    64     memory port (north band) to all eleven     ``u_mem`` station    1625,2288; 1496,2224; 890,1104
                          SRAMs, TopMetal1 down the spine, Metal5
                          across each strip
-SPI read-back     65     DOUT registers of every group to the       ``u_mem`` read       1281,1199; 1343,1925; 1374,2056
+SPI read-back     65     DOUT registers of every group to the       ``u_mem`` read       1274,1199; 1457,1934; 1469,2011
                          memory port                                station
 Trigger syncs     4      north pads to the hub, down the spine      none                 --
 ================  =====  =========================================  ===================  =====================================
@@ -74,16 +74,16 @@ in the placed design:
 
 * The stream stations stand next to their output registers, not midway.
   The placer keeps the long hop between the hub and the station, which is
-  about 900 um for DAC A and the pattern bus and meets the sample clock with
-  more than 1.3 ns to spare at global route.
+  up to 964 um (DAC A), and the sample clock is met with 3.2 ns to spare
+  after detailed routing (run R3).
 * The output registers stand 64 um (south) to 89 um (east) from their pads,
   not within 50 um, because the 40 um core ring lies between the core and
   the pad cells.
-* The descriptor B station registers spread over 288 um, wider than the
-  bus plan check allows. This stands as a listed miss until the station is
-  placed by the floorplan.
-* The spine is 280 um wide, not 200 um, because the hub holds about 4,000
-  cells and the first placements at 200 um overflowed.
+* The descriptor A and B station registers spread over 381 um and 458 um,
+  wider than the bus plan check allows (run R3). This stands as a listed
+  miss until the floorplan places the stations.
+* The spine is 288 um wide, not 200 um, because the first placements at
+  200 um overflowed; its edges lie on the global router's grid.
 
 4. Check
 ========
