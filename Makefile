@@ -26,7 +26,7 @@ KLAYOUT       ?= klayout
 
 export DESIGN RESULTS_DIR PLATFORM_DIR FLOW_DIR SCAN_DIR NETLIST SDC_FILE NUM_THREADS
 
-.PHONY: synth floorplan place cts groute route final gds handoff images ci-flow \
+.PHONY: synth floorplan place cts groute route eco final gds handoff images ci-flow \
         check-floorplan check-floorplan-flipped clean FORCE
 .DELETE_ON_ERROR:
 
@@ -46,7 +46,8 @@ CTS_IN        := $(RESULTS_DIR)/3_place.odb $(SDC_FILE) $(SETUP) \
                  $(DESIGN_DIR)/clock.tcl $(FLOW_DIR)/stages/cts.tcl
 GROUTE_IN     := $(RESULTS_DIR)/4_cts.odb $(SDC_FILE) $(SETUP) $(FLOW_DIR)/stages/groute.tcl
 ROUTE_IN      := $(RESULTS_DIR)/5_1_groute.odb $(SDC_FILE) $(SETUP) $(FLOW_DIR)/stages/route.tcl
-FINAL_IN      := $(RESULTS_DIR)/5_route.odb $(SDC_FILE) $(SETUP) $(FLOW_DIR)/stages/final.tcl
+ECO_IN        := $(RESULTS_DIR)/5_route.odb $(SDC_FILE) $(SETUP) $(DESIGN_DIR)/eco.tcl $(FLOW_DIR)/stages/eco.tcl
+FINAL_IN      := $(RESULTS_DIR)/5_2_eco.odb $(SDC_FILE) $(SETUP) $(FLOW_DIR)/stages/final.tcl
 
 # A stage reruns when the sha256 of its inputs changes. The stamp is rewritten
 # only then, so a new date alone leaves the stage as it is.
@@ -62,6 +63,7 @@ $(RESULTS_DIR)/3_place.stamp:     $(PLACE_IN) FORCE     ; $(write_stamp)
 $(RESULTS_DIR)/4_cts.stamp:       $(CTS_IN) FORCE       ; $(write_stamp)
 $(RESULTS_DIR)/5_1_groute.stamp:  $(GROUTE_IN) FORCE    ; $(write_stamp)
 $(RESULTS_DIR)/5_route.stamp:     $(ROUTE_IN) FORCE     ; $(write_stamp)
+$(RESULTS_DIR)/5_2_eco.stamp:    $(ECO_IN) FORCE       ; $(write_stamp)
 $(RESULTS_DIR)/6_final.stamp:     $(FINAL_IN) FORCE     ; $(write_stamp)
 
 # -----------------------------------------------------------------------------
@@ -94,6 +96,9 @@ $(RESULTS_DIR)/5_1_groute.odb: $(RESULTS_DIR)/5_1_groute.stamp
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.stamp
 	$(call run_stage,5_route,route)
 
+$(RESULTS_DIR)/5_2_eco.odb: $(RESULTS_DIR)/5_2_eco.stamp
+	$(call run_stage,5_2_eco,eco)
+
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.stamp
 	$(call run_stage,6_final,final)
 
@@ -103,6 +108,7 @@ place:     $(RESULTS_DIR)/3_place.odb
 cts:       $(RESULTS_DIR)/4_cts.odb
 groute:    $(RESULTS_DIR)/5_1_groute.odb
 route:     $(RESULTS_DIR)/5_route.odb
+eco:       $(RESULTS_DIR)/5_2_eco.odb
 final:     $(RESULTS_DIR)/6_final.odb
 
 # -----------------------------------------------------------------------------

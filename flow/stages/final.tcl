@@ -8,7 +8,7 @@ source $flow_dir/lib/query.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/[flow_env DESIGN]/setup.tcl
 
-open_stage 5_route 1
+open_stage 5_2_eco 1
 source_hook final
 
 check_placement -verbose
