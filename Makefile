@@ -26,7 +26,7 @@ KLAYOUT       ?= klayout
 
 export DESIGN RESULTS_DIR PLATFORM_DIR FLOW_DIR SCAN_DIR NETLIST SDC_FILE NUM_THREADS
 
-.PHONY: synth floorplan place cts groute route eco final gds handoff images ci-flow \
+.PHONY: synth floorplan place cts groute route eco final gds handoff pad-list readme-image images ci-flow \
         check-floorplan check-floorplan-flipped clean FORCE
 .DELETE_ON_ERROR:
 
@@ -175,6 +175,10 @@ images: $(RESULTS_DIR)/2_floorplan.png $(RESULTS_DIR)/3_place.png
 # The README's picture, generated from the last layout stage that has one
 README_STAGE  ?= 3_place
 
+# The pad list and bonding table, generated from the final DEF
+pad-list: $(RESULTS_DIR)/6_final.def scripts/pad_list.py
+	python3 scripts/pad_list.py $< doc/pad_list.rst
+
 readme-image: $(RESULTS_DIR)/$(README_STAGE).png
 	@mkdir -p doc/images
 	convert $< -resize 480x480 -strip doc/images/layout.png
@@ -208,6 +212,31 @@ check-floorplan-flipped: $(FLIPPED_DB)
 	fi
 
 include scripts/checks.mk
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Every result from the committed files to GDS and the hand-off views, the
+# sign-off command on them, and the project's own checks of the final
+# layout. Each part runs, and the target fails if any part failed.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check-top-layer-broken \
+              check-bus-plan check-bus-plan-broken scan-sim scan-sim-broken xcheck xcheck-netlist \
+              xcheck-broken netlist-latency netlist-latency-broken
+
+.PHONY: signoff
+
+signoff: gds handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check LATENCY_NETLIST=$(RESULTS_DIR)/6_final.v \
+	    XCHECK_NETLIST=$(RESULTS_DIR)/6_final.v SCAN_NETLIST=$(RESULTS_DIR)/6_final.v \
+	    BUS_PLAN_DB=$(RESULTS_DIR)/6_final.odb || status=1; \
+	done; \
+	exit $$status
 
 ci-flow: place check-floorplan check-ci-flow
 

@@ -26,7 +26,9 @@ West    0               2
 ======  ==============  ==================
 
 Every supply pad must be bonded. The core supply has no internal
-regulator, and the west side of the core is fed through the core ring.
+regulator, and the west side of the core is fed through the core ring. The
+pad list gives each package pin with its pad and the position of its bond
+pad on the die.
 
 2. Clocks
 =========
