@@ -90,7 +90,10 @@ asynchronous reset. Their valid bits are cleared by a copy of ``rst_n`` that
 is synchronized on both edges, so that an SRAM cycle in progress is finished
 before a chip reset takes effect. The SRAM needs about 1.0 ns of hold on
 ``A_DIN`` and 0.9 ns on ``A_ADDR`` at the slow corner against about 0.4 ns of
-flip-flop clock-to-output, so the layout adds hold buffers at these pins.
+flip-flop clock-to-output. The first placement showed the hold buffers to
+fit in the channels, so the layout repairs hold at these pins with buffers
+after the clock tree (to a margin of 0.1 ns) and again on the routed
+database (0.15 ns), and no input flip-flop moves to the falling edge.
 
 3. Clocks, resets and crossings
 ===============================

@@ -27,6 +27,7 @@ R2     d421059      global       +0.63 ns     +1.51 ns      0.00 ns   +0.09 ns  
                     route
 R3     0f8e395      detailed     +0.74 ns     +3.22 ns      0.00 ns   +0.04 ns     0           0      55.65 %
                     route
+R4     6f1744d      ECO          +0.74 ns     +3.22 ns      0.00 ns   +0.11 ns     0           0      55.91 %
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -34,3 +35,4 @@ Records:
 * ``synthesis.rst``: runs S1 to S3, the gain lane's first stage.
 * ``first_layout.rst``: runs R1 and R2, the outline and the scan input path.
 * ``routing.rst``: run R3, global route without overflow and detailed route.
+* ``eco.rst``: run R4, slew and hold repaired on the routed database.
