@@ -50,17 +50,17 @@ R10    ``run`` falling and rising restarted the streams    medium    ``run`` low
 R11    ``rst_n`` falling in the SRAM address hold window   medium    SRAM input flip-flops have no asynchronous reset,     ``test=frames``
        during an SPI write mixed the written address.                and the memory path is cleared by a reset
                                                                      synchronized on both edges.
-R12    The spine could not hold the gain lanes, FIFOs      high      Each stream's bank mux, gain lanes, packing and       first placement
+R12    The spine could not hold the gain lanes, FIFOs      high      Each stream's bank mux, gain lanes, packing and       runs R2 and R3
        and hub at the planned utilization.                           FIFO storage sit in a band beside its strip. The
                                                                      spine keeps the hub and the vertical buses.
-R13    The plan's layer directions were the reverse of     medium    TopMetal2 straps horizontal, TopMetal1 straps         bus plan check
+R13    The plan's layer directions were the reverse of     medium    TopMetal2 straps horizontal, TopMetal1 straps         ``make check-bus-plan``
        the kit's.                                                    vertical, buses on Metal4 and TopMetal1 vertically,
                                                                      on Metal5 horizontally.
-R14    The planned outline ended above 56%                 medium    The outline is set at freeze from the measured        utilization check
+R14    The planned outline ended above 56%                 medium    The outline is set at freeze from the measured        ``make check-floorplan``
        utilization.                                                  areas of the first routed layout.
-R15    The unit estimates did not reach 31,000 cells.      medium    Counted at the first synthesis. The depth rule of     first synthesis
+R15    The unit estimates did not reach 31,000 cells.      medium    Counted at the first synthesis. The depth rule of     run S1
                                                                      R2 applies and the plan states the corrected size.
-R16    Hold at the SRAM inputs was not budgeted.           medium    Hold buffers at the SRAM input pins, repaired after   timing after the clock tree
+R16    Hold at the SRAM inputs was not budgeted.           medium    Hold buffers at the SRAM input pins, repaired after   sign-off hold, run R4
                                                                      the clock tree at both corners.
 =====  ==================================================  ========  ====================================================  ==============================
 
