@@ -46,18 +46,6 @@ END_CAP = 180
 CELL_MARGIN = 1500
 SEAL_MARGIN = 2000
 
-# Metal2 to Metal5 filler, in nm. The kit's metal fill alone left 800 um
-# windows that the SRAMs mostly cover at 21 to 25 % (MxFil.h asks 25 %),
-# so denser tiles go in first and the kit's fill takes what they leave.
-# They keep 0.42 um from the layer's own metal, like the kit's fill, and
-# stay off the SRAMs and the pad ring, whose metal is not read here.
-METAL_LAYERS = [(10, 0), (30, 0), (50, 0), (67, 0)]
-METAL_FILLER = 22
-METAL_TILE = 2000
-METAL_PITCH = 2800
-METAL_SPACE = 420
-BLOCK_MARGIN = 1000
-BLOCKS = re.compile(r"RM_IHPSG13_.*|sg13g2_IOPad.*|sg13g2_Corner|sg13g2_Filler\d+|bondpad_.*")
 
 
 def feol_fill(layout, top, seal_cell):
@@ -94,31 +82,6 @@ def tile_grid(area, tile, pitch):
         for y in range(area.bottom, area.top - tile, pitch):
             grid.insert(pya.Box(x, y, x + tile, y + tile))
     return grid
-
-
-def metal_fill(layout, top, seal_cell):
-    """Adds Metal2 to Metal5 filler to the top cell, clear of the blocks."""
-    blocks = pya.Region()
-    block_cells = []
-    for inst in top.each_inst():
-        if BLOCKS.fullmatch(layout.cell(inst.cell_index).name):
-            blocks.insert(inst.bbox())
-            block_cells.append(inst.cell_index)
-    blocks.merge()
-    blocks.size(BLOCK_MARGIN)
-
-    seal = pya.Region(seal_cell.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
-    frame = seal.merged().holes().sized(-SEAL_MARGIN) - blocks
-    grid = tile_grid(frame.bbox(), METAL_TILE, METAL_PITCH)
-
-    um2 = layout.dbu * layout.dbu
-    for number, datatype in METAL_LAYERS:
-        shapes = pya.RecursiveShapeIterator(layout, top, layout.layer(number, datatype))
-        shapes.unselect_cells(sorted(set(block_cells)))
-        metal = pya.Region(shapes)
-        tiles = grid.inside(frame - metal.sized(METAL_SPACE))
-        top.shapes(layout.layer(number, METAL_FILLER)).insert(tiles)
-        print(f"gds: Metal {number}/{METAL_FILLER} filler {tiles.area() * um2 / 1e6:.3f} mm2")
 
 
 def main():
@@ -181,7 +144,6 @@ def main():
     # Filler for the density rules, placed before the seal ring joins the
     # top cell; the kit's fill script adds its metal filler later.
     feol_fill(result, result_top, seal_tops[0])
-    metal_fill(result, result_top, seal_tops[0])
     result_top.insert(pya.CellInstArray(seal_tops[0].cell_index(), pya.Trans()))
 
     result.write(out_file)  # noqa: F821
