@@ -52,6 +52,31 @@ def read_limits(lef_path):
     return limits, kinds, cut_above
 
 
+def read_lef_vias(lef_path, kinds):
+    """{via: (cut layer, cuts, width, height, bottom, top)} of the LEF's fixed vias, in um."""
+    vias = {}
+    name = layer = None
+    rects = collections.defaultdict(list)
+    for line in open(lef_path):
+        words = line.replace(";", " ").split()
+        if len(words) >= 2 and words[0].upper() == "VIA" and words[1] != "RULE":
+            name, layer, rects = words[1], None, collections.defaultdict(list)
+        elif name and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif name and layer and words[:1] == ["RECT"]:
+            rects[layer].append(tuple(map(float, words[1:5])))
+        elif name and words[:1] == ["END"] and words[1:2] == [name]:
+            cuts = [layer for layer in rects if kinds.get(layer) == "CUT"]
+            metals = [layer for layer in rects if kinds.get(layer) == "ROUTING"]
+            if len(cuts) == 1 and len(metals) == 2:
+                boxes = rects[cuts[0]]
+                width = max(box[2] for box in boxes) - min(box[0] for box in boxes)
+                height = max(box[3] for box in boxes) - min(box[1] for box in boxes)
+                vias[name] = (cuts[0], len(boxes), width, height, metals[0], metals[1])
+            name = None
+    return vias
+
+
 # -----------------------------------------------------------------------------
 # Supply shapes of the layout
 # -----------------------------------------------------------------------------
@@ -101,12 +126,12 @@ def orient(rect, orientation, width, height):
     return layer, min(ax, bx), min(ay, by), max(ax, bx), max(ay, by)
 
 
-def read_def(def_path, macros):
+def read_def(def_path, macros, lef_vias):
     """Shapes {(net, layer): [(x0, y0, x1, y1)]} and vias {(net, cut): [(box, cuts)]}."""
     text = open(def_path).read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 
-    vias = {}
+    vias = dict(lef_vias)
     block = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
     for entry in re.finditer(r"- (\S+)(.*?);", block.group(1) if block else "", re.S):
         name, body = entry.group(1), entry.group(2)
@@ -182,6 +207,7 @@ def read_def(def_path, macros):
 
 
 BUCKET = 20.0
+VIA_REACH = 3.0
 
 
 class ShapeIndex:
@@ -256,7 +282,15 @@ def check_net(net, current_file, shapes, via_boxes, limits, kinds, cut_above, re
                 lower = layer0 if layer0 in cut_above and cut_above[layer0] else layer1
                 cut = cut_above.get(layer0) or cut_above.get(layer1)
                 index = via_boxes.get((net, cut))
+                # The grid may join a via to a node of the wire beside it, so
+                # either end of the segment may lie on the array
                 candidates = [entry for entry in (index.near(x0, y0) if index else []) if holds(entry[0], x0, y0)]
+                candidates += [entry for entry in (index.near(x1, y1) if index else []) if holds(entry[0], x1, y1)]
+                if not candidates and index:
+                    # A few segments join a node a strap's width away from
+                    # the array, which then takes them
+                    candidates = [entry for entry in index.near(x1, y1) + index.near(x0, y0)
+                                  if holds(entry[0], x1, y1, VIA_REACH) or holds(entry[0], x0, y0, VIA_REACH)]
                 if not candidates:
                     unmatched.append(f"{cut} ({x0:.3f}, {y0:.3f})")
                     continue
@@ -280,7 +314,7 @@ def main():
 
     limits, kinds, cut_above = read_limits(arguments.tech_lef)
     macros = read_macro_pins(arguments.macro_lef)
-    shapes, via_boxes = read_def(arguments.def_path, macros)
+    shapes, via_boxes = read_def(arguments.def_path, macros, read_lef_vias(arguments.tech_lef, kinds))
     shapes = {key: ShapeIndex(boxes) for key, boxes in shapes.items()}
     via_boxes = {key: ViaIndex(entries) for key, entries in via_boxes.items()}
 
