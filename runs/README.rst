@@ -10,7 +10,8 @@ Every run below was made with the flow of the named commit, at 4 or 8
 threads. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the
 specified uncertainty, hold at the slow and fast corners. Figures at
 placement use ideal clocks. A dash marks a figure that the stage does not
-give. The records beside this file give each run's cause, fix and figures.
+give. The sign-off row gives the worst setup slack over all clocks and the
+DRC markers that count (metal density windows). The records beside this file give each run's cause, fix and figures.
 
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 Run    Commit       Stage        WNS core     WNS sample    TNS       Hold         Overflow    DRC    Area, utilization
@@ -28,6 +29,7 @@ R2     d421059      global       +0.63 ns     +1.51 ns      0.00 ns   +0.09 ns  
 R3     0f8e395      detailed     +0.74 ns     +3.22 ns      0.00 ns   +0.04 ns     0           0      55.65 %
                     route
 R4     6f1744d      ECO          +0.74 ns     +3.22 ns      0.00 ns   +0.11 ns     0           0      55.91 %
+R4     6f1744d      sign-off     +0.605 ns    --            0.00 ns   +0.075 ns    0           10     55.91 %
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -36,3 +38,4 @@ Records:
 * ``first_layout.rst``: runs R1 and R2, the outline and the scan input path.
 * ``routing.rst``: run R3, global route without overflow and detailed route.
 * ``eco.rst``: run R4, slew and hold repaired on the routed database.
+* ``signoff.rst``: the whole sign-off run of the final layout of R4.

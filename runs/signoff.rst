@@ -1,0 +1,75 @@
+.. ===========================================================================
+.. signoff.rst : the whole sign-off run of the final layout (run R4)
+.. ===========================================================================
+
+===================================
+Sign-off of the final layout (R4)
+===================================
+
+``signoff run signoff/angelica_seq.toml -j 8 --record`` ran every check on
+the final layout of run R4 (flow of commit 6f1744d with the GDS merge of
+the commit after it), in both modes and at the slow, typical and fast
+corners, with parasitics extracted by the sign-off. The verdict was
+``SIGNOFF FAIL``: 27 checks passed, ``drc`` failed on the metal density
+windows, ``mutants`` stood open under its pending row, and frozen, rebuilt,
+levels, faults and record had nothing to judge. The kit's extra DRC rules
+were left out, as at a release of over 10,000 cells. The figures are in
+``runs/signoff.csv``, which that run wrote.
+
+The last lines of the run were these:
+
+::
+
+    PASS  slack        39 of 39 items passed, 116 s
+    PASS  gatesim      24 of 24 items passed, 243 s
+    PASS  routing      6 of 6 items passed, 363 s
+    PASS  ir           2 of 2 items passed, 385 s
+    PASS  lvs          23 of 23 items passed, 745 s
+    FAIL  drc          3 of 7 items passed, 1238 s
+            fail rule/M5Fil.h: 5 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage
+                 ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 2000.00) ...
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL angelica_seq (not signed off): 27 passed; failed: drc; open: mutants
+
+The following table gives the main figures of the run.
+
+==============================  ==================================
+Figure                          Value
+==============================  ==================================
+Setup slack, worst              +0.605 ns (func, slow corner)
+Hold slack, worst               +0.075 ns (func, fast corner)
+Setup slack, shift mode         +9.22 ns (fast corner)
+Clock skew at port registers    88 ps
+Clock slew at registers         55 ps (typical corner)
+Power, sustained workload       72.3 mW (pads 51.8 mW, clock 7.4 mW)
+Static IR drop                  0.75 % (9.0 mV, VDD), 0.50 % (VSS)
+Utilization                     55.91 %
+SRAM area                       1,651,126 um2
+Router violations               0
+Cells (logic, synthesis)        22,249 of 62,000 allowed
+Trigger latency, testbench      5.97 sample clocks (at most 7)
+Stream rate, sustained          100 %
+==============================  ==================================
+
+The DRC markers other than the density windows are the 1,116 ``Pad.fR``
+markers of the kit's bond pad against its pad cell, which the sign-off
+notes and does not count. The density windows stand in ``signoff/pending``
+with their cause. The IR drop check left out ``IOVDD`` and ``IOVSS``, which
+feed no logic cell, and the pads' own current.
+
+The project's own checks ran on the same layout (``make`` with the final
+netlist and database):
+
+* ``check-dc-current``: every one of the 521,576 supply segments within its
+  DC limit, worst Metal1 at 24.6% of it (VSS rails), the supply pins of the
+  core supply pads at 3.2% (Metal3 to Metal5) and TopMetal1 and TopMetal2 of
+  the pads and the core ring at 1.9% or less; it refuses the same currents
+  scaled by 30.
+* ``check-top-layer``: 38,686 routed nets, none on TopMetal2.
+* ``scan-sim``: six chains, 4,261 shift cycles, every chain intact; a cut
+  chain 2 is refused.
+* ``xcheck-netlist``: no output unknown after reset, 380 samples.
+* ``netlist-latency``: 5.97 sample clocks, all three edges on one sample
+  clock.
+* ``check-bus-plan``: fails on the descriptor A and B stations, listed in
+  ``signoff/pending``.
