@@ -245,7 +245,7 @@ registers, address drivers and hold buffers. The SRAM pins lie on the bottom
 edge, so the upper row is placed R0 and the lower row MX. The south strip
 holds DAC B, the middle strip DAC A and the north strip the two pattern
 banks and the instruction SRAM, with one slot left for the sequencer. A
-vertical spine of 280 um at the core's centre crosses the strips (200 um
+vertical spine of 288 um at the core's centre crosses the strips (200 um
 in the first plan left too few tracks for the hub's 4,000 cells). It
 carries the vertical buses, the FIFO read sides and, at its centre, the hub
 and the trigger decision. A band of about 150 um beside each strip holds that
