@@ -46,6 +46,18 @@ END_CAP = 180
 CELL_MARGIN = 1500
 SEAL_MARGIN = 2000
 
+# Metal2 to Metal5 filler, in nm. The kit's metal fill alone left 800 um
+# windows that the SRAMs mostly cover at 21 to 25 % (MxFil.h asks 25 %),
+# so denser tiles go in first and the kit's fill takes what they leave.
+# They keep 0.42 um from the layer's own metal, like the kit's fill, and
+# stay off the SRAMs and the pad ring, whose metal is not read here.
+METAL_LAYERS = [("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
+METAL_FILLER = 22
+METAL_TILE = 2000
+METAL_PITCH = 2800
+METAL_SPACE = 420
+BLOCK_MARGIN = 1000
+BLOCKS = re.compile(r"RM_IHPSG13_.*|sg13g2_IOPad.*|sg13g2_Corner|sg13g2_Filler\d+|bondpad_.*")
 
 
 def feol_fill(layout, top, seal_cell):
@@ -82,6 +94,40 @@ def tile_grid(area, tile, pitch):
         for y in range(area.bottom, area.top - tile, pitch):
             grid.insert(pya.Box(x, y, x + tile, y + tile))
     return grid
+
+
+def metal_fill(layout, top, seal_cell):
+    """Adds Metal2 to Metal5 filler tiles to the top cell, clear of the blocks."""
+    blocks = pya.Region()
+    block_cells = set()
+    for inst in top.each_inst():
+        if BLOCKS.fullmatch(layout.cell(inst.cell_index).name):
+            blocks.insert(inst.bbox())
+            block_cells.add(inst.cell_index)
+    blocks.merge()
+    blocks.size(BLOCK_MARGIN)
+
+    seal = pya.Region(seal_cell.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
+    frame = seal.merged().holes().sized(-SEAL_MARGIN) - blocks
+
+    # A tile goes where its footprint, which reaches METAL_SPACE past the
+    # tile, lies clear of the layer's metal. The cell fill does this in about
+    # a minute for all four layers, where a flat selection of grid tiles had
+    # not ended after 20.
+    margin = (METAL_PITCH - METAL_TILE) // 2
+    footprint = pya.Box(-margin, -margin, METAL_TILE + margin, METAL_TILE + margin)
+    um2 = layout.dbu * layout.dbu
+    for name, number in METAL_LAYERS:
+        shapes = pya.RecursiveShapeIterator(layout, top, layout.layer(number, 0))
+        shapes.unselect_cells(sorted(block_cells))
+        keep = pya.Region(shapes).sized(METAL_SPACE - margin)
+        tile = layout.create_cell(f"{name}_TILE_FILL")
+        tile.shapes(layout.layer(number, METAL_FILLER)).insert(pya.Box(0, 0, METAL_TILE, METAL_TILE))
+        top.fill_region(frame - keep, tile.cell_index(), footprint,
+                        pya.Vector(METAL_PITCH, 0), pya.Vector(0, METAL_PITCH))
+        tiles = sum(inst.size() for inst in top.each_inst() if inst.cell_index == tile.cell_index())
+        print(f"gds: {name} filler, {tiles} tiles, "
+              f"{tiles * METAL_TILE * METAL_TILE * um2 / 1e6:.3f} mm2")
 
 
 def main():
@@ -144,6 +190,7 @@ def main():
     # Filler for the density rules, placed before the seal ring joins the
     # top cell; the kit's fill script adds its metal filler later.
     feol_fill(result, result_top, seal_tops[0])
+    metal_fill(result, result_top, seal_tops[0])
     result_top.insert(pya.CellInstArray(seal_tops[0].cell_index(), pya.Trans()))
 
     result.write(out_file)  # noqa: F821
