@@ -73,3 +73,14 @@ netlist and database):
   clock.
 * ``check-bus-plan``: fails on the descriptor A and B stations, listed in
   ``signoff/pending``.
+
+Metal fill
+==========
+
+The Metal2 to Metal5 filler tiles then went back into the GDS merge (1.06 to
+1.16 mm2 a layer, ahead of the kit's fill). ``signoff run --only drc,lvs``
+on the GDS rebuilt from the same final database passed both: lvs 23 of 23
+items and drc with no density marker. Its only failing item was the pending
+row of the density windows, under which nothing failed any more, so the row
+was removed. The other checks were not run again on this GDS; the database
+they read is unchanged.
