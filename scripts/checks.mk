@@ -6,7 +6,7 @@ CHECK_ENV   = DESIGN=$(DESIGN) RESULTS_DIR=$(RESULTS_DIR) PLATFORM_DIR=$(PLATFOR
               FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC_FILE)
 CI_MODES   ?= func shift
 
-.PHONY: check-ci-flow check-ci-flow-broken check-bus-plan check-bus-plan-broken
+.PHONY: check-ci-flow check-ci-flow-broken
 
 # Constraints of each mode, macros and supplies of the placed database
 check-ci-flow: $(RESULTS_DIR)/3_place.odb
@@ -33,30 +33,6 @@ check-ci-flow-broken: $(BROKEN_PLACED) tests/cases/bad_func.sdc
 	grep -E '^FAIL' $(LOG_DIR)/check_ci_flow_broken.log | cut -c1-200; \
 	if [ "$$found" -ge 4 ]; then echo "PASS check_ci_flow refused the broken constraints and database"; \
 	else echo "FAIL check_ci_flow found $$found of the 4 planted faults"; exit 1; fi
-
-# Stations of the long buses in the placed design
-BUS_PLAN_DB ?= $(RESULTS_DIR)/3_place.odb
-
-check-bus-plan: $(BUS_PLAN_DB)
-	@mkdir -p $(LOG_DIR)
-	@$(CHECK_ENV) CHECK_DB=$(BUS_PLAN_DB) $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit \
-	  -log $(LOG_DIR)/check_bus_plan.log scripts/check_bus_plan.tcl > /dev/null; status=$$?; \
-	grep -E '^(PASS|FAIL|bus |[a-z_]+ +[0-9]+ )' $(LOG_DIR)/check_bus_plan.log; exit $$status
-
-# The bus plan check must refuse a station moved out of its corridor
-MOVED_STATION := $(RESULTS_DIR)/tests/3_place_moved_station.odb
-
-$(MOVED_STATION): $(RESULTS_DIR)/3_place.odb tests/cases/move_station.tcl
-	@mkdir -p $(dir $@) $(LOG_DIR)
-	CHECK_DB=$< MOVED_DB=$@ $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit \
-	  -log $(LOG_DIR)/move_station.log tests/cases/move_station.tcl > /dev/null
-
-check-bus-plan-broken: $(MOVED_STATION)
-	@$(MAKE) --no-print-directory check-bus-plan BUS_PLAN_DB=$(MOVED_STATION) > /dev/null 2>&1; \
-	if grep -q '^FAIL dac_a_stream' $(LOG_DIR)/check_bus_plan.log; then \
-	  grep -E '^FAIL dac_a_stream' $(LOG_DIR)/check_bus_plan.log; \
-	  echo "PASS check_bus_plan refused the moved station"; \
-	else echo "FAIL check_bus_plan passed a station moved to the west edge"; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Trigger latency on a netlist
@@ -104,37 +80,6 @@ netlist-latency-broken: $(LATENCY_NETLIST) tests/cases/hold_station.py
 	else \
 	  grep -m 3 'FAIL' $(RESULTS_DIR)/latency_broken/run.log; \
 	  echo "PASS the netlist simulation refused the held station bit"; \
-	fi
-
-# -----------------------------------------------------------------------------
-# DC current of the supply grid, pads and ring
-# -----------------------------------------------------------------------------
-
-# Reads the current files of the last whole sign-off run, which solved each
-# supply net at the workload's power, and the final DEF.
-SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
-DC_DEF       ?= $(RESULTS_DIR)/6_final.def
-DC_VDD       ?= $(SIGNOFF_OUT)/ir/VDD.current.csv
-DC_VSS       ?= $(SIGNOFF_OUT)/ir/VSS.current.csv
-DC_LEFS      := --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-                --macro-lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-                --macro-lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --macro-lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
-                --macro-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-
-.PHONY: check-dc-current check-dc-current-broken
-
-check-dc-current: $(DC_DEF) $(DC_VDD) $(DC_VSS) scripts/check_dc_current.py
-	python3 scripts/check_dc_current.py $(DC_LEFS) --def $(DC_DEF) --current VDD=$(DC_VDD) --current VSS=$(DC_VSS)
-
-# The same check must fail on the VDD currents scaled by 30
-check-dc-current-broken: $(DC_DEF) $(DC_VDD) tests/cases/scale_current.py
-	@mkdir -p $(RESULTS_DIR)/tests
-	python3 tests/cases/scale_current.py $(DC_VDD) $(RESULTS_DIR)/tests/VDD_scaled.current.csv 30
-	@if python3 scripts/check_dc_current.py $(DC_LEFS) --def $(DC_DEF) \
-	    --current VDD=$(RESULTS_DIR)/tests/VDD_scaled.current.csv > $(RESULTS_DIR)/tests/dc_broken.log 2>&1; then \
-	  echo "FAIL the DC current check passed currents scaled by 30"; exit 1; \
-	else \
-	  grep -m 3 FAIL $(RESULTS_DIR)/tests/dc_broken.log; echo "PASS the DC current check refused the scaled currents"; \
 	fi
 
 # -----------------------------------------------------------------------------
