@@ -27,6 +27,7 @@ KLAYOUT       ?= klayout
 export DESIGN RESULTS_DIR PLATFORM_DIR FLOW_DIR SCAN_DIR NETLIST SDC_FILE NUM_THREADS
 
 .PHONY: synth floorplan place cts groute route eco final gds handoff pad-list readme-image images ci-flow \
+        timing-excerpts timing-excerpts-broken \
         check-floorplan check-floorplan-flipped clean FORCE
 .DELETE_ON_ERROR:
 
@@ -178,6 +179,22 @@ README_STAGE  ?= 3_place
 # The pad list and bonding table, generated from the final DEF
 pad-list: $(RESULTS_DIR)/6_final.def scripts/pad_list.py
 	python3 scripts/pad_list.py $< doc/pad_list.rst
+
+# Timing excerpts of runs/, generated from a sign-off run's reports
+SIGNOFF_DIR   ?= build/signoff/$(DESIGN)
+RUN_LABEL     ?= the last sign-off run
+
+timing-excerpts: scripts/timing_excerpts.py
+	python3 scripts/timing_excerpts.py $(SIGNOFF_DIR) runs/timing_paths.rst "$(RUN_LABEL)"
+
+# The generator must refuse a report with a clock's paths cut out
+timing-excerpts-broken: scripts/timing_excerpts.py
+	@rm -rf $(RESULTS_DIR)/tests/timing_cut && mkdir -p $(RESULTS_DIR)/tests/timing_cut
+	cp -r $(SIGNOFF_DIR)/timing $(SIGNOFF_DIR)/report.json $(RESULTS_DIR)/tests/timing_cut/
+	sed -i 's/^Path Group: pat_clk/Path Group: pattern/' $(RESULTS_DIR)/tests/timing_cut/timing/func/slow_1p08V_125C/setup.rpt
+	@if python3 scripts/timing_excerpts.py $(RESULTS_DIR)/tests/timing_cut $(RESULTS_DIR)/tests/timing_cut.rst test; then \
+	  echo "FAIL the timing excerpts passed a report without pat_clk paths"; exit 1; \
+	else echo "PASS the timing excerpts refused a report without pat_clk paths"; fi
 
 readme-image: $(RESULTS_DIR)/$(README_STAGE).png
 	@mkdir -p doc/images
