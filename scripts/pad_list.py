@@ -5,9 +5,10 @@
 
 """Writes the pad list of the chip as a reStructuredText table, from the
 bond pads of a DEF: package pin, edge, pad cell, signal or rail, and the
-centre of the bond pad on the die. QFN-88 pins are counted counter-clockwise
-from pin 1 at the south-west corner, 22 a side, and each edge's pads take
-its pins in order, so the two short edges leave their last pin unbonded."""
+centre of the bond pad on the die. The bonding diagram follows the table.
+QFN-88 pins are counted counter-clockwise from pin 1 at the south-west
+corner, 22 a side, and each edge's pads take its pins in order, so the two
+short edges leave their last pin unbonded."""
 
 import re
 import sys
@@ -75,6 +76,25 @@ lines = [
 ]
 for row in rows:
     lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-lines += [rule, ""]
+lines += [
+    rule,
+    "",
+    "Bonding diagram",
+    "===============",
+    "",
+    "The following figure shows the die in the package from the top, with the pin",
+    "and signal at each lead and the pin at each bond pad. Every wire is drawn",
+    "straight from the tip of its lead to the centre of its bond pad, with the die",
+    "centred in the package body. The figure is generated from the final DEF by",
+    "scripts/bonding_diagram.py (make bonding-diagram), which fails when two wires",
+    "cross, when a pin and a bond pad do not match, or when other than two of the",
+    "88 leads are left unbonded.",
+    "",
+    ".. figure:: images/bonding.png",
+    "   :width: 100%",
+    "",
+    "   Bonding of the QFN-88 package, top view",
+    "",
+]
 open(output, "w").write("\n".join(lines))
 print(f"pad_list: {len(pads)} pads written to {output}")
