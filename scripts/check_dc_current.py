@@ -16,11 +16,16 @@ current is summed over the via array that holds the node, and the limit is
 the cut layer's DCCURRENTDENSITY in mA per cut times the cuts of the array.
 A segment that no shape holds, a line that does not parse or a layer with
 no limit fails the check.
+
+The sign-off's voltage files give each node of a core supply. The node
+farthest from the net's nominal voltage is held to the IR drop limit, in
+percent of the core supply.
 """
 
 import argparse
 import collections
 import csv
+import math
 import re
 import sys
 
@@ -127,7 +132,8 @@ def orient(rect, orientation, width, height):
 
 
 def read_def(def_path, macros, lef_vias):
-    """Shapes {(net, layer): [(x0, y0, x1, y1)]} and vias {(net, cut): [(box, cuts)]}."""
+    """Shapes {(net, layer): [(x0, y0, x1, y1)]}, vias {(net, cut): [(box, cuts)]}
+    and the instances with a pin on each supply net {net: {instance}}."""
     text = open(def_path).read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 
@@ -184,6 +190,7 @@ def read_def(def_path, macros, lef_vias):
                 else:
                     shapes[(net, layer)].append((x0 - half, min(y0, y1), x0 + half, max(y0, y1)))
 
+    members = collections.defaultdict(set)
     block = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     for entry in re.finditer(r"- (\S+) (\S+)(.*?);", block.group(1), re.S):
         if entry.group(2) not in macros:
@@ -195,10 +202,11 @@ def read_def(def_path, macros, lef_vias):
             net = instance_pins.get((entry.group(1), pin)) or cell_pins.get(pin)
             if net is None:
                 continue
+            members[net].add(entry.group(1).replace("\\", ""))
             for rect in rects:
                 layer, x0, y0, x1, y1 = orient(rect, orientation, *size)
                 shapes[(net, layer)].append((x + x0, y + y0, x + x1, y + y1))
-    return shapes, via_boxes
+    return shapes, via_boxes, members
 
 
 # -----------------------------------------------------------------------------
@@ -304,26 +312,81 @@ def check_net(net, current_file, shapes, via_boxes, limits, kinds, cut_above, re
     report.append((net, rows, worst, unmatched))
 
 
+def read_drop(net, nominal, voltage_file, members):
+    """Worst node of a sign-off voltage file: (drop in V, where, nodes). Every
+    instance with a pin on the net must have a node, so that a file cut
+    short fails."""
+    try:
+        with open(voltage_file) as handle:
+            text = handle.read()
+    except OSError as error:
+        sys.exit(f"check_dc_current: {error}")
+    if not text.endswith("\n"):
+        sys.exit(f"check_dc_current: {voltage_file} ends inside a line")
+    reader = csv.reader(text.splitlines())
+    if next(reader, None) != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+        sys.exit(f"check_dc_current: {voltage_file} has not the header of a voltage file")
+    worst = (-1.0, "")
+    nodes = 0
+    seen = set()
+    for row in reader:
+        try:
+            instance, terminal, layer, x, y, volts = row
+            drop = abs(float(volts) - nominal)
+            if not math.isfinite(drop):
+                raise ValueError(volts)
+            where = f"{instance}/{terminal} ({float(x):.2f}, {float(y):.2f})"
+        except ValueError:
+            sys.exit(f"check_dc_current: {voltage_file} line {reader.line_num} does not parse")
+        nodes += 1
+        seen.add(instance.replace("\\", ""))
+        if drop > worst[0]:
+            worst = (drop, where)
+    missing = sorted(members - seen)
+    if nodes == 0 or missing:
+        sys.exit(f"check_dc_current: {voltage_file} is incomplete, {len(missing)} instances on {net} have no node"
+                 + (f", first {missing[0]}" if missing else ""))
+    return worst[0], worst[1], nodes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--macro-lef", action="append", required=True, help="LEF of the SRAM, the pad cells or the bond pad")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--current", action="append", required=True, help="NET=FILE, once for each supply net")
+    parser.add_argument("--current", action="append", default=[], help="NET=FILE, once for each supply net")
+    parser.add_argument("--voltage", action="append", nargs=3, default=[], metavar=("NET", "VOLTS", "FILE"),
+                        help="a net's nominal voltage and sign-off voltage file")
+    parser.add_argument("--supply-volts", type=float, default=1.2)
+    parser.add_argument("--ir-limit-pct", type=float, default=3.0)
     arguments = parser.parse_args()
+    if not arguments.current and not arguments.voltage:
+        parser.error("give --current or --voltage")
 
     limits, kinds, cut_above = read_limits(arguments.tech_lef)
     macros = read_macro_pins(arguments.macro_lef)
-    shapes, via_boxes = read_def(arguments.def_path, macros, read_lef_vias(arguments.tech_lef, kinds))
+    shapes, via_boxes, members = read_def(arguments.def_path, macros, read_lef_vias(arguments.tech_lef, kinds))
     shapes = {key: ShapeIndex(boxes) for key, boxes in shapes.items()}
     via_boxes = {key: ViaIndex(entries) for key, entries in via_boxes.items()}
+
+    failures = 0
+    if arguments.voltage:
+        print("Static IR drop of the core supplies, as the sign-off solved them")
+    for net, nominal, path in arguments.voltage:
+        drop, where, nodes = read_drop(net, float(nominal), path, members.get(net, set()))
+        percent = 100.0 * drop / arguments.supply_volts
+        verdict = "PASS" if percent <= arguments.ir_limit_pct else "FAIL"
+        failures += verdict == "FAIL"
+        print(f"  {verdict} {net:6s} {1000.0 * drop:7.3f} mV, {percent:.4f} % of {arguments.supply_volts:g} V "
+              f"(at most {arguments.ir_limit_pct:g} %), worst of {nodes} nodes at {where}")
 
     report = []
     for entry in arguments.current:
         net, _, path = entry.partition("=")
         check_net(net, path, shapes, via_boxes, limits, kinds, cut_above, report)
 
-    failures = 0
+    if report:
+        print("DC current of the core supply grid, pad pins and ring")
     for net, rows, worst, unmatched in report:
         print(f"net {net}: {rows} segments")
         for layer, (ratio, where) in sorted(worst.items(), key=lambda item: -item[1][0]):
@@ -333,7 +396,9 @@ def main():
         if unmatched:
             failures += 1
             print(f"  FAIL {len(unmatched)} segments on no supply shape, first {unmatched[0]}")
-    print("FAIL check_dc_current" if failures else "PASS check_dc_current: every supply segment within its DC limit")
+    passed = ["every supply segment within its DC limit"] if arguments.current else []
+    passed += ["every core supply within its IR drop"] if arguments.voltage else []
+    print("FAIL check_dc_current" if failures else f"PASS check_dc_current: {' and '.join(passed)}")
     return 1 if failures else 0
 
 
