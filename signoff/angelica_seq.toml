@@ -175,3 +175,13 @@ reason = "SPI requests and responses, held while their toggle crosses"
 # they are left out as at a release of over 10,000 cells.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power and the IR drop count over the sustained workload's window, in which
+# all three streams play, not over the whole run with its loading phase.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
