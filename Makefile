@@ -147,20 +147,104 @@ gds: $(RESULTS_DIR)/6_final.gds
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# GDS, abstract LEF, Liberty and SPEF of each corner, netlist and SDC
-HANDOFF_DIR   := $(RESULTS_DIR)/handoff
+# GDS, abstract LEF, netlist, the SDC of each mode, and Liberty, SPEF and
+# timing reports of each corner, from the final database
+HANDOFF_DIR     ?= $(RESULTS_DIR)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+HANDOFF_DB      := $(RESULTS_DIR)/6_final.odb
+HANDOFF_TCL     := $(FLOW_DIR)/stages/handoff.tcl $(FLOW_DIR)/stages/handoff_reports.tcl $(SETUP)
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/stages/handoff.tcl
+# Step, corner, mode and log of one session. One corner is loaded alone,
+# since a timing view written with several corners loaded mixes them.
+define handoff_session
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit \
-	  -log $(LOG_DIR)/handoff_$*.log $(FLOW_DIR)/stages/handoff.tcl > /dev/null \
-	  || { tail -20 $(LOG_DIR)/handoff_$*.log; exit 1; }
+	HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
+	HANDOFF_TOOL="$(PNR) $$($(PNR) -version | cut -d' ' -f1)" \
+	  $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit -log $(LOG_DIR)/handoff_$(4).log \
+	  $(FLOW_DIR)/stages/handoff.tcl > /dev/null || { tail -20 $(LOG_DIR)/handoff_$(4).log; exit 1; }
+	@grep '^handoff:' $(LOG_DIR)/handoff_$(4).log
+endef
+
+# The common constraints are written into each mode's file
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/common.sdc
+	@mkdir -p $(dir $@)
+	awk '/^source .*common\.sdc/ { while ((getline line < "constraints/common.sdc") > 0) print line; next } { print }' \
+	  $< > $@
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/6_final.gds
-	@mkdir -p $(HANDOFF_DIR)
+	@mkdir -p $(dir $@)
 	cp $< $@
 
-handoff: $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN)_fast.lib $(HANDOFF_DIR)/$(DESIGN).gds
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v &: $(HANDOFF_DB) $(HANDOFF_TCL)
+	$(call handoff_session,abstract,none,none,abstract)
+
+# The functional session of a corner extracts its SPEF, which the shift
+# session then reads.
+$(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/timing_func_%.rpt \
+$(HANDOFF_DIR)/ports_func_%.rpt $(HANDOFF_DIR)/clocks_func_%.rpt: \
+    $(HANDOFF_DB) $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_TCL)
+	$(call handoff_session,corner,$*,func,func_$*)
+
+$(HANDOFF_DIR)/timing_shift_%.rpt $(HANDOFF_DIR)/ports_shift_%.rpt $(HANDOFF_DIR)/clocks_shift_%.rpt: \
+    $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DB) $(HANDOFF_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_TCL)
+	$(call handoff_session,corner,$*,shift,shift_$*)
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN), .gds .lef .v _func.sdc _shift.sdc) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+                   $(foreach report,timing ports clocks,$(HANDOFF_DIR)/$(report)_$(mode)_$(corner).rpt)))
+
+# The DC current and IR reports come from the DC current check, which reads
+# the supply currents of the last whole sign-off run. They are copied only
+# when they are newer than those currents.
+SIGNOFF_OUT     ?= build/signoff/$(DESIGN)
+SIGNOFF_IR      := $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
+HANDOFF_REPORTS ?= $(REPORTS_DIR)
+HANDOFF_SUPPLY  := $(HANDOFF_DIR)/dc_current.rpt $(HANDOFF_DIR)/io_ir.rpt
+
+$(SIGNOFF_IR):
+	@echo "handoff: $@ is missing; the supply currents come from a whole sign-off run (make signoff)"; exit 1
+
+$(HANDOFF_DIR)/dc_current.rpt: $(wildcard $(HANDOFF_REPORTS)/dc_current.rpt)
+$(HANDOFF_DIR)/io_ir.rpt:      $(wildcard $(HANDOFF_REPORTS)/io_ir.rpt)
+$(HANDOFF_SUPPLY): $(SIGNOFF_IR)
+	@if [ ! -s $(HANDOFF_REPORTS)/$(@F) ]; then \
+	  echo "handoff: $(HANDOFF_REPORTS)/$(@F) is missing; make check-dc-current writes it after the sign-off"; exit 1; \
+	fi
+	@if [ -n "$$(find $(SIGNOFF_IR) -newer $(HANDOFF_REPORTS)/$(@F))" ]; then \
+	  echo "handoff: $(HANDOFF_REPORTS)/$(@F) is older than $(SIGNOFF_OUT)/ir; run make check-dc-current again"; exit 1; \
+	fi
+	@mkdir -p $(dir $@)
+	cp $(HANDOFF_REPORTS)/$(@F) $@
+
+.PHONY: handoff-views handoff-supply handoff-broken
+
+handoff-views:  $(HANDOFF_VIEWS)
+handoff-supply: $(HANDOFF_SUPPLY)
+handoff:        handoff-views handoff-supply
+
+# The copy must refuse a missing report and one older than the currents
+HANDOFF_TEST := $(RESULTS_DIR)/tests/handoff
+
+handoff-broken: $(SIGNOFF_IR)
+	@rm -rf $(HANDOFF_TEST)
+	@mkdir -p $(HANDOFF_TEST)/missing $(HANDOFF_TEST)/stale
+	@for report in dc_current io_ir; do \
+	  echo report > $(HANDOFF_TEST)/stale/$$report.rpt; touch -d 2000-01-01 $(HANDOFF_TEST)/stale/$$report.rpt; \
+	done
+	@status=0; \
+	for case in missing stale; do \
+	  if $(MAKE) --no-print-directory handoff-supply HANDOFF_DIR=$(HANDOFF_TEST)/$$case/out \
+	      HANDOFF_REPORTS=$(HANDOFF_TEST)/$$case > $(HANDOFF_TEST)/$$case.log 2>&1; then \
+	    echo "FAIL the hand-off copied $$case DC current reports"; status=1; \
+	  elif grep -m 1 -E '^handoff: .*(is missing|is older than)' $(HANDOFF_TEST)/$$case.log; then \
+	    echo "PASS the hand-off refused $$case DC current reports"; \
+	  else \
+	    tail -3 $(HANDOFF_TEST)/$$case.log; echo "FAIL the hand-off refused $$case reports without saying so"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Pictures

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. integration.rst : notes for board and system integration
+.. integration.rst : hand-off views and board and tester integration
 .. ===========================================================================
 
 =========================
@@ -7,77 +7,285 @@ Integration notes
 =========================
 
 Angelica-SEQ is delivered as one GDS with its pad ring and seal ring, for a
-QFN-88 package with 86 bonded pads. These notes give what a board and its
-controlling firmware must provide.
+QFN-88 package with 86 bonded pads, together with abstract, timing and
+parasitic views of the same layout. Pins, registers and timing limits are
+defined in the Angelica-SEQ interface specification, which is cited here by
+section.
 
-1. Supplies
+1. Hand-off views
+=================
+
+1.1 Views and reports
+---------------------
+
+``make handoff`` builds every view and report from the final database into
+``build/angelica_seq/handoff``. Each timing session loads one corner alone
+and one mode, because a timing view written with several corners loaded
+mixes their delays. The following table gives the files and the make target
+that builds each of them.
+
+=================================  ==========================================================  ==================
+File                               Content                                                     Target
+=================================  ==========================================================  ==================
+``angelica_seq.gds``               layout with metal fill and seal ring (``6_final.gds``)      ``handoff-views``
+``angelica_seq.lef``               abstract of the die                                         ``handoff-views``
+``angelica_seq.v``                 netlist of the final layout                                 ``handoff-views``
+``angelica_seq_func.sdc``          functional constraints, common part written in              ``handoff-views``
+``angelica_seq_shift.sdc``         scan shift constraints, common part written in              ``handoff-views``
+``angelica_seq_CORNER.lib``        timing model of the chip, functional mode                   ``handoff-views``
+``angelica_seq_CORNER.spef``       parasitics of the routed nets                               ``handoff-views``
+``timing_MODE_CORNER.rpt``         worst setup and hold path of each path group                ``handoff-views``
+``ports_MODE_CORNER.rpt``          port budgets against their windows                          ``handoff-views``
+``clocks_MODE_CORNER.rpt``         insertion delay and skew of each clock                      ``handoff-views``
+``dc_current.rpt``                 DC current of every supply, IR drop of VDD and VSS          ``handoff-supply``
+``io_ir.rpt``                      static IR drop of IOVDD and IOVSS                           ``handoff-supply``
+=================================  ==========================================================  ==================
+
+CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or ``fast``
+(1.32 V, -40 C), the sign-off's three corners, and MODE is ``func`` or
+``shift``. The SRAM has no -40 C view, so its -55 C view stands in at the
+fast corner. Each report names, in its header, the script that wrote it and
+the layout, constraints, parasitics and libraries that it read.
+
+The timing reports read the hand-off SDC and SPEF, which are the sign-off's
+constraints with the 10 pF board load on every output. The SPEF holds the
+router's extraction of the routed nets. Its capacitance is scaled by 1.12 at
+the slow corner and by 0.88 at the fast corner (the SPEF's ``C_UNIT``), as
+in the sign-off's parasitics, and the cut resistances are those of the
+technology LEF. The 64 nets between each pad and its bond pad carry no wire
+and are left out of the SPEF, since the pad cells' timing tables cover them.
+
+1.2 Supply reports
+------------------
+
+``dc_current.rpt`` and ``io_ir.rpt`` come from ``make check-dc-current``,
+which reads the supply currents of the last whole sign-off run
+(``build/signoff/angelica_seq/ir``, or the folder given as
+``SIGNOFF_OUT``). ``make handoff-supply`` copies them only when they exist
+and are newer than those currents, and otherwise stops with a message that
+names the missing or stale report. ``make handoff`` therefore completes only
+after a sign-off run and the DC current check. ``make signoff`` runs the
+views, the sign-off, the project's checks and then the copy, so that it ends
+with a complete folder. ``make handoff-broken`` passes only if the copy
+refuses both a missing and a stale report.
+
+To build the views from a copy of a final layout in another folder, pass
+``RESULTS_DIR`` and mark the final database and GDS as current, so that make
+does not rebuild the layout stages:
+
+.. code-block:: text
+
+   make handoff RESULTS_DIR=DIR -o DIR/6_final.odb -o DIR/6_final.gds
+
+1.3 Agreement with the sign-off
+-------------------------------
+
+The hand-off of the final layout of run R4 was built this way and compared
+with the whole sign-off run of the same layout. The following table gives
+the worst slacks of both.
+
+================================  ============  ============  ==========================
+Figure                            Sign-off R4   Hand-off R4   Hand-off with sign-off SPEF
+================================  ============  ============  ==========================
+Setup slack, func, slow corner    +0.605 ns     +0.548 ns     +0.601 ns
+Hold slack, func, slow corner     +0.302 ns     +0.293 ns     +0.301 ns
+Setup slack, func, fast corner    +0.654 ns     +0.649 ns     not run
+Hold slack, func, fast corner     +0.075 ns     +0.081 ns     +0.075 ns
+Setup slack, shift, slow corner   +9.312 ns     +9.300 ns     not run
+================================  ============  ============  ==========================
+
+The last column comes from a one-off run of the same session with the
+sign-off's SPEF in place of its own, not from a make target. It reproduces
+the sign-off's figures to within 4 ps, so the constraints, loads and
+libraries agree. The rest of the difference comes from the extraction,
+which gives 502 pF of wire capacitance at the typical corner against the
+sign-off's 490 pF. On the worst setup path (``u_core.u_edge_p.data_out[2]``
+to ``pat_data[2]``) the register output carries 0.222 pF against 0.200 pF at
+the slow corner, which accounts for most of the 57 ps. The hand-off views
+are therefore slightly pessimistic in setup.
+
+2. Supplies
 ===========
 
 The core runs from 1.2 V on ``vdd``/``vss`` and the pad ring from 3.3 V on
-``iovdd``/``iovss``. The following table gives the supply pads by edge.
+``iovdd``/``iovss`` (interface specification, section 1.2, which also gives
+the supply pads by edge). Every supply pad must be bonded. The core supply
+has no internal regulator. The pad list gives each package pin with its pad
+and the position of its bond pad on the die.
 
-======  ==============  ==================
-Edge    Core pairs      I/O pairs
-======  ==============  ==================
-North   2               1
-East    1               2
-South   1               2
-West    0               2
-======  ==============  ==================
+The whole sign-off run of R4 found 72.3 mW on the testbench's workload run
+in functional mode at the typical corner, of which 51.8 mW is in the pads.
+That run lasts 298 us, and the streams play in 32.4 us of it. The DC current
+check on the same sign-off run (``dc_current.rpt`` and ``io_ir.rpt`` of the
+hand-off of R4) counts the output pads' current in that window from each
+pin's toggle rate, the 10 pF load and the pads' internal energy, which all
+come from IOVDD. The following table gives the supply currents.
 
-Every supply pad must be bonded. The core supply has no internal
-regulator, and the west side of the core is fed through the core ring. The
-pad list gives each package pin with its pad and the position of its bond
-pad on the die.
+=============  =======  ====================  =====================
+Supply         Voltage  Mean of the run       While the streams play
+=============  =======  ====================  =====================
+VDD and VSS    1.2 V    17.1 mA (20.5 mW)     not computed
+IOVDD, IOVSS   3.3 V    15.7 mA (51.8 mW)     52.2 mA
+=============  =======  ====================  =====================
 
-2. Clocks
+The core figure is the cells' and SRAMs' power that the sign-off's IR
+analysis solved, pads left out. The three forwarded clocks alone draw
+about 11 mA from IOVDD whenever ``clk_sample`` runs. The busiest supply pad
+(``iovss`` on the west edge) carries 10.0 mA while the streams play. All
+figures are means, and the output edges into 10 pF draw far higher peaks,
+which the board's decoupling at each ``iovdd``/``iovss`` pair must supply.
+
+3. Clocks
 =========
 
-``clk_core`` (117.5 MHz), ``clk_sample`` (100 MHz) and ``spi_sclk``
-(20 MHz at most) are independent. ``clk_core`` and ``clk_sample`` must run
-whenever the chip is in use and during every reset. ``spi_sclk`` may stop
-between frames and must idle low.
+``clk_core``, ``clk_sample`` and ``spi_sclk`` come from the board and are
+mutually asynchronous, so any source and any phase between them will do.
+Their frequencies and the rules for running them are given in the interface
+specification, section 2.1. ``clk_core`` and ``clk_sample`` must run
+whenever the chip is in use and during every reset. ``spi_sclk`` runs only
+inside frames and idles low.
 
 The DACs and the pattern receiver are clocked by the forwarded clocks
 ``dac_a_clk``, ``dac_b_clk`` and ``pat_clk``, which run at the sample clock
 frequency. Each receiver latches on the rising edge of its forwarded clock.
-The data windows at the pins are given in the interface specification,
-section 7.4, for a load of 10 pF on every data and clock pin. Route each
-forwarded clock with its data bus and load it like a data pin, because the
-window is built from matched pads and loads.
+Route each forwarded clock with its data bus and load it like a data pin,
+because the window is built from matched pads and loads.
 
-3. Start-up
-===========
+The hand-off of R4 gives the following insertion delays (late mean, from
+the clock pin to the register clock pins) and, for the forwarded clocks,
+the delay from the falling edge of ``clk_sample`` at its pin to the rising
+edge of the forwarded clock at its pin with 10 pF.
 
-The following sequence brings the chip up:
+============  ===========  ===========  ===========
+Clock         Slow         Typical      Fast
+============  ===========  ===========  ===========
+clk_core      2.43 ns      1.54 ns      1.02 ns
+clk_sample    1.82 ns      1.18 ns      0.81 ns
+spi_sclk      1.10 ns      0.70 ns      0.46 ns
+dac_a_clk     8.33 to      5.31 to      3.75 to
+              9.63 ns      6.29 ns      4.54 ns
+============  ===========  ===========  ===========
+
+``dac_b_clk`` and ``pat_clk`` lie within 35 ps of ``dac_a_clk``. The
+``clocks_func_CORNER.rpt`` reports give the early and late spread and the
+skew of each clock.
+
+4. Reset and start-up
+=====================
+
+The following sequence brings the chip up. The minimum lengths of the chip,
+stream and frame resets are those of the interface specification, section
+2.2.
 
 1. Apply both supplies and start ``clk_core`` and ``clk_sample``, with
    ``rst_n`` low, ``run`` low, ``spi_cs_n`` high and ``test_mode`` and
    ``scan_en`` low.
-2. Hold ``rst_n`` low for at least 200 ns, then release it while
-   ``spi_cs_n`` is high and wait at least 50 ns before the first frame.
-3. Load the instruction memory, the sample and pattern memories and the
-   registers over SPI. Read back ``ID`` (0x41535131) to check the link.
-4. Raise ``run``. The program starts at ``START_PC``. Segments that wait
+2. Hold ``rst_n`` low for at least the chip reset's minimum length with both
+   clocks running.
+3. Release ``rst_n`` while ``spi_cs_n`` is high, and keep ``spi_cs_n`` high
+   for the time that section 2.2 requires before the first frame, because
+   the SPI domain leaves its reset at once.
+4. Load the instruction memory, the sample and pattern memories and the
+   registers over SPI. Read back ``ID`` (section 5) to check the link.
+5. Raise ``run``. The program starts at ``START_PC``. Segments that wait
    for a trigger hold the idle values until their trigger arrives.
-5. Read ``STATUS`` and ``ERRORS`` as needed. ``error`` goes high on any
+6. Read ``STATUS`` and ``ERRORS`` as needed. ``error`` goes high on any
    error and stays high until the bit is cleared.
 
 Lowering ``run`` stops all three streams on one sample clock and returns
-them to their idle values. The memories keep their contents, so a program
-can be started again by raising ``run``.
+them to their idle values (section 2.4). The memories keep their contents,
+so a program can be started again by raising ``run``.
 
-4. Triggers
+5. SPI
+======
+
+The SPI slave works in mode 0. The frames are given in the interface
+specification, section 3.1, and the timing at the pins in section 3.3. The
+following table gives the margins that the hand-off of R4 found at the
+worst corner, against the constraints of section 3.3 with 10 pF on
+``spi_miso``.
+
+==================  ======  ==============================================  =========
+Pins                Check   Reached at the pins                             Margin
+==================  ======  ==============================================  =========
+spi_mosi, spi_cs_n  setup   may change until 45.9 ns after the edge (slow)  15.9 ns
+spi_mosi, spi_cs_n  hold    may change from 0.50 ns before the edge (fast)  0.50 ns
+spi_miso            setup   valid 7.9 ns after the launching edge (slow)    20.1 ns
+spi_miso            hold    held 2.02 ns after the launching edge (fast)    1.02 ns
+==================  ======  ==============================================  =========
+
+Each row gives the corner at which the margin is least. The margins are the
+slacks of ``ports_func_CORNER.rpt``, where the constraints of section 3.3
+count as 0 ns of margin.
+
+6. Outputs and data windows
+===========================
+
+Every output drives the board's 10 pF, the load at which the data windows
+of the interface specification, section 7.4, hold. The following table gives
+the margins of the windows at the pins from the hand-off of R4, the least
+over the three corners.
+
+=========  ===========================  ===========================
+Bus        Valid before rising edge     Valid after rising edge
+=========  ===========================  ===========================
+DAC A      5.12 ns (fast), +1.12 ns     2.01 ns (slow), +1.01 ns
+DAC B      5.12 ns (fast), +1.12 ns     2.02 ns (slow), +1.02 ns
+Pattern    5.05 ns (slow), +0.55 ns     1.94 ns (slow), +0.94 ns
+=========  ===========================  ===========================
+
+Each entry gives the window reached, the corner at which it is least and
+its margin over the specified window, with the clock uncertainty of the
+constraints counted against it. A load other than 10 pF moves the pad delay
+and must be timed again from ``angelica_seq_CORNER.lib`` or the SPEF.
+
+7. Triggers
 ===========
 
 The four trigger inputs are asynchronous and are synchronized inside the
-chip. A trigger pulse must be at least 20 ns wide. The first triggered
-sample reaches all three buses on the same sample clock, at most 70 ns
-(7 sample clocks) after the trigger edge at the pin.
+chip. The least trigger width and the latency from a trigger edge to the
+first sample are given in the interface specification, section 7.2. The
+testbench measured 5.97 sample clocks of latency in the sign-off of R4.
 
-5. Test
-=======
+8. Test and scan
+================
 
-``test_mode`` and ``scan_en`` must be tied low on a production board. In
-test mode the chip has six scan chains that share the trigger, SPI and
-pattern pins. The interface specification, section 9, gives the chain pins.
+``test_mode`` and ``scan_en`` must be tied low on a production board. With
+both high, every flip-flop except the first stage of each synchronizer
+shifts on one of six scan chains, and every asynchronous reset follows
+``rst_n`` (interface specification, section 9). The following table gives
+the chains of the final layout of R4, as the stitching after global
+placement wrote them.
+
+=====  ============  ===========  ============  ======
+Chain  Clock         Scan input   Scan output   Flops
+=====  ============  ===========  ============  ======
+0      clk_core      trig[0]      pat_data[0]   1398
+1      clk_core      trig[1]      pat_data[1]   1398
+2      clk_core      trig[2]      pat_data[2]   1398
+3      clk_core      trig[3]      pat_data[3]   1399
+4      clk_sample    spi_mosi     pat_data[4]   780
+5      spi_sclk      spi_cs_n     pat_data[5]   181
+=====  ============  ===========  ============  ======
+
+All chains shift together on the rising edge of their clocks, which the
+tester drives at the shift frequency of section 9, a period of 40 ns. One
+load or unload therefore takes 1,399 shift cycles, the length of chain 3, or
+56.0 us, and the data of the shorter chains is padded at its start. Note
+that capture (``scan_en`` low with ``test_mode`` high) is not a constrained
+mode, so neither the sign-off nor these reports time it.
+
+The tester drives each scan input from 5 ns to 20 ns after the rising edge
+of its chain's clock at the pins and strobes each scan output 10 ns before
+the next edge, with 10 pF on every output. The hand-off of R4 found these
+margins against that window, the least over the three corners.
+
+=====================  ===================  ==================
+Pins                   Setup                Hold
+=====================  ===================  ==================
+Scan inputs            +16.6 ns (slow)      +3.76 ns (slow)
+Scan outputs           +18.8 ns (slow)      +2.61 ns (fast)
+=====================  ===================  ==================
+
+The worst shift-mode paths inside the chip are in ``timing_shift_CORNER.rpt``
+(hold +0.081 ns at the fast corner, setup +9.22 ns at the fast corner).
