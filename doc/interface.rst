@@ -98,7 +98,8 @@ Clock           Frequency   Scan shift    Clocks
 
 ``clk_core`` and ``clk_sample`` must run whenever the chip is used,
 including during every reset. ``spi_sclk`` runs only inside frames and idles
-low.
+low. The chip also works with ``clk_sample`` below 100 MHz, for a DAC that
+needs a lower sample rate.
 
 2.2 Resets
 ----------
@@ -117,8 +118,8 @@ Frame reset    ``spi_cs_n`` high                     the SPI bit counter and com
 =============  ====================================  ====================================  ==============================
 
 The chip reset is asserted asynchronously in every clock domain. The core and
-sample domains leave it on their own clock, two clock periods after ``rst_n``
-rises. The SPI domain leaves it at once when ``rst_n`` rises, because
+sample domains leave it on the second rising edge of their own clock after
+``rst_n`` rises. The SPI domain leaves it at once when ``rst_n`` rises, because
 ``spi_sclk`` is stopped between frames, so ``rst_n`` must rise while
 ``spi_cs_n`` is high, at least 50 ns before ``spi_cs_n`` falls. The first
 frame after a chip reset is decoded in full.
@@ -169,6 +170,15 @@ start, the configuration registers (``START_PC``, ``DIVIDER``, ``IDLE_A``,
 them while the streams run takes effect at the next start. The sequencer
 then starts at ``START_PC``. While ``run`` is low the stream reset is held,
 and every stream shows its idle value.
+
+If ``run`` is high when ``rst_n`` rises, the streams start when the chip
+reset ends, with the reset values of the configuration registers. The first
+sample of a segment without ``WAIT`` is then launched from the output
+registers on the 16th rising edge of ``clk_sample`` after ``rst_n`` rises at
+the earliest. Two of these edges are the sample domain's release from the
+chip reset (section 2.2). The start reaches this minimum only while
+``clk_sample`` is slow against ``clk_core`` (25 MHz or less) and takes more
+sample clocks at 100 MHz.
 
 ``run`` falling stops all three streams on the same sample clock edge: from
 that edge plus a fixed delay, every output shows its idle value.
