@@ -251,8 +251,9 @@ carries the vertical buses, the FIFO read sides and, at its centre, the hub
 and the trigger decision. A band of about 150 um beside each strip holds that
 stream's bank mux, gain lanes, word packing and FIFO storage. The north band
 holds the SPI slave, the register file, the synchronizers and the reset cells
-beside their pads. Bands of about 80 um along the east, south and west edges
-hold the output registers, each within 50 um of its pad.
+beside their pads. Bands of 70 um along the east, south and west edges
+hold the output registers in their outer half (section 5.5) and the stream
+stations in their inner half (section 5.4).
 
 5.3 Layers
 ----------
@@ -261,6 +262,55 @@ The kit's preferred directions are Metal5 horizontal, TopMetal1 vertical and
 TopMetal2 horizontal, and the SRAMs block Metal1 to Metal4. Signals route on
 Metal1 to Metal5, and on TopMetal1 where the grid leaves tracks. TopMetal2
 carries power only.
+
+5.4 Bus stations
+----------------
+
+Every long bus has one register station, which the floorplan places in a
+region of its own. The region holds the station registers alone, and its
+area is their cell area, at the scan flop's size, over the placement
+density of 0.60. The sites are these:
+
+* A stream station stands in the inner half of its edge band, where the
+  longer of its two hops is shortest. Its output registers span the whole
+  edge, about 1,950 um, so the hop from the station to the farthest of them
+  is at least half that span, and a station midway between the hub and the
+  output registers would lengthen that hop rather than halve the bus.
+* A descriptor station stands at the sequencer's edge nearest its engine,
+  since its input comes through the queue's read mux, which its output
+  feeds back into.
+* The gain and read-back stations stand in the free stretch of the spine
+  beside the middle strip, and the SPI write station beside the SPI bridge
+  at the west end of the control region.
+
+A hop costs 1.0 to 1.5 ns per mm at the slow corner with the repeaters that
+the layout adds, clock to output included, against a budget of about 9.1 ns
+in the 10 ns sample period, so setup does not limit where a sample-clock
+station stands. Hold is the closer margin, at about 0.2 ns on the short
+wires from a stream station to its nearest output register at the fast
+corner. The bus plan, sections 2 and 3, gives the boxes, the hop timing at
+both corners and the derivation.
+
+5.5 Output registers
+--------------------
+
+Each output register stands within 100 um of the core pin of its pad.
+Across the edge, the pin lies 3.3 um inside the pad cell, the core ring
+leaves 40 um between the pad cells and the core, and the register is placed
+10 um inside the core edge, 53 um in all. The legalizer then moves a
+register by up to 10 um more across the edge and up to about 30 um along
+it.
+The worst registers of run R5 stand 63 um (south), 75 um (west) and 89 um
+(east) from their pins.
+
+The wire costs about 0.17 fF and 2.1 ohm per um, so 100 um adds 17 fF
+behind a ``sg13g2_buf_1``, about 0.05 ns at the slow corner. The smallest
+port margins in the sign-off timing of run R5 are +0.70 ns for setup
+(pattern bus, fast corner) and +0.93 ns for hold (DAC A, slow corner), and
+run R4 gave +0.605 ns for setup (pattern bus, slow corner). The bound thus
+takes less than a tenth of the smallest margin. The 50 um of the first plan
+cannot be met, since the pad pin, the core ring and the inset already make
+53 um, and is not needed.
 
 6. Power
 ========

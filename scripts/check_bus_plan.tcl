@@ -61,23 +61,9 @@ puts "check_bus_plan: [flow_env CHECK_DB]"
 # Buses
 # -----------------------------------------------------------------------------
 
-# Name, source registers, station registers, sink registers or macros. The
-# station must stand in the corridor between its source and its sinks.
-set buses {
-  dac_a_stream   u_core/u_hub/u_realign_a/head_out*  u_core/u_edge_a/station*        u_core/u_edge_a/data_out*
-  dac_b_stream   u_core/u_hub/u_realign_b/head_out*  u_core/u_edge_b/station*        u_core/u_edge_b/data_out*
-  pattern_stream u_core/u_hub/u_realign_p/head_out*  u_core/u_edge_p/station*        u_core/u_edge_p/data_out*
-  descriptors_a  u_core/u_seq/exec_pc*               u_core/u_seq/station_a*         u_core/u_wave_a/word_address*
-  descriptors_b  u_core/u_seq/exec_pc*               u_core/u_seq/station_b*         u_core/u_wave_b/word_address*
-  descriptors_p  u_core/u_seq/exec_pc*               u_core/u_seq/station_p*         u_core/u_pattern/word_address*
-  gain_a         u_core/u_stream/act_gain_a*         u_core/u_wave_a/gain_station*   u_core/u_wave_a/u_lane_*/gain_digits*
-  gain_b         u_core/u_stream/act_gain_b*         u_core/u_wave_b/gain_station*   u_core/u_wave_b/u_lane_*/gain_digits*
-  spi_write      u_core/u_regs/*                     u_core/u_mem/spi_write_data*    u_core/*/u_bank_*/u_macro
-  read_back      u_core/*/gen_dout*                  u_core/u_mem/read_station*      u_core/u_mem/mem_read_data*
-}
-
-# A station may stand this far outside the box of its source and sinks, and
-# its registers may spread this much wider than its source or its sinks,
+# Each long bus's station must stand in the corridor between its source and
+# its sinks. It may stand this far outside the box of its source and sinks,
+# and its registers may spread this much wider than its source or its sinks,
 # before the plan counts as broken. Pin registers follow their pads along a
 # whole edge, so a station feeding them spreads with them.
 set corridor_margin 200.0
@@ -88,7 +74,7 @@ proc spread {box} {
 }
 
 puts [format "%-15s %6s %18s %18s %18s %9s %9s" bus bits source station sink to_station to_sink]
-foreach {name source station sink} $buses {
+foreach {name source station sink} $long_buses {
   set source_box  [group_box $source]
   set station_box [group_box $station]
   set sink_box    [group_box $sink]

@@ -233,6 +233,174 @@ set region_boxes [dict create \
   hub        [list [list $spine_x0 [expr {$dac_b_upper_y1 + $stream_band}] $spine_x1 $dac_a_lower_y1]] \
   control    [list [list $spine_x1 $north_band_y0 $band_x1 $core_y1]]]
 
+# -----------------------------------------------------------------------------
+# Bus stations
+# -----------------------------------------------------------------------------
+
+# Each long bus's station registers get a region of their own, cut out of the
+# boxes round it. Its area is the registers' cell area over the placement
+# density, counted at the scan twin's size, since the swap follows.
+proc station_area {pattern} {
+  set area 0.0
+  foreach inst [insts_matching $pattern] {
+    set master [$inst getMaster]
+    if {[dict exists $::scan_twins [$master getName]]} {
+      set master [[ord::get_db] findMaster [dict get $::scan_twins [$master getName]]]
+    }
+    set area [expr {$area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+  }
+  return [expr {$area / $::place_density}]
+}
+
+# A box of the given area and width round a centre, on whole rows and sites
+# and moved inside the given limits.
+proc station_box {x y area width limits} {
+  lassign $limits lx0 ly0 lx1 ly1
+  set width  [expr {min($width, $lx1 - $lx0)}]
+  set height [expr {ceil($area / $width / $::row_height) * $::row_height}]
+  set x0 [expr {min(max($x - $width / 2.0, $lx0), $lx1 - $width)}]
+  set y0 [expr {min(max($y - $height / 2.0, $ly0), $ly1 - $height)}]
+  set x0 [expr {$::core_x0 + ceil(($x0 - $::core_x0) / $::site_width) * $::site_width}]
+  set y0 [expr {$::core_y0 + ceil(($y0 - $::core_y0) / $::row_height) * $::row_height}]
+  return [list $x0 $y0 [expr {min($x0 + $width, $lx1)}] [expr {min($y0 + $height, $ly1)}]]
+}
+
+# The parts of a box that a hole leaves
+proc subtract_box {box hole} {
+  lassign $box x0 y0 x1 y1
+  lassign $hole hx0 hy0 hx1 hy1
+  if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+    return [list $box]
+  }
+  set parts {}
+  if {$hy0 > $y0} {
+    lappend parts [list $x0 $y0 $x1 $hy0]
+  }
+  if {$hy1 < $y1} {
+    lappend parts [list $x0 $hy1 $x1 $y1]
+  }
+  set my0 [expr {max($y0, $hy0)}]
+  set my1 [expr {min($y1, $hy1)}]
+  if {$hx0 > $x0} {
+    lappend parts [list $x0 $my0 $hx0 $my1]
+  }
+  if {$hx1 < $x1} {
+    lappend parts [list $hx1 $my0 $x1 $my1]
+  }
+  return $parts
+}
+
+# Span along the edge of the core pins of the pads whose ports match
+proc pad_span {edge pattern} {
+  set along {}
+  foreach entry [dict get $::pad_order $edge] {
+    if {[string match $pattern $entry]} {
+      lassign [[[pad_of_entry $entry] findITerm c2p] getAvgXY] ok px py
+      lappend along [dbu [expr {$edge eq "south" ? $px : $py}]]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$along] [tcl::mathfunc::max {*}$along]]
+}
+
+# The output registers of a stream follow its pads along the whole edge, so
+# the second hop is at least half their span wherever the station stands.
+# The station goes to the point of its band where the longer of the two hops,
+# from the centre of the stream's FIFO region, where the hub's head registers
+# stand, and to the farthest pad, is shortest.
+proc edge_station_centre {across hub_across hub_along span} {
+  lassign $span low high
+  set best {}
+  for {set along $low} {$along <= $high} {set along [expr {$along + 1.0}]} {
+    set first  [expr {abs($across - $hub_across) + abs($along - $hub_along)}]
+    set second [expr {max($along - $low, $high - $along)}]
+    set hop    [expr {max($first, $second)}]
+    if {$best eq {} || $hop < [lindex $best 1]} {
+      set best [list $along $hop]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# Stream stations stand in the inner half of their edge band, so that the
+# outer half stays free for the output registers in front of the pads.
+set half_edge     [expr {$edge_band / 2.0}]
+set spine_centre  [expr {($spine_x0 + $spine_x1) / 2.0}]
+set fifo_a_y      [expr {$dac_a_upper_y1 + $stream_band / 2.0}]
+set fifo_b_y      [expr {$dac_b_upper_y1 + $stream_band / 2.0}]
+set east_station  [expr {$band_x1 + $half_edge / 2.0}]
+set south_station [expr {$core_y0 + $edge_band - $half_edge / 2.0}]
+set west_station  [expr {$band_x0 - $half_edge / 2.0}]
+set pattern_hub_x [expr {($pattern_fifo_x0 + $spine_x0) / 2.0}]
+set pattern_hub_y [expr {($north_band_y0 + $core_y1) / 2.0}]
+
+# The descriptor stations stand at the sequencer's edge next to their sinks,
+# since each one's input comes through the queue's read mux, which its output
+# feeds back into. A and B share the south edge of the free SRAM slot above
+# the DAC A band, and P stands at the spine end of the north channel.
+set slot_box      [list $spine_x1 $north_lower_y0 [expr {$spine_x1 + $sram_width}] $north_lower_y1]
+set shared_x0     [expr {max($spine_x1, [lindex [lindex [band_above dac_a] 1] 0])}]
+set shared_x1     [expr {min($spine_x1 + $sram_width, $band_x1)}]
+set shared_centre [expr {($shared_x0 + $shared_x1) / 2.0}]
+set north_channel [lindex [channel_boxes north] 1]
+
+# The gain stations stand in the free stretch of the spine beside the middle
+# strip, at its end nearest their band, and feed the lanes on both sides.
+# The read-back station stands between them, where its hops from the
+# channels of all three strips and up to the memory port are about equal.
+# The SPI write station stands at the west end of the control band, beside
+# the SPI bridge, and its trunk runs down the spine. Placed in the spine
+# below the north band instead, it left one to four gcell edges over
+# capacity at the corner of the instruction SRAM.
+set middle_spine  [list $spine_x0 $dac_a_lower_y1 $spine_x1 $dac_a_upper_y1]
+set station_width 80.0
+
+# Bus, centre x and y, width, limits
+set station_sites [list \
+  dac_a_stream   $east_station [edge_station_centre $east_station $spine_centre $fifo_a_y [pad_span east dac_a_*]] \
+                 $half_edge [list $band_x1 $half_band [expr {$band_x1 + $half_edge}] $core_y1] \
+  dac_b_stream   [edge_station_centre $south_station $fifo_b_y $spine_centre [pad_span south dac_b_*]] $south_station \
+                 $station_width [list $band_x0 $half_band $band_x1 [expr {$core_y0 + $edge_band}]] \
+  pattern_stream $west_station [edge_station_centre $west_station $pattern_hub_x $pattern_hub_y [pad_span west pat_*]] \
+                 $half_edge [list [expr {$band_x0 - $half_edge}] $half_band $band_x0 $core_y1] \
+  descriptors_a  [expr {$shared_centre - $station_width / 2.0}] $north_lower_y0 $station_width $slot_box \
+  descriptors_b  [expr {$shared_centre + $station_width / 2.0}] $north_lower_y0 $station_width $slot_box \
+  descriptors_p  $spine_x1 [expr {($north_lower_y1 + $north_upper_y0) / 2.0}] $station_width $north_channel \
+  gain_a         $spine_centre $dac_a_upper_y1 $station_width $middle_spine \
+  gain_b         $spine_centre $dac_a_lower_y1 $station_width $middle_spine \
+  spi_write      $spine_x1 $north_band_y0 $station_width [list $spine_x1 $north_band_y0 $band_x1 $core_y1] \
+  read_back      $spine_centre [expr {($dac_a_lower_y1 + $dac_a_upper_y1) / 2.0}] $station_width $middle_spine]
+
+set station_members {}
+set station_boxes [dict create]
+set stations [dict create]
+foreach {name source station sink} $long_buses {
+  dict set stations $name $station
+}
+foreach {name x y width limits} $station_sites {
+  set station [dict get $stations $name]
+  dict unset stations $name
+  set box [station_box $x $y [station_area $station] $width $limits]
+  foreach {region_name boxes} $region_boxes {
+    set parts {}
+    foreach region_box $boxes {
+      lappend parts {*}[subtract_box $region_box $box]
+    }
+    dict set region_boxes $region_name $parts
+  }
+  foreach {other other_box} $station_boxes {
+    if {[subtract_box $box $other_box] ne [list $box]} {
+      error "floorplan: the stations of $name and $other overlap"
+    }
+  }
+  dict set station_boxes $name $box
+  dict set region_boxes station_$name [list $box]
+  lappend station_members station_$name [list $station]
+  puts [format "floorplan: station of %s at %.1f %.1f %.1f %.1f" $name {*}$box]
+}
+if {[dict size $stations] > 0} {
+  error "floorplan: no station site for [dict keys $stations]"
+}
+
 # Synthesis merges each FIFO's read mux into the hub's realign registers,
 # so the realign goes with its FIFO, and only its head and handshakes reach
 # the hub, which stands in the spine between the two DAC FIFOs. A channel
@@ -256,6 +424,7 @@ set region_members {
   hub        {u_core/u_hub/*}
   control    {u_core/u_spi/* u_core/u_bridge/* u_core/u_regs/*}
 }
+set region_members [concat $station_members $region_members]
 set bank_mux_registers {
   channel_b  u_core/u_wave_b/mux_word*
   channel_a  u_core/u_wave_a/mux_word*

@@ -144,6 +144,24 @@ set macro_strips {
 }
 
 # -----------------------------------------------------------------------------
+# Long buses
+# -----------------------------------------------------------------------------
+
+# Name, source registers, station registers, sink registers or macros
+set long_buses {
+  dac_a_stream   u_core/u_hub/u_realign_a/head_out*  u_core/u_edge_a/station*        u_core/u_edge_a/data_out*
+  dac_b_stream   u_core/u_hub/u_realign_b/head_out*  u_core/u_edge_b/station*        u_core/u_edge_b/data_out*
+  pattern_stream u_core/u_hub/u_realign_p/head_out*  u_core/u_edge_p/station*        u_core/u_edge_p/data_out*
+  descriptors_a  u_core/u_seq/exec_pc*               u_core/u_seq/station_a*         u_core/u_wave_a/word_address*
+  descriptors_b  u_core/u_seq/exec_pc*               u_core/u_seq/station_b*         u_core/u_wave_b/word_address*
+  descriptors_p  u_core/u_seq/exec_pc*               u_core/u_seq/station_p*         u_core/u_pattern/word_address*
+  gain_a         u_core/u_stream/act_gain_a*         u_core/u_wave_a/gain_station*   u_core/u_wave_a/u_lane_*/gain_digits*
+  gain_b         u_core/u_stream/act_gain_b*         u_core/u_wave_b/gain_station*   u_core/u_wave_b/u_lane_*/gain_digits*
+  spi_write      u_core/u_regs/*                     u_core/u_mem/spi_write_data*    u_core/*/u_bank_*/u_macro
+  read_back      u_core/*/gen_dout*                  u_core/u_mem/read_station*      u_core/u_mem/mem_read_data*
+}
+
+# -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
@@ -195,6 +213,14 @@ set delay_cell        sg13g2_dlygate4sd3_1
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
+
+# Each plain flop and its scan twin, which has the same pins and SCD, SCE
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
 
 # Chain, scan input, scan output and the clock pad of every flop on it.
 set scan_chains {

@@ -5,14 +5,6 @@
 set scan_block [ord::get_db_block]
 set scan_db    [ord::get_db]
 
-# Each plain flop and its scan twin, which has the same pins and SCD, SCE
-set scan_twins {
-  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
-  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
-
 # A synchronizer's first stage never goes on a chain, so it stays plain.
 # The reset synchronizers name their first flop the same way.
 set scan_keep_plain {*sync_stage1*}
