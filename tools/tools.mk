@@ -178,3 +178,45 @@ xcheck-broken: $(XCHECK_NETLIST) tests/cases/unreset_error.py
 	  grep -m 2 'XCHECK FAIL' $(RESULTS_DIR)/xcheck/broken.log; \
 	  echo "PASS the four-state check refused the unreset ERRORS bit"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Trigger latency with delays
+# ----------------------------------------------------------------------------
+
+# One corner of the routed netlist with its SDF, for scripts/latency_sdf.mk.
+# Arguments: corner, run name, SDF. A run passes only if nearly every entry
+# of the SDF was applied, no timing check failed outside the synchronizer
+# first stages and the reset windows that the testbench prints (in ps, as
+# the timing check report counts), and the testbench printed its PASS line
+# and nothing that failed.
+define run_latency
+	@mkdir -p $(SDF_DIR)
+	printf '%s\n' $(SDF_BENCH) $(SDF_NETLIST) $(foreach model,$(SDF_MODELS),-v $(model)) > $(SDF_DIR)/$(2).f
+	@start=$$(date +%s); \
+	$(SIM) sim --threads $(SDF_SIM_THREADS) -f $(SDF_DIR)/$(2).f --top latency_sdf_tb \
+	  -sdf $(SDF_MTM_$(1)):latency_sdf_tb.dut=$(3) -tchk_report $(SDF_DIR)/$(2)_checks.tsv +corner=$(1) \
+	  > $(SDF_DIR)/$(2).log 2>&1 || echo "FAIL simulation exit $$?" >> $(SDF_DIR)/$(2).log; \
+	echo "RUNTIME $(2) $$(( $$(date +%s) - start )) s" >> $(SDF_DIR)/$(2).log; \
+	awk '/^\[sdf\]/ { seen = 1; \
+	    match($$0, /cells [0-9]+\/[0-9]+/); split(substr($$0, RSTART + 6, RLENGTH - 6), c, "/"); \
+	    match($$0, /IOPATH [0-9]+ \([0-9]+/); split(substr($$0, RSTART + 7, RLENGTH - 7), p, " [(]"); \
+	    match($$0, /INTERCONNECT\/PORT [0-9]+ \([0-9]+/); split(substr($$0, RSTART + 18, RLENGTH - 18), w, " [(]"); \
+	    match($$0, /TIMINGCHECK [0-9]+ \([0-9]+/); split(substr($$0, RSTART + 12, RLENGTH - 12), t, " [(]"); \
+	    print "SDF cells " c[1] "/" c[2] ", IOPATH " p[2] "/" p[1] ", INTERCONNECT " w[2] "/" w[1] ", TIMINGCHECK " t[2] "/" t[1]; \
+	    if (c[1] != c[2] || p[2] < 0.99 * p[1] || w[2] < 0.99 * w[1] || p[1] == 0 || w[1] == 0) \
+	      print "FAIL annotation: fewer than 99% of the entries applied" } \
+	  END { if (!seen) print "FAIL annotation: no SDF summary in the log" }' \
+	  $(SDF_DIR)/$(2).log > $(SDF_DIR)/$(2).found; \
+	awk -F'\t' 'FNR == NR { if ($$1 ~ /^EXEMPT /) { split($$1, w, " "); low[++windows] = w[2]; high[windows] = w[3] } next } \
+	  FNR == 1 { header = ($$2 == "instance" && $$4 == "check") } \
+	  FNR > 1 { all++; exempt = ($$2 ~ /sync_stage1/); \
+	    for (i = 1; i <= windows; i++) if ($$1 >= low[i] && $$1 <= high[i]) exempt = 1; \
+	    if (!exempt) { bad++; if (bad <= 5) print "FAIL timing check " $$4 " at " $$2 " at " $$1 " ps" } } \
+	  END { if (!header || windows < 2) print "FAIL no timing check report or reset windows"; \
+	    else print "CHECKS " all + 0 " timing check violations, " bad + 0 " outside synchronizer first stages and reset windows" }' \
+	  $(SDF_DIR)/$(2).log $(SDF_DIR)/$(2)_checks.tsv >> $(SDF_DIR)/$(2).found 2>&1 \
+	  || echo "FAIL no timing check report" >> $(SDF_DIR)/$(2).found; \
+	cat $(SDF_DIR)/$(2).found >> $(SDF_DIR)/$(2).log; \
+	grep -E '^(SDF|CHECKS|CLOCK|WINDOW|LATENCY|SPREAD|CAPTURE|REGISTER|RUNTIME|PASS|FAIL)' $(SDF_DIR)/$(2).log; \
+	grep -q '^PASS latency_sdf' $(SDF_DIR)/$(2).log && ! grep -q '^FAIL' $(SDF_DIR)/$(2).log
+endef
