@@ -2,3 +2,133 @@
 # latency_sdf.mk : trigger latency on the routed netlist with delays
 # =============================================================================
 
+# The routed netlist and the sign-off's extracted parasitics, one corner at a
+# time. The slow corner is simulated with the maximum of each delay and the
+# fast corner with the minimum.
+SDF_NETLIST     ?= $(RESULTS_DIR)/6_final.v
+SDF_SPEF_DIR    ?= build/signoff/$(DESIGN)/parasitics
+SDF_SDC         ?= constraints/func.sdc
+SDF_DIR         ?= $(RESULTS_DIR)/latency_sdf
+SDF_CORNERS     ?= slow fast
+STA             ?= sta
+SDF_STA_THREADS ?= 4
+SDF_SIM_THREADS ?= 2
+
+SDF_LIB_DIR     := $(PLATFORM_DIR)/lib
+SDF_LIBS_slow   := $(SDF_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(SDF_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                   $(SDF_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SDF_LIBS_fast   := $(SDF_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(SDF_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                   $(SDF_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+SDF_SPEF_slow   ?= $(SDF_SPEF_DIR)/slow_1p08V_125C.spef
+SDF_SPEF_fast   ?= $(SDF_SPEF_DIR)/fast_1p32V_m40C.spef
+SDF_MTM_slow    := max
+SDF_MTM_fast    := min
+
+# Board loads of the functional mode from the sign-off settings, as pairs of
+# port pattern and load in fF
+SDF_PORT_LOADS   = $(shell python3 -c 'import tomllib; \
+  ports = tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["timing"]["port"]; \
+  print(" ".join(name + " " + str(port["load_ff"]) for port in ports \
+    if "load_ff" in port and "func" in port.get("modes", ["func"]) for name in port["name"]))')
+
+# The kit's models with specify blocks. The kit's own clock gate model is
+# taken, because its path from CLK to GCLK takes the gate's delay.
+SDF_MODELS      := tests/models/pad_ring.v $(KIT_MODELS)
+SDF_BENCH       := tests/latency_sdf_tb.sv tb/spi_master.sv
+
+.PHONY: latency-sdf latency-sdf-broken
+.PRECIOUS: $(SDF_DIR)/%.sdf
+
+# -----------------------------------------------------------------------------
+# SDF of each corner
+# -----------------------------------------------------------------------------
+
+$(SDF_DIR)/%.sdf: $(SDF_NETLIST) $(SDF_SDC) constraints/common.sdc scripts/write_sdf.tcl signoff/$(DESIGN).toml
+	@mkdir -p $(SDF_DIR)
+	@test -n "$(SDF_SPEF_$*)" -a -f "$(SDF_SPEF_$*)" || { echo "FAIL no SPEF for corner $*: $(SDF_SPEF_$*)"; exit 1; }
+	DESIGN=$(DESIGN) SDF_NETLIST=$(SDF_NETLIST) SDF_SPEF=$(SDF_SPEF_$*) SDF_SDC=$(SDF_SDC) \
+	  SDF_FILE=$@.new SDF_LIBS="$(SDF_LIBS_$*)" SDF_PORT_LOADS="$(SDF_PORT_LOADS)" \
+	  $(STA) -no_init -no_splash -threads $(SDF_STA_THREADS) -exit scripts/write_sdf.tcl \
+	  > $(SDF_DIR)/$*_sdf.log 2>&1 || { tail -20 $(SDF_DIR)/$*_sdf.log; exit 1; }
+	@# Only the ports and the pads' pad pins, which the extraction leaves out, may lack parasitics
+	@awk '/partially unannotated/ { listing = 0; next } /unannotated drivers/ { listing = 1; next } \
+	  listing && $$1 !~ /\/pad$$/ && $$1 !~ /^[a-z_]+(\[[0-9]+\])?$$/ { bad++; print "FAIL no parasitics: " $$1 } \
+	  END { exit bad > 0 }' $(SDF_DIR)/$*_sdf.log
+	@grep -q '^SDF port loads on [1-9]' $(SDF_DIR)/$*_sdf.log || { echo "FAIL no port load set"; exit 1; }
+	@grep -q 'written.*, 51 output pad paths' $(SDF_DIR)/$*_sdf.log || \
+	  { grep 'written' $(SDF_DIR)/$*_sdf.log; echo "FAIL pulse limits not set on the 51 output pads"; exit 1; }
+	mv $@.new $@
+
+$(foreach corner,$(SDF_CORNERS),$(eval $(SDF_DIR)/$(corner).sdf: $(SDF_SPEF_$(corner))))
+
+# -----------------------------------------------------------------------------
+# Simulation of each corner
+# -----------------------------------------------------------------------------
+
+# The simulation of one corner, run_latency, stands in the tools' make
+# include with the simulator's options.
+
+# The stamp is the target, so that the log of a failed run is kept
+$(SDF_DIR)/%.passed: $(SDF_DIR)/%.sdf $(SDF_BENCH) $(SDF_NETLIST)
+	$(call run_latency,$*,$*,$<)
+	@touch $@
+
+# -----------------------------------------------------------------------------
+# Both corners and their table
+# -----------------------------------------------------------------------------
+
+latency-sdf: $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(corner).passed)
+	@{ echo "Trigger latency at the pins of $(SDF_NETLIST)"; \
+	   echo "Latency from the trigger pin edge to the first change of every data pin, ns, and the"; \
+	   echo "forwarded clock edge after the trigger that captures the first sample, by the trigger"; \
+	   echo "phase (ns) after the rising edge of clk_sample at the pins and the active trigger edge,"; \
+	   echo "over trig[3:0]"; \
+	   echo; \
+	   awk -v corners="$(SDF_CORNERS)" ' \
+	     FNR == 1 { corner = FILENAME; sub(/.*\//, "", corner); sub(/\.log$$/, "", corner) } \
+	     /^TRIGGER/ { bin = int($$5 + 0); k = corner " " $$22 SUBSEP bin; \
+	       if (!(k in lo) || $$8 + 0 < lo[k]) lo[k] = $$8 + 0; \
+	       if (!(k in hi) || $$10 + 0 > hi[k]) hi[k] = $$10 + 0; \
+	       if (!(k in first) || $$17 + 0 < first[k]) first[k] = $$17 + 0; \
+	       if (!(k in last) || $$17 + 0 > last[k]) last[k] = $$17 + 0; \
+	       count[bin]++; if (bin > rows) rows = bin } \
+	     END { n = split(corners, name, " "); printf "%-8s", "Phase"; \
+	       for (c = 1; c <= n; c++) printf "  %-21s  %-21s", name[c] " rising", name[c] " falling"; print "  triggers"; \
+	       for (i = 0; i <= rows; i++) { printf "%-8s", i " to " i + 1; \
+	         for (c = 1; c <= n; c++) for (e = 1; e <= 2; e++) { \
+	           k = name[c] " " ((e == 1) ? "rising" : "falling") SUBSEP i; \
+	           printf "  %6.2f to %6.2f %-5s", lo[k], hi[k], (first[k] == last[k]) ? first[k] : first[k] "-" last[k] } \
+	         print "  " count[i] / n } }' \
+	     $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(corner).log); \
+	   echo; grep -hE '^(SDF|CHECKS|LATENCY|SPREAD|CAPTURE|WINDOW|CLOCK|RUNTIME)' \
+	     $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(corner).log); \
+	} > $(SDF_DIR)/summary.txt
+	@cat $(SDF_DIR)/summary.txt
+
+# -----------------------------------------------------------------------------
+# Broken input
+# -----------------------------------------------------------------------------
+
+# One DAC B data bit's output pad is one sample clock slower in a copy of
+# the fast corner's SDF. The run must fail.
+SDF_BROKEN_CORNER ?= fast
+
+$(SDF_DIR)/broken.sdf: $(SDF_DIR)/$(SDF_BROKEN_CORNER).sdf tests/cases/slow_dac_b_bit.py
+	python3 tests/cases/slow_dac_b_bit.py $< $@ 10.0
+
+latency-sdf-broken: $(SDF_DIR)/broken.sdf $(SDF_BENCH) $(SDF_NETLIST)
+	@if $(MAKE) --no-print-directory latency-sdf-run-broken > /dev/null 2>&1; then \
+	  echo "FAIL the latency simulation passed a DAC B bit one sample clock late"; exit 1; \
+	else \
+	  grep -m 4 '^FAIL' $(SDF_DIR)/broken.log; \
+	  if grep -q '^FAIL.*DAC B pin .* captured at edge' $(SDF_DIR)/broken.log && \
+	     ! grep -q '^FAIL annotation' $(SDF_DIR)/broken.log; then \
+	    echo "PASS the latency simulation refused the late DAC B bit"; \
+	  else echo "FAIL the latency simulation failed, but not on the DAC B capture edge"; exit 1; fi; \
+	fi
+
+.PHONY: latency-sdf-run-broken
+latency-sdf-run-broken:
+	$(call run_latency,$(SDF_BROKEN_CORNER),broken,$(SDF_DIR)/broken.sdf)
