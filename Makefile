@@ -320,23 +320,36 @@ include scripts/checks.mk scripts/bus_plan.mk scripts/dc_current.mk scripts/bond
 
 # Every result from the committed files to GDS and the hand-off views, the
 # sign-off command on them, and the project's own checks of the final
-# layout. Each part runs, and the target fails if any part failed.
+# layout, each with its bad-input case. The supply reports join the hand-off
+# after the DC current check, which reads the sign-off's currents. Each part
+# runs, the results are listed in the reports folder, and the target fails
+# if any part failed.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS    ?=
 OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check-top-layer-broken \
               check-bus-plan check-bus-plan-broken scan-sim scan-sim-broken xcheck xcheck-netlist \
-              xcheck-broken netlist-latency netlist-latency-broken
+              xcheck-broken netlist-latency netlist-latency-broken bonding-diagram bonding-diagram-broken \
+              latency-sdf latency-sdf-broken pad-list timing-excerpts timing-excerpts-broken \
+              handoff handoff-broken
 
 .PHONY: signoff
 
-signoff: gds handoff
+signoff: gds handoff-views
+	@mkdir -p $(REPORTS_DIR)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	: > $(REPORTS_DIR)/own_checks.txt; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
-	  $(MAKE) --no-print-directory $$check LATENCY_NETLIST=$(RESULTS_DIR)/6_final.v \
-	    XCHECK_NETLIST=$(RESULTS_DIR)/6_final.v SCAN_NETLIST=$(RESULTS_DIR)/6_final.v \
-	    BUS_PLAN_DB=$(RESULTS_DIR)/6_final.odb || status=1; \
+	  if $(MAKE) --no-print-directory $$check LATENCY_NETLIST=$(RESULTS_DIR)/6_final.v \
+	      XCHECK_NETLIST=$(RESULTS_DIR)/6_final.v SCAN_NETLIST=$(RESULTS_DIR)/6_final.v \
+	      BUS_PLAN_DB=$(RESULTS_DIR)/6_final.odb RUN_LABEL="$(RUN_LABEL)"; then \
+	    echo "PASS $$check" >> $(REPORTS_DIR)/own_checks.txt; \
+	  else \
+	    echo "FAIL $$check" >> $(REPORTS_DIR)/own_checks.txt; status=1; \
+	  fi; \
 	done; \
+	echo "=== own checks"; cat $(REPORTS_DIR)/own_checks.txt; \
 	exit $$status
 
 ci-flow: place check-floorplan check-ci-flow
