@@ -30,6 +30,10 @@ R3     0f8e395      detailed     +0.74 ns     +3.22 ns      0.00 ns   +0.04 ns  
                     route
 R4     6f1744d      ECO          +0.74 ns     +3.22 ns      0.00 ns   +0.11 ns     0           0      55.91 %
 R4     6f1744d      sign-off     +0.605 ns    --            0.00 ns   +0.075 ns    0           10     55.91 %
+C1     56bf1a4      sign-off,    +0.605 ns    --            0.00 ns   +0.075 ns    0           0      55.91 %
+                    clean
+R5     f4279cc      sign-off     +0.211 ns    +0.33 ns      0.00 ns   +0.069 ns    0           --     55.24 %
+                    timing
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -38,4 +42,10 @@ Records:
 * ``first_layout.rst``: runs R1 and R2, the outline and the scan input path.
 * ``routing.rst``: run R3, global route without overflow and detailed route.
 * ``eco.rst``: run R4, slew and hold repaired on the routed database.
-* ``signoff.rst``: the whole sign-off run of the final layout of R4.
+* ``signoff.rst``: the whole sign-off run of the final layout of R4, and
+  the clean-checkout runs C1 and later.
+* ``stations.rst``: run R5, the bus stations placed in floorplan regions.
+* ``latency_sdf.rst``: the trigger latency of the routed netlist with slow
+  and fast SDF.
+* ``timing.rst`` with ``timing_paths.rst``: the worst paths and port
+  margins of the closing sign-off run.
