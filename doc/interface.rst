@@ -501,5 +501,6 @@ Chain    Clock           Scan input         Scan output
 5        ``spi_sclk``    ``spi_cs_n``       ``pat_data[5]``
 =======  ==============  =================  ==================
 
-Scan chains shift on the rising edge. With ``test_mode`` at 0, ``scan_en``
-has no effect.
+Scan chains shift on the rising edge. In operation ``test_mode`` and
+``scan_en`` must both be 0. ``scan_en`` drives the test enable of every clock
+gate, so it opens them with ``test_mode`` at 0 as well.
