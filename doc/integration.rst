@@ -113,25 +113,26 @@ the supply pads by edge). Every supply pad must be bonded. The core supply
 has no internal regulator. The pad list gives each package pin with its pad
 and the position of its bond pad on the die.
 
-The whole sign-off run of R4 found 72.3 mW on the testbench's workload run
-in functional mode at the typical corner, of which 51.8 mW is in the pads.
-That run lasts 298 us, and the streams play in 32.4 us of it. The DC current
-check on the same sign-off run (``dc_current.rpt`` and ``io_ir.rpt`` of the
-hand-off of R4) counts the output pads' current in that window from each
-pin's toggle rate, the 10 pF load and the pads' internal energy, which all
-come from IOVDD. The following table gives the supply currents.
+The closing sign-off run C2 (runs/signoff.rst) found 203.3 mW over the
+window of the testbench's sustained workload, in which all three streams
+play, in functional mode at the typical corner. Of that, 171.7 mW is in the
+pads, most of it the 10 pF board loads at 3.3 V. The DC current check
+of the same run (``dc_current.rpt`` and ``io_ir.rpt`` of its hand-off)
+counts each output pad's current from its toggle rate, the 10 pF load and
+the pad's internal energy, which all come from IOVDD. The following table
+gives the supply currents while the streams play.
 
-=============  =======  ====================  =====================
-Supply         Voltage  Mean of the run       While the streams play
-=============  =======  ====================  =====================
-VDD and VSS    1.2 V    17.1 mA (20.5 mW)     not computed
-IOVDD, IOVSS   3.3 V    15.7 mA (51.8 mW)     52.2 mA
-=============  =======  ====================  =====================
+=============  =======  ==========================
+Supply         Voltage  While the streams play
+=============  =======  ==========================
+VDD and VSS    1.2 V    26.3 mA (31.6 mW)
+IOVDD, IOVSS   3.3 V    52.1 mA (171.7 mW)
+=============  =======  ==========================
 
 The core figure is the cells' and SRAMs' power that the sign-off's IR
 analysis solved, pads left out. The three forwarded clocks alone draw
 about 11 mA from IOVDD whenever ``clk_sample`` runs. The busiest supply pad
-(``iovss`` on the west edge) carries 10.0 mA while the streams play. All
+(``iovss`` on the west edge) carried 10.0 mA while the streams play in run R4. All
 figures are means, and the output edges into 10 pF draw far higher peaks,
 which the board's decoupling at each ``iovdd``/``iovss`` pair must supply.
 

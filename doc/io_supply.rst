@@ -221,3 +221,7 @@ IOVDD supply pads replaced by input pads            Pad ring    51 pads reach no
 IOVDD strips narrowed to 0.05 um                    Pad ring    ring at 201%, drop 4.41%
 Sheet resistances scaled by 1000                    Pad ring    IOVDD drop 9.16%
 ==================================================  ==========  =============================
+
+The closing sign-off run C2, on the final layout of run R5, gave the same
+figures to within 0.1 mA: 52.12 mA on each I/O rail and a drop of 0.302 mV
+on IOVDD and 0.279 mV on IOVSS.

@@ -165,3 +165,25 @@ The same run gave a worst latency of 7.29 clocks.
   uncertainty of the constraints, so the margins above carry neither.
 * Metastability is not modelled. A trigger inside a synchronizer's window
   is taken by one of the two edges, and the table covers both.
+
+Closing run C2
+==============
+
+``make signoff`` in the clean checkout of commit 2ce0304 ran the same
+targets on the final layout of run R5 with the SPEF of that run's
+sign-off. Both corners passed, and the bad input was refused. The summary
+lines of that run follow.
+
+.. code-block:: text
+
+   LATENCY corner slow: worst 6.81 clocks (68.128 ns), best 5.67 clocks (56.691 ns)
+   SPREAD corner slow: 0.154 ns between the three edges at worst
+   CAPTURE corner slow: forwarded clock edge 7 to 8 after the trigger
+   LATENCY corner fast: worst 6.32 clocks (63.155 ns), best 5.28 clocks (52.798 ns)
+   SPREAD corner fast: 0.080 ns between the three edges at worst
+   CAPTURE corner fast: forwarded clock edge 6 to 7 after the trigger
+   SDF cells 32714/32714, IOPATH 118080/118080, INTERCONNECT 87008/87123, TIMINGCHECK 59960/72192
+   CHECKS 205 timing check violations, 0 outside synchronizer first stages and reset windows
+
+Every trigger's three edges were captured on one forwarded clock edge; the
+range of edge counts is over the trigger phases.

@@ -3,16 +3,16 @@ angelica_seq,bench_stream_rate_pct,100
 angelica_seq,bench_trigger_latency_cycles,5.97
 angelica_seq,bench_workload_end_ns,281136
 angelica_seq,bench_workload_start_ns,248746
-angelica_seq,cell_area_um2,716938
+angelica_seq,cell_area_um2,688304
 angelica_seq,core_area_um2,4.23536e+06
 angelica_seq,die_area_um2,7.7284e+06
-angelica_seq,excepted_endpoints,17118
+angelica_seq,excepted_endpoints,17120
 angelica_seq,exceptions,26
-angelica_seq,hold_slack_ns,0.075049
+angelica_seq,hold_slack_ns,0.068796
 angelica_seq,max_delays_ns,48.5106
 angelica_seq,period_ns,8.5106
-angelica_seq,power_mw,72.3069
-angelica_seq,setup_slack_ns,0.604695
+angelica_seq,power_mw,203.338
+angelica_seq,setup_slack_ns,0.211045
 angelica_seq,synth_cells,23659
-angelica_seq,timed_endpoints,41153
-angelica_seq,wire_length_um,3.34656e+06
+angelica_seq,timed_endpoints,41154
+angelica_seq,wire_length_um,3.43032e+06

@@ -84,3 +84,70 @@ items and drc with no density marker. Its only failing item was the pending
 row of the density windows, under which nothing failed any more, so the row
 was removed. The other checks were not run again on this GDS; the database
 they read is unchanged.
+
+Clean runs
+==========
+
+Run C1 was ``make signoff`` in a clean checkout of commit 56bf1a4 with an
+empty build folder, the layout of run R4 rebuilt from the committed files,
+identical to it in its DEF, with the metal fill and seal ring in the GDS.
+Its verdict was ``SIGNOFF OPEN``: 29 checks passed, drc among them with the
+fill, the die area goal of the frozen outline passed, and only the mutant
+bar stood open (25 of 30, with the SRAM read-enable mutant set aside by the
+sign-off as a read that no output uses). Its own checks passed except the
+bus plan check, which the floorplan of R5 then closed.
+
+Run C2 is the closing run: ``make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit 2ce0304, with the floorplan of run R5, the power window
+of the sustained workload and every own check of the hand-off. The layout
+equals run R5's. The last lines of its sign-off report were these:
+
+::
+
+    PASS  slack        39 of 39 items passed, 94 s
+    PASS  power        5 of 5 items passed, 332 s
+    PASS  ir           2 of 2 items passed, 399 s
+    OPEN  mutants      1 of 2 items passed, 560 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  lvs          23 of 23 items passed, 647 s
+    PASS  drc          3 of 3 items passed, 1207 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF OPEN angelica_seq (not signed off): 28 passed; open: mutants; not applicable:
+    frozen, rebuilt, levels, faults, record
+
+The record check had nothing to judge in a run that writes the record
+(``runs/signoff.csv`` comes from C2). The SRAM read-enable mutant was not
+set aside this time: the sign-off's proof for it stopped undecided near its
+time limit, where C1's had finished in 0.03 s, so the bar stood at 25 of 30
+with it as a survivor. The following table gives the main figures of C2.
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+Setup slack, worst              +0.211 ns (func, slow corner)
+Hold slack, worst               +0.069 ns (func and shift, fast corner)
+Setup slack, shift mode         +9.32 ns (slow corner)
+Power, sustained workload       203.3 mW (pads 171.7 mW, clock 8.1 mW)
+Static IR drop                  0.72 % (8.7 mV)
+Utilization                     55.24 %
+Router violations, DRC          0, 0
+Mutants                         25 of 30 (bar 26), control 17 of 20 (bar 14)
+Coverage                        100 % of lines and branches
+==============================  ==========================================
+
+Every own check of ``make signoff`` passed in C2, as listed in
+``build/angelica_seq/reports/own_checks.txt``:
+
+::
+
+    PASS check-dc-current          PASS bonding-diagram
+    PASS check-dc-current-broken   PASS bonding-diagram-broken
+    PASS check-top-layer           PASS latency-sdf
+    PASS check-top-layer-broken    PASS latency-sdf-broken
+    PASS check-bus-plan            PASS pad-list
+    PASS check-bus-plan-broken     PASS timing-excerpts
+    PASS scan-sim                  PASS timing-excerpts-broken
+    PASS scan-sim-broken           PASS handoff
+    PASS xcheck                    PASS handoff-broken
+    PASS xcheck-netlist            PASS netlist-latency-broken
+    PASS xcheck-broken             PASS netlist-latency
