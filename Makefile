@@ -103,6 +103,9 @@ $(RESULTS_DIR)/5_2_eco.odb: $(RESULTS_DIR)/5_2_eco.stamp
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.stamp
 	$(call run_stage,6_final,final)
 
+# The final stage writes its DEF beside the database
+$(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/6_final.odb ;
+
 synth:     $(NETLIST) $(SDC_FILE)
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place:     $(RESULTS_DIR)/3_place.odb
