@@ -151,3 +151,14 @@ Every own check of ``make signoff`` passed in C2, as listed in
     PASS xcheck                    PASS handoff-broken
     PASS xcheck-netlist            PASS netlist-latency-broken
     PASS xcheck-broken             PASS netlist-latency
+
+Release runs
+============
+
+Two runs were made from a clean checkout of the release commit bad895c.
+``make signoff`` ended with ``SIGNOFF OPEN angelica_seq (not signed off):
+29 passed; open: mutants``, with record passing against the figures of C2
+and every own check passing. ``signoff run --release`` on the same results
+ended with ``SIGNOFF FAIL angelica_seq (not signed off): 29 passed; failed:
+mutants``, the bar at 25 of 30 against 26, as a release accepts no pending
+row.
