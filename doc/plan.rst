@@ -95,6 +95,33 @@ fit in the channels, so the layout repairs hold at these pins with buffers
 after the clock tree (to a margin of 0.1 ns) and again on the routed
 database (0.15 ns), and no input flip-flop moves to the falling edge.
 
+2.1 Access rule
+---------------
+
+Every SRAM cycle keeps one rule: with ``A_MEN`` high, ``A_WEN`` and
+``A_REN`` are never both high. A write therefore draws no read current and
+does not write through to ``A_DOUT``, and ``A_DOUT`` keeps the word of the
+last read until the next read of that macro. (The macro's model writes
+through to ``A_DOUT`` when both enables are high.) No register captures
+``A_DOUT`` in a write cycle, so a breach would show at no pin: it only wastes
+read current and changes ``A_DOUT``, which is why the rule is checked where
+it is made, at the macro's pins.
+
+The rule covers the pins ``A_MEN``, ``A_WEN`` and ``A_REN`` of all eleven
+macros at every rising edge of ``A_CLK``: read cycles, write cycles and idle
+cycles. In an idle cycle (``A_MEN`` low) the macro ignores both enables, but
+the wrapper sram_512x64 drives ``A_REN`` as the inverse of ``A_WEN`` in every
+cycle, so the two are never both high at any clock edge, from the first edge
+after power-up on. The BIST port stays disabled (``A_BIST_EN`` low).
+
+The testbench checks the rule at every clock edge of every macro in every
+run: its simulation model of the macro (the kit's behavioural core behind a
+shell of the testbench's own) prints ``BENCH FAIL`` and raises ``$error`` on a
+breach. The same model serves the RTL, the flat design of the sign-off's
+mutant runs and the synthesized and routed netlists, whatever the instance
+names. The sign-off's fault ``sram_read_during_write`` holds the wrapper's
+read enable high and must fail the testbench.
+
 3. Clocks, resets and crossings
 ===============================
 

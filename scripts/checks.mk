@@ -40,14 +40,15 @@ check-ci-flow-broken: $(BROKEN_PLACED) tests/cases/bad_func.sdc
 
 # The testbench's trigger run on a layout netlist, with cell models made from
 # the kit's typical Liberty and zero delays. It prints the latency figure and
-# fails unless all three edges start on one sample clock.
+# fails unless all three edges start on one sample clock. The SRAM macros take
+# the testbench's model, which checks the SRAM access rule at every clock edge.
 LATENCY_NETLIST ?= $(RESULTS_DIR)/3_place.v
 LATENCY_RUN     ?= latency
 LATENCY_DIR      = $(RESULTS_DIR)/$(LATENCY_RUN)
 KIT_REF         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS     := $(RESULTS_DIR)/models/cells_lib.v
 SIM_MODELS      := $(CELL_MODELS) tests/models/sg13g2_slgcp_1.v tests/models/pad_ring.v \
-                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                   tb/sram_macro_model.sv \
                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH_FILES     := tb/seq_model.sv tb/spi_master.sv tb/angelica_seq_tb.sv
 

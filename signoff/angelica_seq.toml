@@ -66,8 +66,13 @@ netlist = [
 # Macros
 # ----------------------------------------------------------------------------
 
+# The simulation model is the kit's behavioural core behind a shell of the
+# testbench's that checks the SRAM access rule at every clock edge
+# (implementation specification, section 2).
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_macro_model.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # ----------------------------------------------------------------------------
 # Ports
@@ -185,3 +190,14 @@ extra_rules = false
 [power]
 from_ns = "workload_start_ns"
 to_ns   = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The SRAM access rule's check in the testbench's macro model fails on a
+# wrapper that holds the read enable high during writes.
+[[fault]]
+name  = "sram_read_during_write"
+patch = "tests/faults/sram_read_during_write.patch"
+fails = "bench"
