@@ -27,7 +27,7 @@ KLAYOUT       ?= klayout
 export DESIGN RESULTS_DIR PLATFORM_DIR FLOW_DIR SCAN_DIR NETLIST SDC_FILE NUM_THREADS
 
 .PHONY: synth floorplan place cts groute route eco final gds handoff pad-list readme-image images ci-flow \
-        timing-excerpts timing-excerpts-broken \
+        timing-excerpts timing-excerpts-record timing-excerpts-broken \
         check-floorplan check-floorplan-flipped clean FORCE
 .DELETE_ON_ERROR:
 
@@ -267,14 +267,24 @@ README_STAGE  ?= 3_place
 pad-list: $(RESULTS_DIR)/6_final.def scripts/pad_list.py
 	python3 scripts/pad_list.py $< doc/pad_list.rst
 
-# Timing excerpts of runs/, generated from a sign-off run's reports
+# Timing excerpts of runs/, generated from a sign-off run's reports. A sign-off
+# run writes its own excerpts under build/ and compares them with the committed
+# record, line by line but the one naming the run; the record is rewritten only
+# on request, naming its run: make timing-excerpts-record RUN="C3, commit abc1234"
 SIGNOFF_DIR   ?= build/signoff/$(DESIGN)
-RUN_LABEL     ?= the last sign-off run
+RUN           ?=
 
 timing-excerpts: scripts/timing_excerpts.py
-	python3 scripts/timing_excerpts.py $(SIGNOFF_DIR) runs/timing_paths.rst "$(RUN_LABEL)"
+	@mkdir -p $(REPORTS_DIR)
+	python3 scripts/timing_excerpts.py $(SIGNOFF_DIR) $(REPORTS_DIR)/timing_paths.rst \
+	  "this sign-off run" --compare runs/timing_paths.rst
 
-# The generator must refuse a report with a clock's paths cut out
+timing-excerpts-record: scripts/timing_excerpts.py
+	@test -n "$(RUN)" || { echo "FAIL timing-excerpts-record needs RUN, the name of the run"; exit 1; }
+	python3 scripts/timing_excerpts.py $(SIGNOFF_DIR) runs/timing_paths.rst "the sign-off reports of run $(RUN)"
+
+# The generator must refuse a report with a clock's paths cut out, and the
+# comparison a committed record whose worst slack differs from the run's
 timing-excerpts-broken: scripts/timing_excerpts.py
 	@rm -rf $(RESULTS_DIR)/tests/timing_cut && mkdir -p $(RESULTS_DIR)/tests/timing_cut
 	cp -r $(SIGNOFF_DIR)/timing $(SIGNOFF_DIR)/report.json $(RESULTS_DIR)/tests/timing_cut/
@@ -282,6 +292,13 @@ timing-excerpts-broken: scripts/timing_excerpts.py
 	@if python3 scripts/timing_excerpts.py $(RESULTS_DIR)/tests/timing_cut $(RESULTS_DIR)/tests/timing_cut.rst test; then \
 	  echo "FAIL the timing excerpts passed a report without pat_clk paths"; exit 1; \
 	else echo "PASS the timing excerpts refused a report without pat_clk paths"; fi
+	sed '0,/+0\.[0-9][0-9][0-9] /s//+9.999 /' runs/timing_paths.rst > $(RESULTS_DIR)/tests/timing_changed.rst
+	@if cmp -s runs/timing_paths.rst $(RESULTS_DIR)/tests/timing_changed.rst; then \
+	  echo "FAIL the changed record equals the committed one"; exit 1; fi
+	@if python3 scripts/timing_excerpts.py $(SIGNOFF_DIR) $(RESULTS_DIR)/tests/timing_compare.rst test \
+	    --compare $(RESULTS_DIR)/tests/timing_changed.rst; then \
+	  echo "FAIL the timing excerpts passed a record with a changed slack"; exit 1; \
+	else echo "PASS the timing excerpts refused a record with a changed slack"; fi
 
 readme-image: $(RESULTS_DIR)/$(README_STAGE).png
 	@mkdir -p doc/images
@@ -346,7 +363,7 @@ signoff: gds handoff-views
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check LATENCY_NETLIST=$(RESULTS_DIR)/6_final.v \
 	      XCHECK_NETLIST=$(RESULTS_DIR)/6_final.v SCAN_NETLIST=$(RESULTS_DIR)/6_final.v \
-	      BUS_PLAN_DB=$(RESULTS_DIR)/6_final.odb RUN_LABEL="$(RUN_LABEL)"; then \
+	      BUS_PLAN_DB=$(RESULTS_DIR)/6_final.odb; then \
 	    echo "PASS $$check" >> $(REPORTS_DIR)/own_checks.txt; \
 	  else \
 	    echo "FAIL $$check" >> $(REPORTS_DIR)/own_checks.txt; status=1; \
