@@ -94,3 +94,58 @@ S6     ``rst_n`` asserted just before a clock edge could   medium    The memory 
        clear the station that feeds the SRAM inputs in               on both edges, after the SRAM cycle in progress.
        part, with write enable still set.
 =====  ==================================================  ========  ====================================================  ==============================
+
+3. Mutant survivors
+===================
+
+The sign-off draws 30 mutants over all modules and 20 more in control logic
+and asks that the testbench catch 26 and 14 of them. The following table
+gives each mutant that the testbench did not catch in an earlier run, the
+stated behaviour that a test could show, and the test now in place. The
+verdicts are those of the mutant check run on this testbench, with the SRAM
+access rule in its macro model (runs/signoff.rst, section "Release 1.1").
+The reasons for the survivors come from reading the RTL and, for number 5,
+from a probe of all twelve runs.
+
+=====  ==================================================  ==================================================  ==============================
+No.    Mutant                                              Stated behaviour that a test can show               Verdict and test
+=====  ==================================================  ==================================================  ==============================
+5      Wave A bank 1: the wrapper's read enable stuck      The SRAM access rule (implementation                caught by the access rule's
+       at 1, so writes also read (write-through to         specification, section 2.1): ``A_WEN`` and          check in the macro model, in
+       ``A_DOUT``).                                        ``A_REN`` never both high. No register captures     every run; the sign-off names
+                                                           ``A_DOUT`` in a write cycle, so no pin shows it.    ``test=start_state``. From a
+                                                                                                               start of zeros, ``test=review``
+                                                                                                               catches it at its first write.
+10     Wave A lane 2: ``flags_sum`` loses its reset.       None. ``slot_out`` loads ``flags_sum`` only when    survives, within the bar's
+                                                           ``lane2_valid`` is set, which follows               allowance
+                                                           ``lane1_valid`` by one clock, and that edge has
+                                                           already written ``flags_sum``; all valid bits
+                                                           are reset. It is written before it is read.
+11     Scan output mux 0: the scan input stuck at 0.       None. The RTL ties that input low through a tie     survives, within the bar's
+                                                           cell that stands in for the chain's last flop       allowance
+                                                           until the chains are stitched, so the mutant
+                                                           changes nothing; the proof cuts the tie cell out
+                                                           and cannot show that.
+15     FIFO B: the write guard ``wr_free != 0`` stuck      None reachable. An engine issues a read only when   survives, within the bar's
+       at 1.                                               the FIFO has room for every word in flight, so no   allowance
+                                                           write arrives while ``wr_free`` is 0; only a
+                                                           forced write inside the design could show it,
+                                                           which the testbench may not make.
+22     Stream control: ``settings_hold_final`` loses its   None. The settings copy starts in the first         survives, within the bar's
+       reset.                                              clock after reset and writes the flag together      allowance
+                                                           with the toggle; the sample domain reads it only
+                                                           on a toggle change. It is written before it is
+                                                           read.
+91     Sequencer: ``access_enable`` stuck at 1 in the      None found. The fetch is due only after the         control draw, survives within
+       fetch condition.                                    stream reset's release, which follows the memory    the bar (17 of 20, bar 14)
+                                                           path's release.
+100    Register file: ``bus_request`` stuck at 1 as the    None found. ``read_word`` is taken only with the    control draw, survives within
+       enable of ``read_word``.                            response to a request, when the enable was set.     the bar
+102    Stream control: the pattern idle value copied       None found. After the final settings copy the       control draw, survives within
+       also after the stream release.                      sample domain takes no further copy, so the         the bar
+                                                           frozen value on the pins does not change.
+=====  ==================================================  ==================================================  ==============================
+
+The design and the sign-off's draw were not changed for any of these. The
+reasons for 91, 100 and 102 were found by reading the RTL only; no probe
+was run for them.
