@@ -111,11 +111,12 @@ from a probe of all twelve runs.
 No.    Mutant                                              Stated behaviour that a test can show               Verdict and test
 =====  ==================================================  ==================================================  ==============================
 5      Wave A bank 1: the wrapper's read enable stuck      The SRAM access rule (implementation                caught by the access rule's
-       at 1, so writes also read (write-through to         specification, section 2.1): ``A_WEN`` and          check in the macro model, in
-       ``A_DOUT``).                                        ``A_REN`` never both high. No register captures     every run; the sign-off names
-                                                           ``A_DOUT`` in a write cycle, so no pin shows it.    ``test=start_state``. From a
-                                                                                                               start of zeros, ``test=review``
-                                                                                                               catches it at its first write.
+       at 1, so writes also read (write-through to         specification, section 2.1): ``A_WEN`` and          check in the macro model; the
+       ``A_DOUT``).                                        ``A_REN`` never both high. No register captures     two release 1.1 runs name
+                                                           ``A_DOUT`` in a write cycle, so no pin shows it.    ``test=review`` and
+                                                                                                               ``test=start_state``. From a
+                                                                                                               start of zeros, a probe of three
+                                                                                                               runs saw each fail on it.
 10     Wave A lane 2: ``flags_sum`` loses its reset.       None. ``slot_out`` loads ``flags_sum`` only when    survives, within the bar's
                                                            ``lane2_valid`` is set, which follows               allowance
                                                            ``lane1_valid`` by one clock, and that edge has

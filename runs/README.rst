@@ -34,6 +34,10 @@ C1     56bf1a4      sign-off,    +0.605 ns    --            0.00 ns   +0.075 ns 
                     clean
 R5     f4279cc      sign-off     +0.211 ns    +0.33 ns      0.00 ns   +0.069 ns    0           --     55.24 %
                     timing
+C2     2ce0304      sign-off,    +0.211 ns    +0.33 ns      0.00 ns   +0.069 ns    0           0      55.24 %
+                    clean
+1.1-M  3fbc486      sign-off,    +0.211 ns    +0.33 ns      0.00 ns   +0.069 ns    0           0      55.24 %
+                    clean
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -43,7 +47,9 @@ Records:
 * ``routing.rst``: run R3, global route without overflow and detailed route.
 * ``eco.rst``: run R4, slew and hold repaired on the routed database.
 * ``signoff.rst``: the whole sign-off run of the final layout of R4, and
-  the clean-checkout runs C1 and later.
+  the clean-checkout runs C1, C2 and those of releases 1.0 and 1.1 (1.1-M,
+  ``make signoff``, and 1.1-R, the release run on its results, both
+  ``SIGNOFF PASS``).
 * ``stations.rst``: run R5, the bus stations placed in floorplan regions.
 * ``latency_sdf.rst``: the trigger latency of the routed netlist with slow
   and fast SDF.

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. signoff.rst : the whole sign-off run of the final layout (run R4)
+.. signoff.rst : the sign-off runs of the final layout (R4 to release 1.1)
 .. ===========================================================================
 
 ===================================
@@ -162,3 +162,89 @@ and every own check passing. ``signoff run --release`` on the same results
 ended with ``SIGNOFF FAIL angelica_seq (not signed off): 29 passed; failed:
 mutants``, the bar at 25 of 30 against 26, as a release accepts no pending
 row.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 3fbc486 (tag ``1.1``). It adds the SRAM access rule to
+the implementation specification (section 2.1) with its check in the
+testbench's model of the SRAM macro, a sign-off fault that plants a breach,
+the survivor table of the design review and the timing excerpts compared
+with their record; the RTL, the constraints, the flow and the layout are
+those of release 1.0. Two runs were made from a clean checkout of the
+release commit with an empty build folder, at 4 threads for the flow and 8
+for the sign-off.
+
+Run 1.1-M, ``make signoff`` (18:29 to 19:05 UTC on 2026-12-23), rebuilt
+every stage from the committed files and ended its sign-off report with
+these lines:
+
+::
+
+    PASS  ir           2 of 2 items passed, 491 s
+            note: the pads' own current is left out
+            note: not analysed, since they feed no logic cell or macro: IOVDD, IOVSS
+    PASS  mutants      2 of 2 items passed, 649 s
+            note: survivor 10 (all): rtl/gain_offset.sv:120: u_core.u_wave_a.u_lane_2.flags_sum is never reset
+            note: survivor 11 (all): rtl/scan_mux.sv:22: u_scan_mux_0.scan_data stuck at 0 at pin A1 of u_scan_mux_0.u_mux
+            note: survivor 15 (all): rtl/async_fifo.sv:69: 'wr_free != '0' stuck at 1, in the logic of u_core.u_fifo_b.wr_accept
+            note: survivor 22 (all): rtl/stream_ctrl.sv:209: u_core.u_stream.settings_hold_final is never reset
+    PASS  lvs          23 of 23 items passed, 820 s
+    PASS  drc          3 of 3 items passed, 1431 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 20 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS angelica_seq: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every own check passed (``build/angelica_seq/reports/own_checks.txt``), and
+the checkout stayed clean: the timing excerpts were written under
+``build/`` and equalled ``runs/timing_paths.rst`` line by line but the
+run's name.
+
+::
+
+    PASS check-dc-current          PASS bonding-diagram
+    PASS check-dc-current-broken   PASS bonding-diagram-broken
+    PASS check-top-layer           PASS latency-sdf
+    PASS check-top-layer-broken    PASS latency-sdf-broken
+    PASS check-bus-plan            PASS pad-list
+    PASS check-bus-plan-broken     PASS timing-excerpts
+    PASS scan-sim                  PASS timing-excerpts-broken
+    PASS scan-sim-broken           PASS handoff
+    PASS xcheck                    PASS handoff-broken
+    PASS xcheck-netlist            PASS netlist-latency
+    PASS xcheck-broken             PASS netlist-latency-broken
+
+Run 1.1-R, ``signoff run signoff/angelica_seq.toml --release -j 8`` on the
+results of 1.1-M (19:01 to 19:25 UTC), applied the release bars, under
+which no pending row of the sign-off's checks may stand, and ended with
+these lines:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 557 s
+    PASS  lvs          23 of 23 items passed, 700 s
+    PASS  drc          3 of 3 items passed, 1389 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 28 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS angelica_seq: 31 passed; not applicable: frozen, rebuilt, levels
+
+Both runs gave the figures that C2 recorded in ``runs/signoff.csv`` to the
+last recorded digit (setup +0.211045 ns, hold +0.068796 ns, power
+203.338 mW), with shift setup +9.3187 ns, IR drop 0.7231 % and utilization
+55.2357 %, and record passed. The mutant check caught 26 of 30 (bar 26) and 17 of
+20 in control logic (bar 14). Survivor 5 of earlier runs, the SRAM read
+enable held during writes, was caught by the access rule's check, in
+``test=review,seed=10`` in 1.1-M and in
+``test=start_state,seed=8,verilator+rand+reset+2,verilator+seed+8`` in
+1.1-R (the sign-off names one failing run; why the two runs named
+different ones was not looked into). The fault
+``sram_read_during_write`` failed the bench. The survivors and their
+causes are listed in the design review, section 3.
+
+The sign-off's ir check still leaves IOVDD and IOVSS out in version 1.6d,
+as the note above shows, so the ``io_supply`` row stands with
+``make check-dc-current`` in its place (doc/io_supply.rst).
