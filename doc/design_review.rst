@@ -150,3 +150,59 @@ No.    Mutant                                              Stated behaviour that
 The design and the sign-off's draw were not changed for any of these. The
 reasons for 91, 100 and 102 were found by reading the RTL only; no probe
 was run for them.
+
+4. Review of ECO 1
+==================
+
+The change of revision 2 (implementation specification, section 8, and
+interface specification, section 5.1) was reviewed by reading, against the
+requirements, before the patch was written. The reviewer had the
+requirements, that section and the interface specification, and no RTL.
+The following table gives each finding, what was changed in the plan, and
+the test or run that covers it. Runs named ``test=...`` are runs of the
+revision 2 testbench.
+
+=====  ==================================================  ========  ====================================================  ==============================
+No.    Failing case                                        Severity  Fix                                                   Covered by
+=====  ==================================================  ========  ====================================================  ==============================
+E1     A register loaded from an address that already      high      None needed in the design: the execute address        ``test=errors`` (``HALT`` at
+       holds the next fetch reads 0x101 after ``JUMP``               holds the executing instruction through its           0x1D after ``JUMP`` 0x1B, and
+       0x010 to 0x100 and ``HALT`` at 0x100.                         execute cycle, and ``SEQ_PC`` loads it in that        at 0x22 after an ``ENDLOOP``
+                                                                     cycle. The plan now says so.                          that loops back)
+E2     If the stream reset cleared the sequencer           high      The plan states that the core domain's stream         sign-off timing (setup and
+       asynchronously, ``SEQ_PC`` could sample a                     reset is asserted and released by a ``clk_core``      recovery into the new
+       half-cleared address when ``run`` falls.                      register, so the new register samples the             registers); ``test=stream_reset``
+                                                                     sequencer synchronously and the path is timed.
+E3     Clearing with ``STATUS.HALTED`` would keep the      medium    ``SEQ_PC`` clears at every start, whether the         ``test=stream_reset`` (a start
+       old value across a start after a stop that was                sequencer had halted or not. The interface            after ``run`` fell mid-program);
+       not a halt.                                                   specification now states that ``HALTED`` and          ``test=errors``, ``test=review``
+                                                                     ``SEQ_PC`` hold through the stream reset.             (reads with ``run`` low)
+E4     0x000 at a start cannot be told from a halt at      low       Software reads ``STATUS`` with it; a read whose       ``test=chip_reset``;
+       address 0, and a read across a start may return               frame spans a start may return either value.          the 0x000 state is accepted,
+       either value.                                                                                                       not required (weakness)
+E5     The read window ends at bit 31, not bit 32, and     low       Window corrected; the specification says that         reads while running in
+       ``SEQ_PC`` runs ahead of playback.                            ``SEQ_PC`` gives the sequencer's position.            ``test=registers``,
+                                                                                                                           ``test=traffic``,
+                                                                                                                           ``test=workload``, ``test=review``
+E6     Synthesis could infer a clock gate for the          medium    Checked at synthesis: the nine registers have an      the ECO record; sign-off
+       enabled register, a new clock tree cell.                      input multiplexer and no clock gate.                  ``frozen`` (clock tree)
+E7     Clock, reset and scan hookup were not stated;       medium    Clock from a leaf with fanout to spare, reset from    sign-off ``slack``,
+       new sinks change leaf arrivals, and scan links                the core reset after its test-mode multiplexer,       ``electrical`` and the ``shift``
+       can make shift hold paths.                                    scan enable from its tree, and one stitched link;     mode; the scan shift
+                                                                     shift hold is timed by the sign-off.                  simulation of revision 2
+E8     Frozen items were incomplete, and buffers and       medium    Section 8.3 adds the wiring of unchanged nets and     sign-off ``frozen`` and
+       diodes were not allowed for.                                  counts buffers; the revision 2 configuration has      ``goals``
+                                                                     goals on the frozen figures.
+E9     The interface specification still gave one          medium    Both revisions' ``ID``, ``SEQ_PC``, writes to         ``test=registers``
+       ``ID`` and 0xF as reading 0.                                  read-only registers and chain 2 of revision 2 are
+                                                                     now specified.
+E10    Reset cases of the requirements were not named      low       Chip reset with ``run`` high and low, reads with      ``test=chip_reset``,
+       for the new register.                                         ``run`` low after a halt and after a stream reset     ``test=stream_reset``,
+                                                                     pulse.                                                ``test=errors``
+=====  ==================================================  ========  ====================================================  ==============================
+
+Two further points from the review stay as stated weaknesses. The cones are
+copied whole, so the 1.1 gates that fed the replaced register inputs remain
+in the layout with unloaded outputs, and they serve no function. After an
+SPI write of the instruction memory while a program runs, the word read
+back at ``SEQ_PC`` need not be the one that executed.

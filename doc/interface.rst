@@ -14,7 +14,9 @@ the same number of sample clocks, from its own start word in each stream's
 memory. Registers and all eleven memories are loaded over an SPI slave.
 
 This document gives everything that is seen at the ports and registers. The
-reference model of the testbench is written from it.
+reference model of the testbench is written from it. It covers both
+revisions of the chip. Revision 2 adds the register ``SEQ_PC`` (section 5.1)
+and has its own ``ID``. Everything else is the same in both.
 
 1. Pins
 =======
@@ -285,7 +287,7 @@ register map and the value after a chip reset.
 =======  ===================  ======  ============  ====================================================
 Offset   Name                 Access  Reset         Fields
 =======  ===================  ======  ============  ====================================================
-0x0      ``ID``               R       0x41535131    chip identifier
+0x0      ``ID``               R       see below     chip identifier
 0x1      ``CONTROL``          W       --            [0] ``STREAM_RESET``, [1] ``SOFT_TRIGGER``; reads 0
 0x2      ``START_PC``         RW      0x000         [8:0] first instruction of the program
 0x3      ``DIVIDER``          RW      0x00          [1:0] DAC A, [3:2] DAC B, [5:4] pattern
@@ -303,7 +305,8 @@ Offset   Name                 Access  Reset         Fields
                                                     [2] ``LOOP_UNDERFLOW``, [3] ``ILLEGAL``,
                                                     [4] ``BAD_ADDRESS``, [5] ``BAD_COMMAND``
 0xE      ``MISSED``           R       0x0000        [15:0] missed trigger edges, saturating
-0xF      --                   R       0             reads 0
+0xF      ``SEQ_PC``           R       0x000         [8:0] address of the instruction executed last
+                                                    (revision 2; reads 0 in revision 1)
 =======  ===================  ======  ============  ====================================================
 
 A divider field k sets the divider of its stream to 2\ :sup:`k` (1, 2, 4
@@ -314,6 +317,10 @@ Bits of ``ERRORS`` are set by events and cleared by writing 1 to them, and
 ``error`` is high while any bit is set. A write of 1 in the same cycle as a
 new event leaves the bit set. ``MISSED`` is cleared only by the chip reset.
 
+``ID`` reads 0x41535131 in revision 1 and 0x41535132 in revision 2, so one
+read of ``ID`` tells the two revisions apart. A write to a read-only register
+is ignored and sets no error bit.
+
 The ``STATUS`` bits have the following meaning. ``RUNNING``: ``run`` is high,
 the stream reset is released and the sequencer has not halted. ``HALTED``:
 the sequencer has executed ``HALT`` or stopped on an error since the last
@@ -321,6 +328,44 @@ start. ``WAITING``: a segment with a trigger wait has all three heads armed
 and waits for its trigger. ``PLAYING``: the streams are playing a segment.
 ``WAITING`` and ``PLAYING`` are sampled in the sample domain and may be up to
 four ``clk_core`` periods old.
+
+5.1 Sequencer address (revision 2)
+----------------------------------
+
+``SEQ_PC`` gives the address of the instruction that the sequencer executed
+last, so that software can tell which instruction halted a program. Every
+instruction that halts the sequencer is executed too: ``HALT``, an illegal
+instruction, the fifth ``LOOP`` and an ``ENDLOOP`` with no open loop.
+``JUMP``, ``LOOP`` and ``ENDLOOP`` give their own address, not their target.
+The following table gives the value in each state.
+
+========================================  ==================================================
+State                                     ``SEQ_PC`` [8:0]
+========================================  ==================================================
+After a chip reset                        0x000
+During a stream reset                     held, as ``STATUS.HALTED`` is
+At every start                            0x000 from the second ``clk_core`` edge after
+                                          the release of the stream reset, until the first
+                                          instruction executes
+Running                                   the address of the instruction executed last
+Halted, on ``HALT`` or on an error        the address of the halting instruction, until
+                                          the next start
+========================================  ==================================================
+
+Since 0x000 is also an instruction address, software reads ``STATUS`` to tell
+a halt at address 0 from a start. ``STATUS.HALTED`` and ``SEQ_PC`` both keep
+their values while the stream reset is asserted, so they can be read with
+``run`` low after a halt. The sequencer runs ahead of playback by the
+segments that it has queued, so ``SEQ_PC`` gives the sequencer's position, not
+the segment being played.
+
+A read returns the value held at the rising edge of ``clk_core`` at which the
+register file takes the read. That edge lies between the rising edge of
+``spi_sclk`` that samples bit 23 of the read frame and the one that samples
+bit 31. While the sequencer runs, the value read is therefore the address of
+an instruction executed no earlier than the last one executed before bit 23
+and no later than bit 31. A read whose frame spans a start may return the
+value before the start or 0x000.
 
 6. Memory formats
 =================
@@ -501,6 +546,7 @@ Chain    Clock           Scan input         Scan output
 5        ``spi_sclk``    ``spi_cs_n``       ``pat_data[5]``
 =======  ==============  =================  ==================
 
-Scan chains shift on the rising edge. In operation ``test_mode`` and
+In revision 2 the nine ``SEQ_PC`` flip-flops are on chain 2, which is nine
+flip-flops longer than in revision 1. Scan chains shift on the rising edge. In operation ``test_mode`` and
 ``scan_en`` must both be 0. ``scan_en`` drives the test enable of every clock
 gate, so it opens them with ``test_mode`` at 0 as well.

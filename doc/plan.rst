@@ -373,3 +373,92 @@ Chains   Domain          Scan input                      Scan output
 4        ``clk_sample``  ``spi_mosi``                    ``pat_data[4]``
 5        ``spi_sclk``    ``spi_cs_n``                    ``pat_data[5]``
 =======  ==============  ==============================  ==============================
+
+8. ECO 1: sequencer address register
+====================================
+
+Revision 2 of the chip adds one read-only register, ``SEQ_PC`` at offset
+0xF, which gives the address of the instruction that the sequencer executed
+last, so that software can tell which instruction halted the program. The
+change is made as a functional ECO on the routed database of release 1.1.
+The RTL, testbench, constraints and layout scripts of release 1.1 stay as
+they are, so the flow still rebuilds and signs off revision 1 exactly as
+before.
+
+8.1 Register
+------------
+
+The interface specification gives the register's value in every state and
+the window of a read (section 5.1). The register is nine new flip-flops on
+the chip reset, clocked by ``clk_core``. In each execute cycle they load the
+sequencer's execute address, which holds the address of the executing
+instruction up to and including that cycle and takes the next fetch address
+only at its end. They are cleared in the cycle in which ``STATUS.HALTED``
+clears, which is the second core clock after every start, whether the
+sequencer had halted or not.
+
+The flip-flops are needed because the sequencer's own address registers are
+cleared by the stream reset, which would lose the halting address while
+``run`` is low, and take the next address when its fetch is issued. The
+stream reset of the core domain is asserted and released by a ``clk_core``
+register, so the new flip-flops sample the sequencer synchronously and the
+path is timed. Synthesis of the patch gives them a multiplexer on their
+inputs and no clock gate.
+
+8.2 Method
+----------
+
+The patch in eco/ changes the RTL and the testbench, and the flow applies it
+to a copy of both under the build folder. The patched copy is synthesized
+with the project's own synthesis script, and its netlist is compared with the
+release 1.1 netlist register by register. Only the cones of the registers
+whose next state differs are copied into the routed 1.1 database: the nine
+``SEQ_PC`` flip-flops and bits 8:0 of the register file's read data
+register, which take ``SEQ_PC`` and, in bits 1:0, the new ``ID``. The cones
+are copied whole from their source registers and pads, so the 1.1 gates that
+fed the replaced register inputs stay in place, unloaded. Removing them
+would move no function but would count as removed cells of the frozen
+layout.
+
+No spare cells were placed in release 1.1, so the new cells are placed in the
+gaps between the placed cells, next to their loads, with every 1.1 cell
+locked, and only the fill cells that they overlap are removed. Each new
+flip-flop takes its clock and its reset from the nets of a 1.1 flip-flop
+nearby that synthesis clocks and resets from the same nets, so the reset is
+the core reset after its test-mode selection. The new flip-flops are scan
+flip-flops, stitched into one ``clk_core`` chain at the link nearest to
+them, which grows by nine. Only the nets whose pins changed are rerouted
+(incremental global route, with those nets' wires destroyed, then detailed
+route). Antennas are repaired, and the database is filled, sealed and
+written to GDS as in release 1.1. Each step is a stage of its own with a
+saved database.
+
+8.3 Frozen items
+----------------
+
+No 1.1 cell moves or is resized. The ports, pins, pin order, outline, power
+grid, macros, clock tree buffers and the wiring of every net whose pins did
+not change stay as they are. The only cells removed are fill cells, and the
+only sinks added to the clock tree are the nine new flip-flops. The design
+has no decap cells. The added cells must stay within the count that the
+patch's synthesis gives for the copied cones, plus the hold buffers and
+antenna diodes that the new nets need, which are listed with the run. The
+sign-off of revision 2 states these as goals on the frozen figures.
+
+8.4 Sign-off of revision 2
+--------------------------
+
+Revision 2 has its own sign-off configuration, which includes the same
+locked limits, so the same bars and outline hold. It names the patched RTL
+and testbench, the patched netlist as the synthesis result that equivalence
+proves the final netlist against, and a frozen table that starts at the
+routed 1.1 database. The testbench checks ``SEQ_PC`` after ``HALT`` and
+after each halting error at known addresses (a ``HALT`` right after a
+``JUMP`` and after an ``ENDLOOP`` that loops back among them), after a chip
+reset with ``run`` high and low, while ``run`` is low after a halt, at a
+start after a stop that was not a halt, on reads while a program runs
+against the window above, and the new ``ID``. Mutants and coverage run on
+the patched design and meet the same bars. The project's own checks of the
+layout (scan shift, four-state simulation, trigger latency with and without
+SDF, DC current, signal layers, bus plan and bonding) run on revision 2 as
+well.
