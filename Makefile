@@ -333,6 +333,7 @@ check-floorplan-flipped: $(FLIPPED_DB)
 	fi
 
 include scripts/checks.mk scripts/bus_plan.mk scripts/dc_current.mk scripts/bonding.mk scripts/latency_sdf.mk
+include eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -370,6 +371,7 @@ signoff: gds handoff-views
 	  fi; \
 	done; \
 	echo "=== own checks"; cat $(REPORTS_DIR)/own_checks.txt; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 ci-flow: place check-floorplan check-ci-flow

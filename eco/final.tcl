@@ -1,0 +1,24 @@
+# =============================================================================
+# final.tcl : finish the ECO database and write its views
+# =============================================================================
+
+set flow_dir $::env(FLOW_DIR)
+source $flow_dir/lib/stage.tcl
+source $flow_dir/lib/query.tcl
+source $flow_dir/lib/report.tcl
+source $flow_dir/[flow_env DESIGN]/setup.tcl
+
+open_stage 6_3_repair 1
+
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Extraction drops the router's patches, so the views are written first.
+save_stage 6_final
+
+extract_parasitics -for_timing -ext_model_file $rc_rules
+write_spef [result_path 6_final.spef]
+write_sdc [result_path 6_final.sdc]
+report_stage_timing 6_final slow
+report_stage_figures 6_final slow
