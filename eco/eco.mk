@@ -15,7 +15,7 @@ include tools/eco.mk
 # A make of the ECO's folder runs the 1.1 rules alone
 ifndef ECO_SUBMAKE
 
-.PHONY: eco-sources eco-cones eco-layout eco-gds eco-handoff-views eco-signoff
+.PHONY: eco-sources eco-cones eco-layout eco-gds eco-image eco-handoff-views eco-signoff
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -101,6 +101,15 @@ ECO_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(ECO_DIR) ECO_SUBMAKE=1 -o 
 
 eco-gds: $(ECO_DIR)/6_final.odb
 	@$(ECO_MAKE) gds
+
+# The picture of the changed area in the run record, with the new cells
+# highlighted
+eco-image: $(ECO_DIR)/6_final.odb eco/image.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_DIR)/6_final.def ECO_CELLS=$(ECO_DIR)/eco_cells.txt \
+	  IMAGE_FILE=$(ECO_DIR)/eco_area.png $(OPENROAD) -gui -threads $(NUM_THREADS) eco/image.tcl \
+	  > $(ECO_DIR)/logs/eco_image.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco_image.log; exit 1; }
+	convert $(ECO_DIR)/eco_area.png -resize 640x640 -colors 64 -strip doc/images/eco1_area.png
 
 # -----------------------------------------------------------------------------
 # Hand-off views and sign-off of revision 2
