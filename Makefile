@@ -50,6 +50,10 @@ ROUTE_IN      := $(RESULTS_DIR)/5_1_groute.odb $(SDC_FILE) $(SETUP) $(FLOW_DIR)/
 ECO_IN        := $(RESULTS_DIR)/5_route.odb $(SDC_FILE) $(SETUP) $(DESIGN_DIR)/eco.tcl $(FLOW_DIR)/stages/eco.tcl
 FINAL_IN      := $(RESULTS_DIR)/5_2_eco.odb $(SDC_FILE) $(SETUP) $(FLOW_DIR)/stages/final.tcl
 
+# The stage rules build release 1.1. A make of the ECO's folder
+# (ECO_SUBMAKE) takes that folder's databases as they are.
+ifndef ECO_SUBMAKE
+
 # A stage reruns when the sha256 of its inputs changes. The stamp is rewritten
 # only then, so a new date alone leaves the stage as it is.
 define write_stamp
@@ -105,6 +109,8 @@ $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.stamp
 
 # The final stage writes its DEF beside the database
 $(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/6_final.odb ;
+
+endif
 
 synth:     $(NETLIST) $(SDC_FILE)
 floorplan: $(RESULTS_DIR)/2_floorplan.odb

@@ -96,8 +96,9 @@ $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb ;
 eco-layout: $(ECO_DIR)/6_final.odb
 
 # The GDS of revision 2 comes from the same seal ring, merge and fill as
-# release 1.1, run on the ECO's folder with its final database taken as made.
-ECO_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(ECO_DIR) ECO_SUBMAKE=1 -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.def
+# release 1.1, run on the ECO's folder, whose final database the 1.1 stage
+# rules then leave as it is.
+ECO_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(ECO_DIR) ECO_SUBMAKE=1
 
 eco-gds: $(ECO_DIR)/6_final.odb
 	@$(ECO_MAKE) gds
@@ -137,6 +138,10 @@ ECO_OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check
                   check-bus-plan check-bus-plan-broken scan-sim scan-sim-broken xcheck xcheck-netlist \
                   xcheck-broken netlist-latency netlist-latency-broken bonding-diagram bonding-diagram-broken \
                   latency-sdf latency-sdf-broken handoff handoff-broken
+
+# One check alone, as eco-check-NAME
+eco-check-%:
+	@$(ECO_CHECK) $*
 
 eco-signoff: eco-gds eco-handoff-views
 	@mkdir -p $(ECO_DIR)/reports

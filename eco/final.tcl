@@ -22,3 +22,8 @@ write_spef [result_path 6_final.spef]
 write_sdc [result_path 6_final.sdc]
 report_stage_timing 6_final slow
 report_stage_figures 6_final slow
+
+# Worst paths through the copied cones, for the run record
+set out [report_path 6_final_eco_paths.timing]
+report_checks -path_delay max -corner slow -through [get_cells eco1_*] -group_path_count 5 -endpoint_path_count 1 -digits 3 > $out
+report_checks -path_delay min -corner fast -through [get_cells eco1_*] -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $out

@@ -95,7 +95,7 @@ proc cone_net {reference} {
   switch $kind {
     new {
       if {![dict exists $::new_nets $name]} {
-        dict set ::new_nets $name [odb::dbNet_create $::block $::prefix$name]
+        dict set ::new_nets $name [odb::dbNet_create $::block $::prefix[escaped $name]]
       }
       return [dict get $::new_nets $name]
     }
@@ -112,18 +112,24 @@ proc cone_net {reference} {
   }
 }
 
+# Names keep their brackets escaped, as in the 1.1 database, so that the
+# netlist, the DEF and the parasitics name the same objects.
+proc escaped {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 set added {}
 foreach register $eco_registers {
   lassign $register name master_name pins references
-  set inst [odb::dbInst_create $block [eco_master [dict get $scan_twins $master_name]] $name]
-  set net [odb::dbNet_create $block $prefix[regsub {\$_[A-Z0-9_]+_$} $name {}]]
+  set inst [odb::dbInst_create $block [eco_master [dict get $scan_twins $master_name]] [escaped $name]]
+  set net [odb::dbNet_create $block $prefix[escaped [regsub {\$_[A-Z0-9_]+_$} $name {}]]]
   [eco_iterm $inst Q] connect $net
   lappend added $inst
 }
 
 foreach cell $eco_cells {
   lassign $cell name master_name pins
-  set inst [odb::dbInst_create $block [eco_master $master_name] $prefix$name]
+  set inst [odb::dbInst_create $block [eco_master $master_name] $prefix[escaped $name]]
   dict for {pin reference} $pins {
     [eco_iterm $inst $pin] connect [cone_net $reference]
   }
@@ -537,7 +543,7 @@ foreach row $chain_rows {
   incr position
   if {$chain == $link_chain && $old_position == $link_position} {
     foreach inst $order {
-      puts $out "$chain\t$position\t[string map {[ \\[ ] \\]} [$inst getName]]"
+      puts $out "$chain\t$position\t[$inst getName]"
       incr position
     }
   }

@@ -195,17 +195,37 @@ to_ns   = "workload_end_ns"
 # Frozen layout
 # ----------------------------------------------------------------------------
 
-# The ECO starts from the routed 1.1 database. Fill cells that the new cells
-# overlap are removed and the gaps beside them filled afresh, and the nine
-# SEQ_PC registers join the clock tree as new sinks. The rerouted nets are
-# the new ones and those whose pins changed, on the signal layers.
+# The ECO starts from the routed 1.1 database and keeps its ports, pins,
+# outline and every placed cell. The nine SEQ_PC registers are the only new
+# sinks of the clock tree. The rerouted nets may use every signal layer,
+# Metal1 to TopMetal1, so only TopMetal2 and its vias, which hold the power
+# grid alone, are frozen as layers.
 [frozen]
 start  = "build/angelica_seq/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1",
-          "Via1", "Via2", "Via3", "Via4", "TopVia1"]
-except = ["FILLER_*", "ECO1_FILL_*", "u_core.u_seq.seq_pc*"]
-reason = "fill is removed only under the new cells and refilled around them, and the SEQ_PC registers are the only new clock sinks"
+layers = ["TopMetal2", "TopVia2"]
+except = ["u_core.u_seq.seq_pc*"]
+reason = "the SEQ_PC registers of the ECO are new sinks of the core clock tree, on leaves that had fanout to spare"
+
+# The frozen figures. The patch's synthesis gives 208 cells for the copied
+# cones (199 gates and 9 registers); the ECO adds 2 buffers each to the core
+# reset and scan enable trees and 1 to a register output over the fanout
+# limit, and its repair on extracted parasitics may add up to 10 more.
+[[goal]]
+figure = "cells_added"
+max = 223
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 # ----------------------------------------------------------------------------
 # Faults
