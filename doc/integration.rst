@@ -8,7 +8,11 @@ Integration notes
 
 Angelica-SEQ is delivered as one GDS with its pad ring and seal ring, for a
 QFN-88 package with 86 bonded pads, together with abstract, timing and
-parasitic views of the same layout. Pins, registers and timing limits are
+parasitic views of the same layout. Two revisions exist, and each has its
+own GDS and views. Revision 1 is release 1.1. Revision 2 adds the register
+``SEQ_PC`` and reads ``ID`` 0x41535132 (interface specification, section
+5.1); its layout is revision 1's with the ECO's cells added, and its pins,
+pads, outline and power grid are those of revision 1. Pins, registers and timing limits are
 defined in the Angelica-SEQ interface specification, which is cited here by
 section.
 
@@ -18,8 +22,20 @@ section.
 1.1 Views and reports
 ---------------------
 
-``make handoff`` builds every view and report from the final database into
-``build/angelica_seq/handoff``. Each timing session loads one corner alone
+``make handoff`` builds every view and report of revision 1 from its final
+database into ``build/angelica_seq/handoff``, and the views of revision 2
+from the ECO's final database into ``build/angelica_seq_eco1/handoff``. The
+files have the same names in both folders, so a GDS is told by its folder,
+and by the ``ID`` that the chip reads.
+
+=================  ===========  ============================================  ==========================================
+Revision           ``ID``       GDS                                           Views
+=================  ===========  ============================================  ==========================================
+1 (release 1.1)    0x41535131   ``build/angelica_seq/6_final.gds``            ``build/angelica_seq/handoff``
+2 (release 1.2)    0x41535132   ``build/angelica_seq_eco1/6_final.gds``       ``build/angelica_seq_eco1/handoff``
+=================  ===========  ============================================  ==========================================
+
+ Each timing session loads one corner alone
 and one mode, because a timing view written with several corners loaded
 mixes their delays. The following table gives the files and the make target
 that builds each of them.
@@ -269,10 +285,14 @@ Chain  Clock         Scan input   Scan output   Flops
 5      spi_sclk      spi_cs_n     pat_data[5]   181
 =====  ============  ===========  ============  ======
 
+In revision 2 the nine ``SEQ_PC`` flip-flops are stitched into chain 2,
+which then holds 1,407 flip-flops and is the longest chain. The other chains
+are unchanged.
+
 All chains shift together on the rising edge of their clocks, which the
 tester drives at the shift frequency of section 9, a period of 40 ns. One
-load or unload therefore takes 1,399 shift cycles, the length of chain 3, or
-56.0 us, and the data of the shorter chains is padded at its start. Note
+load or unload therefore takes 1,399 shift cycles in revision 1, the length
+of chain 3, or 56.0 us (1,407 cycles, 56.3 us, in revision 2), and the data of the shorter chains is padded at its start. Note
 that capture (``scan_en`` low with ``test_mode`` high) is not a constrained
 mode, so neither the sign-off nor these reports time it.
 
