@@ -95,6 +95,13 @@ $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb ;
 
 eco-layout: $(ECO_DIR)/6_final.odb
 
+# Drivers of the final database with no load, which the SDF check allows to
+# lack parasitics
+$(ECO_DIR)/unloaded.txt: $(ECO_DIR)/6_final.odb eco/unloaded.tcl
+	ECO_DB=$(ECO_DIR)/6_final.odb ECO_UNLOADED=$@ $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit \
+	  -log $(ECO_DIR)/logs/unloaded.log eco/unloaded.tcl > /dev/null
+	@test -f $@ || { tail -5 $(ECO_DIR)/logs/unloaded.log; exit 1; }
+
 # The GDS of revision 2 comes from the same seal ring, merge and fill as
 # release 1.1, run on the ECO's folder, whose final database the 1.1 stage
 # rules then leave as it is.
@@ -124,7 +131,8 @@ ECO_CHECK = $(ECO_MAKE) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_DIR=$(ECO_SIGNOFF
             BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BASE_BENCH))" \
             LATENCY_NETLIST=$(ECO_DIR)/6_final.v XCHECK_NETLIST=$(ECO_DIR)/6_final.v \
             SCAN_NETLIST=$(ECO_DIR)/6_final.v BUS_PLAN_DB=$(ECO_DIR)/6_final.odb \
-            BOND_IMAGE=$(ECO_DIR)/reports/bonding.png HANDOFF_DIR=$(ECO_DIR)/handoff
+            BOND_IMAGE=$(ECO_DIR)/reports/bonding.png HANDOFF_DIR=$(ECO_DIR)/handoff \
+            SDF_UNLOADED=$(ECO_DIR)/unloaded.txt
 
 eco-handoff-views: eco-gds
 	@$(ECO_CHECK) handoff-views
@@ -140,10 +148,10 @@ ECO_OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check
                   latency-sdf latency-sdf-broken handoff handoff-broken
 
 # One check alone, as eco-check-NAME
-eco-check-%:
+eco-check-%: $(ECO_DIR)/unloaded.txt
 	@$(ECO_CHECK) $*
 
-eco-signoff: eco-gds eco-handoff-views
+eco-signoff: eco-gds eco-handoff-views $(ECO_DIR)/unloaded.txt
 	@mkdir -p $(ECO_DIR)/reports
 	@status=0; \
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \

@@ -10,6 +10,7 @@ SDF_SPEF_DIR    ?= build/signoff/$(DESIGN)/parasitics
 SDF_SDC         ?= constraints/func.sdc
 SDF_DIR         ?= $(RESULTS_DIR)/latency_sdf
 SDF_CORNERS     ?= slow fast
+SDF_UNLOADED    ?= /dev/null
 STA             ?= sta
 SDF_STA_THREADS ?= 4
 SDF_SIM_THREADS ?= 2
@@ -52,10 +53,12 @@ $(SDF_DIR)/%.sdf: $(SDF_NETLIST) $(SDF_SDC) constraints/common.sdc scripts/write
 	  SDF_FILE=$@.new SDF_LIBS="$(SDF_LIBS_$*)" SDF_PORT_LOADS="$(SDF_PORT_LOADS)" \
 	  $(STA) -no_init -no_splash -threads $(SDF_STA_THREADS) -exit scripts/write_sdf.tcl \
 	  > $(SDF_DIR)/$*_sdf.log 2>&1 || { tail -20 $(SDF_DIR)/$*_sdf.log; exit 1; }
-	@# Only the ports and the pads' pad pins, which the extraction leaves out, may lack parasitics
-	@awk '/partially unannotated/ { listing = 0; next } /unannotated drivers/ { listing = 1; next } \
-	  listing && $$1 !~ /\/pad$$/ && $$1 !~ /^[a-z_]+(\[[0-9]+\])?$$/ { bad++; print "FAIL no parasitics: " $$1 } \
-	  END { exit bad > 0 }' $(SDF_DIR)/$*_sdf.log
+	@# Only the ports and the pads' pad pins, which the extraction leaves out, may lack parasitics,
+	@# and the drivers of SDF_UNLOADED, whose outputs have no load and no wire
+	@awk 'FILENAME != logfile { unloaded[$$1] = 1; next } \
+	  /partially unannotated/ { listing = 0; next } /unannotated drivers/ { listing = 1; next } \
+	  listing && $$1 !~ /\/pad$$/ && $$1 !~ /^[a-z_]+(\[[0-9]+\])?$$/ && !($$1 in unloaded) { bad++; print "FAIL no parasitics: " $$1 } \
+	  END { exit bad > 0 }' logfile=$(SDF_DIR)/$*_sdf.log $(SDF_UNLOADED) $(SDF_DIR)/$*_sdf.log
 	@grep -q '^SDF port loads on [1-9]' $(SDF_DIR)/$*_sdf.log || { echo "FAIL no port load set"; exit 1; }
 	@grep -q 'written.*, 51 output pad paths' $(SDF_DIR)/$*_sdf.log || \
 	  { grep 'written' $(SDF_DIR)/$*_sdf.log; echo "FAIL pulse limits not set on the 51 output pads"; exit 1; }
