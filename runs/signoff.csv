@@ -16,3 +16,20 @@ angelica_seq,setup_slack_ns,0.211045
 angelica_seq,synth_cells,23659
 angelica_seq,timed_endpoints,41154
 angelica_seq,wire_length_um,3.43032e+06
+angelica_seq_eco1,bench_stream_rate_pct,100
+angelica_seq_eco1,bench_trigger_latency_cycles,5.97
+angelica_seq_eco1,bench_workload_end_ns,281136
+angelica_seq_eco1,bench_workload_start_ns,248746
+angelica_seq_eco1,cell_area_um2,690720
+angelica_seq_eco1,core_area_um2,4.23536e+06
+angelica_seq_eco1,die_area_um2,7.7284e+06
+angelica_seq_eco1,excepted_endpoints,17138
+angelica_seq_eco1,exceptions,26
+angelica_seq_eco1,hold_slack_ns,0.068796
+angelica_seq_eco1,max_delays_ns,48.5106
+angelica_seq_eco1,period_ns,8.5106
+angelica_seq_eco1,power_mw,203.423
+angelica_seq_eco1,setup_slack_ns,0.208786
+angelica_seq_eco1,synth_cells,23683
+angelica_seq_eco1,timed_endpoints,41208
+angelica_seq_eco1,wire_length_um,3.46691e+06
