@@ -38,6 +38,10 @@ C2     2ce0304      sign-off,    +0.211 ns    +0.33 ns      0.00 ns   +0.069 ns 
                     clean
 1.1-M  3fbc486      sign-off,    +0.211 ns    +0.33 ns      0.00 ns   +0.069 ns    0           0      55.24 %
                     clean
+E1     a536983      ECO of rev.  +0.86 ns     +0.86 ns      0.00 ns   +0.129 ns    --          0      55.29 %
+                    2 (flow)
+E1-S   a536983      sign-off,    +0.209 ns    +0.33 ns      0.00 ns   +0.069 ns    0           0      55.29 %
+                    rev. 2
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -46,6 +50,8 @@ Records:
 * ``first_layout.rst``: runs R1 and R2, the outline and the scan input path.
 * ``routing.rst``: run R3, global route without overflow and detailed route.
 * ``eco.rst``: run R4, slew and hold repaired on the routed database.
+* ``eco1.rst``: runs E1 and E1-S, revision 2 as a functional ECO on the
+  routed database of release 1.1, and its sign-off.
 * ``signoff.rst``: the whole sign-off run of the final layout of R4, and
   the clean-checkout runs C1, C2 and those of releases 1.0 and 1.1 (1.1-M,
   ``make signoff``, and 1.1-R, the release run on its results, both

@@ -91,8 +91,73 @@ gates, with every 1.1 cell and net held, against a setup margin of 2.0 ns on
 the flow's extraction, and reroutes what it changed. The worst path through
 the copied cones then reads +1.020 ns in the flow (``6_final_eco_paths``).
 
-4. Sign-off figures
-===================
+4. Worst paths of the changed cones
+===================================
 
-The sign-off of revision 2 is recorded in runs/signoff.rst, section
-"Release 1.2".
+The following table gives the worst paths through the copied gates, from
+the final stage's report (``6_final_eco_paths.timing``, the router's
+extraction; setup at the slow corner, hold at the fast corner). The
+sign-off's extraction reads the read paths about 1 ns worse, and its setup
+report of run E1-S holds no path through the new cells among the worst of
+``clk_core``, whose worst path is the 1.1 read station path at +0.209 ns.
+
+=====  ===================================  ===================================  ============  ==========
+Check  Startpoint                           Endpoint                             Arrival (ns)  Slack (ns)
+=====  ===================================  ===================================  ============  ==========
+setup  u_core.u_bridge.bus_address[0]       u_core.u_regs.read_word[5]           8.820         +1.020
+setup  u_core.u_bridge.bus_address[3]       u_core.u_regs.read_word[6]           7.979         +1.913
+setup  u_core.u_reset_core.sync_stage2      u_core.u_seq.seq_pc[4] (recovery)    5.542         +4.459
+hold   u_core.u_seq.exec_pc[6]              u_core.u_seq.seq_pc[6]               1.109         +0.264
+hold   u_core.u_regs.read_word[4]           u_core.u_regs.read_word[4]           1.054         +0.272
+=====  ===================================  ===================================  ============  ==========
+
+5. Sign-off of revision 2
+=========================
+
+Run E1-S, ``signoff run signoff/angelica_seq_eco1.toml -j 10 --record`` on
+the layout of E1 (23:00 to 23:47 UTC on 2026-12-23), ended with these
+lines:
+
+::
+
+    PASS  frozen       9 of 9 items passed, 352 s
+    PASS  mutants      2 of 2 items passed, 815 s
+    PASS  lvs          23 of 23 items passed, 1530 s
+    PASS  drc          3 of 3 items passed, 2762 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 101 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS angelica_seq_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+The following table gives the main figures of the sign-off before the ECO
+(run C2, repeated by the runs of release 1.1) and after it (E1-S).
+
+==============================  ==============  ==============
+Figure                          Revision 1      Revision 2
+==============================  ==============  ==============
+Setup slack, func (worst)       +0.211045 ns    +0.208786 ns
+Hold slack (worst)              +0.068796 ns    +0.068796 ns
+Setup slack, shift (slow)       +9.3187 ns      +9.3012 ns
+Power, sustained workload       203.338 mW      203.423 mW
+IR drop, core rails             0.7231 %        0.7239 %
+Utilization                     55.2357 %       55.2927 %
+Cells of the synthesis          23,659          23,683
+Mutants caught                  26 of 30,       26 of 30,
+                                17 of 20        17 of 20
+Cells added, moved, resized,    --              213, 0, 0, 0
+removed (frozen check)
+Nets rerouted (frozen check)    --              553
+==============================  ==============  ==============
+
+The frozen check counts 553 rerouted nets against the ECO's 372 nets with
+changed pins, since the detailed router also moved wires of neighbouring
+nets; every layer but TopMetal2 and its vias may change under the
+configuration, and those two did not. The fault ``seq_pc_fetch_address``,
+which makes ``SEQ_PC`` read the sequencer's execute address, failed the
+bench, as did ``sram_read_during_write`` on the patched copy. The mutant
+survivors are the four of release 1.1.
+
+The SDF latency check first refused revision 2, because the nine unloaded
+1.1 gates have no parasitics. It now takes the list of unloaded drivers
+from the ECO's database; with that list cut to one gate it refused the
+other eight, and with the whole list it passed at both corners.

@@ -248,3 +248,39 @@ causes are listed in the design review, section 3.
 The sign-off's ir check still leaves IOVDD and IOVSS out in version 1.6d,
 as the note above shows, so the ``io_supply`` row stands with
 ``make check-dc-current`` in its place (doc/io_supply.rst).
+
+Release 1.2
+===========
+
+Release 1.2 is commit 92f87e1 (tag ``1.2``). It adds revision 2, a
+functional ECO on the routed database of release 1.1 (runs/eco1.rst), and
+leaves every file that builds revision 1 as it was. The runs below were made
+in one clean checkout of that commit with an empty build folder, at 4
+threads for the flow. To save time, ``make eco-gds`` was started in the same
+checkout while ``make signoff`` was still in the sign-off of revision 1; the
+later steps of ``make signoff`` found the revision 2 layout and GDS up to
+date and used them, as the content stamps allow.
+
+Run 1.2-M, ``make signoff`` (from 23:48 UTC on 2026-12-23), rebuilt revision
+1 from the committed files and ended its sign-off of revision 1 with these
+lines:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1164 s
+    PASS  lvs          23 of 23 items passed, 1873 s
+    PASS  drc          3 of 3 items passed, 3287 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 45 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS angelica_seq: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures equal those of C2 (setup +0.21105 ns, hold +0.068796 ns,
+203.34 mW), and all 22 own checks of revision 1 passed, the timing excerpts
+equal to their record.
+
+Run 1.2-R1, ``signoff run signoff/angelica_seq.toml --release -j 6`` on the
+revision 1 results of 1.2-M (00:29 to 01:21 UTC), ended with ``SIGNOFF PASS
+angelica_seq: 31 passed; not applicable: frozen, rebuilt, levels``, record
+and faults among the 31.
