@@ -132,7 +132,7 @@ ECO_CHECK = $(ECO_MAKE) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_DIR=$(ECO_SIGNOFF
             LATENCY_NETLIST=$(ECO_DIR)/6_final.v XCHECK_NETLIST=$(ECO_DIR)/6_final.v \
             SCAN_NETLIST=$(ECO_DIR)/6_final.v BUS_PLAN_DB=$(ECO_DIR)/6_final.odb \
             BOND_IMAGE=$(ECO_DIR)/reports/bonding.png HANDOFF_DIR=$(ECO_DIR)/handoff \
-            SDF_UNLOADED=$(ECO_DIR)/unloaded.txt
+            SDF_UNLOADED=$(ECO_DIR)/unloaded.txt MOVED_FROM=$(ECO_DIR)/6_final.odb
 
 eco-handoff-views: eco-gds
 	@$(ECO_CHECK) handoff-views

@@ -28,10 +28,11 @@ check-bus-plan:
 
 # The bus plan check must refuse a station moved out of its corridor, and a
 # bus whose wires over the SRAMs were moved onto Metal4.
+MOVED_FROM    ?= $(RESULTS_DIR)/3_place.odb
 MOVED_STATION := $(RESULTS_DIR)/tests/3_place_moved_station.odb
 LOWERED_BUS   := $(RESULTS_DIR)/tests/6_final_lowered_bus.def
 
-$(MOVED_STATION): $(RESULTS_DIR)/3_place.odb tests/cases/move_station.tcl
+$(MOVED_STATION): $(MOVED_FROM) tests/cases/move_station.tcl
 	@mkdir -p $(dir $@) $(LOG_DIR)
 	CHECK_DB=$< MOVED_DB=$@ $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit \
 	  -log $(LOG_DIR)/move_station.log tests/cases/move_station.tcl > /dev/null
