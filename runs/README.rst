@@ -42,6 +42,9 @@ E1     a536983      ECO of rev.  +0.86 ns     +0.86 ns      0.00 ns   +0.129 ns 
                     2 (flow)
 E1-S   a536983      sign-off,    +0.209 ns    +0.33 ns      0.00 ns   +0.069 ns    0           0      55.29 %
                     rev. 2
+1.2-M  92f87e1      sign-off,    +0.209 ns    +0.33 ns      0.00 ns   +0.069 ns    0           0      55.29 %
+                    clean, both
+                    revisions
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:

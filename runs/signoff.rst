@@ -284,3 +284,45 @@ Run 1.2-R1, ``signoff run signoff/angelica_seq.toml --release -j 6`` on the
 revision 1 results of 1.2-M (00:29 to 01:21 UTC), ended with ``SIGNOFF PASS
 angelica_seq: 31 passed; not applicable: frozen, rebuilt, levels``, record
 and faults among the 31.
+
+The same run then built revision 2 and ended its sign-off of it with these
+lines:
+
+::
+
+    PASS  lvs          23 of 23 items passed, 1935 s
+    PASS  drc          3 of 3 items passed, 3145 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 80 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS angelica_seq_eco1: 32 passed; not applicable: rebuilt, levels
+
+Its figures equal those of E1-S (setup +0.20879 ns, hold +0.068796 ns,
+203.42 mW), and record, frozen, goals and both faults passed. Of the 19 own
+checks of revision 2, 18 passed and one failed: ``check-bus-plan-broken``
+stopped because the ECO's folder holds no placed database to move a station
+in (``No rule to make target 'build/angelica_seq_eco1/3_place.odb'``). The
+check itself, ``check-bus-plan``, passed on revision 2. So ``make signoff``
+exited 2 although both sign-off verdicts were ``SIGNOFF PASS``. Commit
+c5325fa, after the tag, gives that bad-input case the ECO's final database;
+run alone in the same checkout it then refused the moved station and the
+lowered bus. The whole ``make signoff`` was not repeated after that commit.
+
+Run 1.2-R2, ``signoff run signoff/angelica_seq_eco1.toml --release -j 5`` on
+the revision 2 results of 1.2-M (01:18 to 02:13 UTC), ended with these
+lines:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 2132 s
+    PASS  drc          3 of 3 items passed, 3015 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 95 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS angelica_seq_eco1: 32 passed; not applicable: rebuilt, levels
+
+CI (``bash .ci/run`` in a fresh clone of 92f87e1 with an empty home folder)
+gave 19 passed, 0 failed, in 1,221 s, while the runs above shared the
+machine.
