@@ -206,3 +206,72 @@ copied whole, so the 1.1 gates that fed the replaced register inputs remain
 in the layout with unloaded outputs, and they serve no function. After an
 SPI write of the instruction memory while a program runs, the word read
 back at ``SEQ_PC`` need not be the one that executed.
+
+5. Review of the spare cells and ECO 3
+======================================
+
+The spare plan of revision 3 and the change of revision 4 (implementation
+specification, sections 9 and 10, and interface specification, sections 5,
+5.2, 7.2 and 9) were reviewed by reading, against the requirements, before
+the patch landed. The reviewer had the requirements and those sections, and
+no RTL, patch or layout. The following table gives each finding, what was
+done, and the test or run that covers it. Runs named ``test=...`` are runs
+of the revision 4 testbench.
+
+=====  ==================================================  ========  ====================================================  ==============================
+No.    Failing case                                        Severity  Fix                                                   Covered by
+=====  ==================================================  ========  ====================================================  ==============================
+M1     The nearest clock leaf of a new flip-flop may lie   high      The connection script takes leaves only from the      the connection log of run E3;
+       behind a clock gate, which would lose the copy                domain's free-running tree and stops if that tree     sign-off ``frozen``
+       that carries the flag.                                        starts at a clock gate. Section 10.2 says so.         (clock tree)
+M2     The nearest reset net may be the stream reset, or   high      The script stops unless the reset tree starts at the  the connection log of run E3;
+       a net ahead of the test-mode selection.                       domain's chip reset after its test-mode multiplexer.  ``test=stream_reset``,
+                                                                                                                           ``test=chip_reset``
+M3     Nothing would prove the layout netlist equal to     high      None needed: the sign-off of revision 4 proves the    sign-off ``equiv``, ``lvs`` and
+       the patched RTL, so a tie on the wrong pin or a               final netlist against the patched netlist and the     ``rtl`` of run E3-S
+       NAND on the wrong term could pass.                            patched RTL, and runs LVS on it.
+M4     Events after saturation need 65,535 missed          high      The testbench saturates the count by a deposit and    the fault
+       events first, too long for a run.                             states it; the fault ``missed_trigger_saturated``     ``missed_trigger_saturated``
+                                                                     must fail the bench.
+M5     The chain of ``errors[6]`` and the chain lengths    medium    Interface specification, section 9, gives chains 3    the scan shift simulation of
+       were not stated.                                              and 4 and their growth.                               revision 4
+M6     Tapping the trigger decision nets loads a path of   medium    The tap adds one NAND2 input to two nets of fanout    sign-off ``slack``; the
+       the trigger latency, with no repeater possible.               one and two; the latency is checked on the layout.    netlist latency checks of
+                                                                                                                           revision 4
+M7     It was not stated whether a copy takes the count    medium    Section 10.1 now states it: the count before the      ``test=triggers``
+       before or after an event in the copy cycle.                   edge, so the event and its flag go with the next
+                                                                     copy together.
+M8     A copy handshake on the stream reset could clear    medium    The handshake is on the chip reset only; section      ``test=stream_reset``
+       ``MISSED`` or set a cleared bit again.                        10.1 says so.
+M9     The new crossing needs the constraints and          medium    ``missed_flag_hold`` is declared beside               sign-off ``crossings`` and
+       declaration of ``missed_hold``.                               ``missed_hold`` in the configuration of revision 4.   ``slack``
+M10    New loads could take a net over the fanout limit    medium    The script takes tree nets under the limit; the       sign-off ``electrical``
+       of 8.                                                         other nets read had five loads or fewer.
+M11    Short new paths can miss hold at the fast corner,   medium    None needed unless the sign-off shows a miss: the     sign-off ``slack`` (hold, both
+       in function and in shift, with weak repair.                   chain links join neighbours on the same tree, and     modes)
+                                                                     the spare buffer can add delay.
+M12    Antenna repair is not allowed, and no DRC waiver    medium    The router may change layers; the route stage stops   sign-off ``antenna``, ``drc``
+       exists.                                                       on an antenna violation.
+M13    Spare flip-flops have no clock and are in no        medium    The interface specification now says "every           sign-off of revision 3
+       chain; timing and equivalence of revision 3 must              flip-flop in use"; the sign-off of revision 3 runs
+       accept them.                                                  on the layout netlist.
+M14    The tie split of a group was not given.             low       The group has five tie cells with at most eight       sign-off ``electrical``
+                                                                     loads each (section 9.1).
+M15    A missed trigger must not halt playback through     medium    None needed: ``error_flag`` drives only the ``error``  ``test=triggers``
+       ``error_flag``.                                               pad.
+M16    A trigger in the cycle in which the last head is    low       Left as specified: the event is either counted or     none (weakness)
+       armed has no stated outcome.                                  starts the segment.
+M17    It was unclear whether the software trigger is a    low       Section 7.2 now names the software trigger as a       ``test=triggers``
+       source.                                                       source.
+M18    The 108 ns bound lies between internal edges.       low       Left as specified; the testbench checks it from the   ``test=triggers``
+                                                                     counted edge.
+M19    ``error`` could lag ``ERRORS`` by a cycle.          low       None needed: ``error_flag`` takes the next state.     ``test=errors``
+M20    One MUX2 and one OAI21 a group, and the reach is    low       Accepted; the change used 3 MUX2 and 2 OAI21 from     the record of run E3
+       given for flip-flops only.                                    five groups.
+M21    An event between a read of ``ERRORS`` and its       low       Section 5.2 now says so.                              none
+       clear is cleared with it.
+M22    Comparing after scan stitching would find more      low       None needed: the comparison runs on the netlists of   the comparison of run E3
+       changed inputs.                                               synthesis, before scan.
+M23    Unloaded inverters and tie cells, and changed       low       The unloaded drivers are listed for the SDF check;    sign-off ``drc`` (density),
+       metal density.                                                the GDS is filled again.                              ``lvs``
+=====  ==================================================  ========  ====================================================  ==============================

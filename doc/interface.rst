@@ -14,9 +14,12 @@ the same number of sample clocks, from its own start word in each stream's
 memory. Registers and all eleven memories are loaded over an SPI slave.
 
 This document gives everything that is seen at the ports and registers. The
-reference model of the testbench is written from it. It covers both
-revisions of the chip. Revision 2 adds the register ``SEQ_PC`` (section 5.1)
-and has its own ``ID``. Everything else is the same in both.
+reference model of the testbench is written from it. It covers every
+revision of the chip. Revision 2 adds the register ``SEQ_PC`` (section 5.1).
+Revision 3 has the function of revision 2 and adds only spare cells to the
+layout. Revision 4 adds the error bit ``ERRORS.MISSED_TRIGGER`` (section
+5.2). Each revision that changes the function has its own ``ID``. Everything
+else is the same in all of them.
 
 1. Pins
 =======
@@ -303,7 +306,9 @@ Offset   Name                 Access  Reset         Fields
                                                     [3] ``PLAYING``
 0xD      ``ERRORS``           R/W1C   0x00          [0] ``UNDERRUN``, [1] ``LOOP_OVERFLOW``,
                                                     [2] ``LOOP_UNDERFLOW``, [3] ``ILLEGAL``,
-                                                    [4] ``BAD_ADDRESS``, [5] ``BAD_COMMAND``
+                                                    [4] ``BAD_ADDRESS``, [5] ``BAD_COMMAND``,
+                                                    [6] ``MISSED_TRIGGER`` (revision 4; reads 0
+                                                    before)
 0xE      ``MISSED``           R       0x0000        [15:0] missed trigger edges, saturating
 0xF      ``SEQ_PC``           R       0x000         [8:0] address of the instruction executed last
                                                     (revision 2; reads 0 in revision 1)
@@ -317,8 +322,10 @@ Bits of ``ERRORS`` are set by events and cleared by writing 1 to them, and
 ``error`` is high while any bit is set. A write of 1 in the same cycle as a
 new event leaves the bit set. ``MISSED`` is cleared only by the chip reset.
 
-``ID`` reads 0x41535131 in revision 1 and 0x41535132 in revision 2, so one
-read of ``ID`` tells the two revisions apart. A write to a read-only register
+``ID`` reads 0x41535131 in revision 1, 0x41535132 in revisions 2 and 3, and
+0x41535134 in revision 4, so one read of ``ID`` tells the functions apart.
+Revision 3 differs from revision 2 only in its layout and reads the same
+``ID``. A write to a read-only register
 is ignored and sets no error bit.
 
 The ``STATUS`` bits have the following meaning. ``RUNNING``: ``run`` is high,
@@ -366,6 +373,39 @@ bit 31. While the sequencer runs, the value read is therefore the address of
 an instruction executed no earlier than the last one executed before bit 23
 and no later than bit 31. A read whose frame spans a start may return the
 value before the start or 0x000.
+
+5.2 Missed trigger flag (revision 4)
+------------------------------------
+
+``ERRORS.MISSED_TRIGGER`` tells software that a trigger event was missed,
+without polling ``MISSED``. It is set by every event that ``MISSED`` counts
+(section 7.2), on every trigger source, and by every such event after
+``MISSED`` has saturated at 0xFFFF. Like the other bits of ``ERRORS`` it is
+cleared by writing 1 to it, a write of 1 in the cycle in which an event sets
+it leaves it set, and ``error`` is high while it is set. The bit neither halts
+the sequencer nor changes playback.
+
+Missed events are counted in the sample domain and reach the core domain
+with the copy of the count that ``MISSED`` shows. The bit is set on the same
+rising edge of ``clk_core`` on which ``MISSED`` takes the first count that
+includes the event, or, after saturation, the copy that would have included
+it. A read of ``MISSED`` that shows a new count is therefore never followed
+by a read of ``ERRORS`` with the bit clear, unless software cleared it in
+between. That edge comes at most 4 ``clk_sample`` periods plus 8 ``clk_core``
+periods (108 ns at the nominal clocks) after the ``clk_sample`` edge on which
+the event is counted. An event that sets the bit between a read of ``ERRORS``
+and the write that clears it is cleared with it. The following table gives
+the bit after each reset.
+
+========================================  ==================================================
+Reset                                     ``ERRORS.MISSED_TRIGGER``
+========================================  ==================================================
+Chip reset                                0, and an event that has not yet reached the core
+                                          domain is lost with it
+Stream reset                              kept; an event counted before the stream reset
+                                          still sets the bit after it is asserted
+Frame reset                               kept
+========================================  ==================================================
 
 6. Memory formats
 =================
@@ -463,10 +503,13 @@ at all three edges. Counted in sample clocks, the trigger is captured on the
 next rising edge of ``clk_sample`` after it arrives (edge 0), and the first
 sample is launched from the output registers on edge 5.
 
-An event on the awaited source while at least one stream holds the head of a
-segment that waits for it, but not all three do, is counted in ``MISSED``
+An event on the awaited source (a pin ``trig[n]`` or the software trigger)
+while at least one stream holds the head of a segment that waits for it, but
+not all three do, is counted in ``MISSED``
 and otherwise ignored. Every other event that no segment waits for (a second
-trigger during a segment, say) is ignored and not counted.
+trigger during a segment, say) is ignored and not counted. In revision 4 every
+event that is counted, or would be counted but for saturation, also sets
+``ERRORS.MISSED_TRIGGER`` (section 5.2).
 
 7.3 Idle values and underrun
 ----------------------------
@@ -532,8 +575,8 @@ Second trigger event during a segment          Ignored, not counted.
 9. Test mode
 ============
 
-With ``test_mode`` and ``scan_en`` at 1, every flip-flop except the first
-stage of each synchronizer is shifted on one of six scan chains, at up to
+With ``test_mode`` and ``scan_en`` at 1, every flip-flop in use except the
+first stage of each synchronizer is shifted on one of six scan chains, at up to
 25 MHz on every clock pin. With ``test_mode`` at 1, every asynchronous reset
 is driven from ``rst_n`` alone. The following table gives the chains.
 
@@ -547,6 +590,11 @@ Chain    Clock           Scan input         Scan output
 =======  ==============  =================  ==================
 
 In revision 2 the nine ``SEQ_PC`` flip-flops are on chain 2, which is nine
-flip-flops longer than in revision 1. Scan chains shift on the rising edge. In operation ``test_mode`` and
-``scan_en`` must both be 0. ``scan_en`` drives the test enable of every clock
-gate, so it opens them with ``test_mode`` at 0 as well.
+flip-flops longer than in revision 1. Revision 3 adds spare flip-flops,
+which are on no chain until a change uses them. In revision 4 the flip-flop
+of ``MISSED_TRIGGER`` is on chain 3 and the two flip-flops that carry missed
+events to the core domain are on chain 4, so these chains are one and two
+flip-flops longer than in revision 3. Scan chains shift on the rising edge.
+In operation ``test_mode`` and ``scan_en`` must both be 0. ``scan_en`` drives
+the test enable of every clock gate, so it opens them with ``test_mode`` at 0
+as well.

@@ -462,3 +462,167 @@ the patched design and meet the same bars. The project's own checks of the
 layout (scan shift, four-state simulation, trigger latency with and without
 SDF, DC current, signal layers, bus plan and bonding) run on revision 2 as
 well.
+
+9. Spare cells: revision 3
+==========================
+
+Revision 3 adds groups of spare cells to the routed database of revision 2,
+so that a later change can be made in the metal and via layers alone. Its
+function, netlist and ``ID`` are those of revision 2. No cell of revision 2
+moves, changes size or is removed, and only the fill under the new cells is
+taken out.
+
+9.1 Group
+---------
+
+A late change is most likely to touch the register file and its read-back,
+the sequencer, the prefetch engines, the hub and trigger decision and the
+output stations. Such a change adds a status or control bit, a decode term or
+a small handshake: one to three flip-flops, a few two-input gates, a
+multiplexer and one complex gate. The following table gives the cells of one
+group, all at the drive strength of the kit's smallest cell of their kind but
+the buffer, which can also drive a longer net or repair a hold path.
+
+=======================  ======  ==========================================
+Cell                     Count   Use
+=======================  ======  ==========================================
+``sg13g2_sdfrbpq_1``     2       scan flip-flop with reset
+``sg13g2_nand2_1``       4       two-input NAND
+``sg13g2_nor2_1``        2       two-input NOR
+``sg13g2_inv_1``         2       inverter
+``sg13g2_mux2_1``        1       2:1 multiplexer
+``sg13g2_a21oi_1``       1       AND-OR-invert
+``sg13g2_o21ai_1``       1       OR-AND-invert
+``sg13g2_buf_2``         1       buffer
+``sg13g2_tielo``         3       tie-low cells of the group
+``sg13g2_tiehi``         2       tie-high cells of the group
+=======================  ======  ==========================================
+
+A group has 34 inputs. The kit limits an output to 8 loads, so each group
+has five tie cells. The flip-flops hold their data, scan input, scan enable,
+reset and clock low, so they sit in reset with no clock and are no sink of a
+clock tree. They are outside every scan chain. Every other input is tied, and
+every output is left open. A later change clocks a spare flip-flop from a
+nearby leaf of its domain's clock tree, resets it from that domain's reset
+tree, takes its scan enable from the scan enable tree and stitches it into a
+chain of the same clock, all in metal.
+
+9.2 Spacing
+-----------
+
+Groups lie on a grid of 200 um over the core, at each grid point that falls
+outside the SRAMs and their halos, which gives 56 groups over the spine, the
+bands beside the strips, the north band and the station bands. A register
+whose Manhattan distance to the nearest grid group exceeds 250 um gets a group
+of its own at the register, repeated until none is left. That adds 20 groups
+in the channels between facing SRAMs and at the ends of the station bands. The
+76 groups hold 1,444 cells (1,064 logic cells and 380 tie cells) of
+19,995 um2. After legalization, which moves a spare up to 84.5 um from its
+grid point, the largest distance from any of the 6,611 registers of the core,
+sample and SPI domains to the nearest spare flip-flop is 249.8 um
+(``u_core.u_fifo_p.gen_row[3].row_data[17]``).
+
+Utilization, counted as in section 5.1, rises by 0.47 points from 55.29%
+(revision 2) to 55.76%, within the target of 56%.
+
+9.3 Method and frozen items
+---------------------------
+
+The spares are inserted into the final database of revision 2 by a scripted
+stage with every revision 2 cell locked. Fill is removed, the groups are
+placed at their sites and legalized, and the fill cells that no spare
+overlaps return with their names and places, the gaps beside the spares being
+filled afresh. Only the 380 tie nets are routed (incremental global route and
+detailed route). The database is then sealed and written to GDS as in release
+1.1. The ports, pins, pin order, outline, placement of every revision 2
+cell, clock tree, TopMetal1 and TopMetal2 stay as they are, and the cells
+added are exactly the spares and their tie cells. The sign-off of revision 3
+states these as frozen items and goals.
+
+10. ECO 3: missed trigger flag, revision 4
+==========================================
+
+Revision 4 adds ``ERRORS.MISSED_TRIGGER`` and a new ``ID`` (interface
+specification, section 5.2) as a change in the metal and via layers of
+revision 3. No cell is added, removed, moved or resized, fill included.
+
+10.1 Logic
+----------
+
+Missed events are counted in the sample domain, and the count reaches the
+core domain by a toggle handshake that copies it again as soon as the
+previous copy is answered. The core domain cannot learn of an event from the
+copy alone, because the count stops changing once it saturates. A flag in the
+sample domain (``missed_pending``) is therefore set by every missed event,
+saturated or not, and cleared when a copy takes it, and a second flip-flop
+(``missed_flag_hold``) carries it with the copy. In the cycle in which a copy
+arrives, the core domain sets ``errors[6]`` if the copy carries the flag.
+A copy takes the count as it stands before the edge of the copy, so an
+event counted on that edge reaches the core domain with the next copy, and
+its flag goes with that same copy. The bit and the count that includes the
+event therefore arrive together. The copy handshake, both flag flip-flops
+and ``errors[6]`` are on the chip reset of their domain and never on the
+stream reset. ``missed_flag_hold`` crosses as a qualified word beside
+``missed_hold``, under the same constraints.
+
+The other changes are ``errors[6]`` in the register file, with its clear,
+``error`` and read-back, and bits 1 and 2 of ``ID``.
+
+10.2 Mapping onto spares
+------------------------
+
+The patch in eco/ changes a copy of the revision 2 RTL and testbench. The
+copy is synthesized with the project's own script and compared with the
+netlist of revision 2 register by register. The comparison must find exactly
+ten changed register inputs: the data inputs of ``read_word[1]``,
+``read_word[2]``, ``read_word[6]`` and ``error_flag``, and the data and reset
+inputs of the three new flip-flops. The connection script then realizes these
+inputs on spares. It lists each gate of the patch with the spare kind that
+realizes it and the nets of revision 3 that it reads, takes the free spare of
+that kind nearest to the cells it connects to, and moves the revision 3 pins
+that change.
+
+===============  =========  ===================================================
+Function         Spares     Nets read in revision 3
+===============  =========  ===================================================
+copy strobe      MUX2, INV  ``missed_toggle``, ``missed_ack`` and its inverse
+missed event     NAND2      the trigger unit's waiting-head term and its
+                            not-all-armed term
+flag next state  2 NAND2,   the copy strobe
+                 MUX2
+copy arrival     MUX2, INV  the core side's synchronized toggle and
+                            ``missed_seen``
+``errors[6]``    4 NAND2    the write select of ``ERRORS`` and
+                            ``bus_write_data[6]``
+``error_flag``   NOR2, INV  the old next state of ``error_flag``
+read bit 6       2 NAND2,   the decode of offset 0xD, the read strobe, the
+                 OAI21      old read term of bit 6
+read bit 2       NAND2,     the decode of offset 0x0, the read strobe, the old
+                 OAI21      read term of bit 2
+read bit 1       tie-low    the offset 0x0 term of bit 1 loses its decoder
+                            input to a spare group's tie-low cell
+===============  =========  ===================================================
+
+The two OAI21 gates take the place of the inverters that drove the data
+inputs of ``read_word[2]`` and ``read_word[6]``, so the read path keeps its
+depth, and those inverters stay in place without a load. Each new flip-flop
+takes its clock from the nearest leaf with a load to spare of its domain's
+free-running tree, its reset from the nearest net of the domain's chip reset
+tree after the test-mode selection, and its scan enable from the scan enable
+tree. The script stops if the clock tree it would use starts at a clock gate
+or the reset tree anywhere but the chip reset. Each new flip-flop joins the
+nearest link of a chain of its own clock: ``errors[6]`` on chain 3 and the
+two flags on chain 4. Only the nets whose pins changed are rerouted, and antenna repair is
+not allowed, since it would add diodes.
+
+10.3 Frozen items and sign-off
+------------------------------
+
+The ports, pins, pin order, outline, placement, base layers (every cell and
+fill cell in its place) and clock tree stay as they are, but for the three
+flip-flops that join the clock trees. TopMetal2 and its vias, which hold only
+the power grid, are frozen. Revision 4 has its own sign-off configuration
+with the same limits, the patched netlist as the synthesis result, goals of
+no cell added, removed, moved or resized, and a fault that breaks
+``MISSED_TRIGGER`` for events after saturation, which the testbench must
+catch. The project's own checks run on it as on revision 2.
