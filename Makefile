@@ -339,7 +339,7 @@ check-floorplan-flipped: $(FLIPPED_DB)
 	fi
 
 include scripts/checks.mk scripts/bus_plan.mk scripts/dc_current.mk scripts/bonding.mk scripts/latency_sdf.mk
-include eco/eco.mk
+include eco/eco.mk eco/spares.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
