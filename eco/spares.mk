@@ -28,6 +28,24 @@ define unloaded_list
 	@test -f $@ || { tail -5 $(1)/logs/unloaded.log; exit 1; }
 endef
 
+# The final DEF, read afresh and extracted by OpenROAD as the sign-off
+# does, must have no net whose wiring falls apart; the nets that do are
+# written again in joining order, and the DEF is checked once more. The
+# router's own reader joins such nets, so it cannot serve here.
+define joined_def
+	@mkdir -p $(1)/logs
+	DEF_FILE=$(1)/6_final.def SPEF_FILE=$(1)/6_final_reread.spef RESULTS_DIR=$(1) \
+	  $(OPENROAD) -no_splash -threads $(NUM_THREADS) -exit -log $(1)/logs/6_final_reread.log eco/extract_def.tcl > /dev/null
+	python3 eco/spef_split.py $(1)/6_final_reread.spef --list $(1)/6_final_split.txt
+	python3 eco/def_order.py $(1)/6_final.def --nets $(1)/6_final_split.txt
+	DEF_FILE=$(1)/6_final.def SPEF_FILE=$(1)/6_final_reread.spef RESULTS_DIR=$(1) \
+	  $(OPENROAD) -no_splash -threads $(NUM_THREADS) -exit -log $(1)/logs/6_final_reread.log eco/extract_def.tcl > /dev/null
+	python3 eco/spef_split.py $(1)/6_final_reread.spef --list $(1)/6_final_split_after.txt
+	@if [ -s $(1)/6_final_split_after.txt ]; then \
+	  echo "joined_def: nets still split in $(1)/6_final.def"; rm -f $(1)/6_final.odb; exit 1; fi
+	@rm -f $(1)/6_final_reread.spef
+endef
+
 # The sign-off command, then the own checks of section 8.4 of the
 # implementation specification on one revision: folder, configuration,
 # revision and the make call of its checks
@@ -73,8 +91,9 @@ $(SPARE_DIR)/6_1_cells.odb: $(SPARE_DIR)/6_1_cells.stamp
 $(SPARE_DIR)/6_2_route.odb: $(SPARE_DIR)/6_2_route.stamp
 	$(call revision_stage,$(SPARE_DIR),6_2_route,eco/route.tcl,$(SPARE_START))
 
-$(SPARE_DIR)/6_final.odb: $(SPARE_DIR)/6_final.stamp
+$(SPARE_DIR)/6_final.odb: $(SPARE_DIR)/6_final.stamp eco/extract_def.tcl eco/spef_split.py eco/def_order.py
 	$(call revision_stage,$(SPARE_DIR),6_final,eco/spares/final.tcl,$(SPARE_START))
+	$(call joined_def,$(SPARE_DIR))
 
 $(SPARE_DIR)/6_final.def $(SPARE_DIR)/6_final.v $(SPARE_DIR)/spare_cells.tsv: $(SPARE_DIR)/6_final.odb ;
 
@@ -88,13 +107,12 @@ SPARE_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(SPARE_DIR) ECO_SUBMAKE=1
 spares-gds: $(SPARE_DIR)/6_final.odb
 	@$(SPARE_MAKE) gds
 
-# The picture of the spare groups over the core in the run record
-spares-image: $(SPARE_DIR)/6_final.odb eco/image.tcl
+# The map of the spare groups over the core in the run record: grid groups
+# red, groups at far registers blue, registers grey
+spares-image: $(SPARE_DIR)/6_final.odb eco/spares/plot.py
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SPARE_DIR)/6_final.def ECO_CELLS=$(SPARE_DIR)/eco_cells.txt \
-	  IMAGE_FILE=$(SPARE_DIR)/spares.png $(OPENROAD) -gui -threads $(NUM_THREADS) eco/image.tcl \
-	  > $(SPARE_DIR)/logs/spares_image.log 2>&1 || { tail -20 $(SPARE_DIR)/logs/spares_image.log; exit 1; }
-	convert $(SPARE_DIR)/spares.png -resize 640x640 -colors 64 -strip doc/images/eco2_spares.png
+	python3 eco/spares/plot.py $(SPARE_DIR)/6_final.def $(SPARE_DIR)/spare_cells.tsv $(SPARE_DIR)/spares.svg
+	convert $(SPARE_DIR)/spares.svg -resize 640x640 -colors 64 -strip doc/images/eco2_spares.png
 
 # -----------------------------------------------------------------------------
 # Hand-off views and sign-off of revision 3

@@ -197,13 +197,15 @@ to_ns   = "workload_end_ns"
 
 # The spares are placed in the routed database of revision 2, whose ports,
 # pins, outline, placement and clock tree stay as they are. No spare is a
-# sink of the clock tree. The tie nets and the neighbours that the router
-# moves for them use Metal1 to Metal5, so TopMetal1, TopMetal2 and their vias
-# are frozen as layers.
+# sink of the clock tree, but the check counts every added flip-flop. The
+# tie nets and the neighbours that the router moves for them use Metal1 to
+# Metal5, so TopMetal1, TopMetal2 and their vias are frozen as layers.
 [frozen]
 start  = "build/angelica_seq_eco1/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+except = ["spare_*_flop_*"]
+reason = "the spare flip-flops are added cells, which the clock tree item counts; their clocks are tied low, so no tree drives them"
 
 # The frozen figures: 76 groups of 14 spare cells and 5 tie cells
 # (implementation specification, section 9), and no other change.
