@@ -230,9 +230,10 @@ M2     The nearest reset net may be the stream reset, or   high      The script 
 M3     Nothing would prove the layout netlist equal to     high      None needed: the sign-off of revision 4 proves the    sign-off ``equiv``, ``lvs`` and
        the patched RTL, so a tie on the wrong pin or a               final netlist against the patched netlist and the     ``rtl`` of run E3-S
        NAND on the wrong term could pass.                            patched RTL, and runs LVS on it.
-M4     Events after saturation need 65,535 missed          high      The testbench saturates the count by a deposit and    the fault
-       events first, too long for a run.                             states it; the fault ``missed_trigger_saturated``     ``missed_trigger_saturated``
-                                                                     must fail the bench.
+M4     Events after saturation need 65,535 missed          high      The testbench saturates the count with pin events,    ``test=triggers``; the fault
+       events first, too long for a run.                             six missed events a segment over 10,934 segments      ``missed_trigger_saturated``
+                                                                     (4.6 ms simulated), and checks the bit after a        fails it
+                                                                     clear at 0xFFFF on every source.
 M5     The chain of ``errors[6]`` and the chain lengths    medium    Interface specification, section 9, gives chains 3    the scan shift simulation of
        were not stated.                                              and 4 and their growth.                               revision 4
 M6     Tapping the trigger decision nets loads a path of   medium    The tap adds one NAND2 input to two nets of fanout    sign-off ``slack``; the
@@ -257,8 +258,8 @@ M13    Spare flip-flops have no clock and are in no        medium    The interfa
        accept them.                                                  on the layout netlist.
 M14    The tie split of a group was not given.             low       The group has five tie cells with at most eight       sign-off ``electrical``
                                                                      loads each (section 9.1).
-M15    A missed trigger must not halt playback through     medium    None needed: ``error_flag`` drives only the ``error``  ``test=triggers``
-       ``error_flag``.                                               pad.
+M15    A missed trigger must not halt playback through     medium    None needed: ``error_flag`` drives only the           ``test=triggers``
+       ``error_flag``.                                               ``error`` pad.
 M16    A trigger in the cycle in which the last head is    low       Left as specified: the event is either counted or     none (weakness)
        armed has no stated outcome.                                  starts the segment.
 M17    It was unclear whether the software trigger is a    low       Section 7.2 now names the software trigger as a       ``test=triggers``
