@@ -339,18 +339,19 @@ check-floorplan-flipped: $(FLIPPED_DB)
 	fi
 
 include scripts/checks.mk scripts/bus_plan.mk scripts/dc_current.mk scripts/bonding.mk scripts/latency_sdf.mk
-include eco/eco.mk eco/spares.mk
+include eco/eco.mk eco/spares.mk eco/missed_trigger.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Every result from the committed files to GDS and the hand-off views, the
-# sign-off command on them, and the project's own checks of the final
-# layout, each with its bad-input case. The supply reports join the hand-off
-# after the DC current check, which reads the sign-off's currents. Each part
-# runs, the results are listed in the reports folder, and the target fails
-# if any part failed.
+# Every result from the committed files to GDS and the hand-off views of
+# each revision, the sign-off command on each, and the project's own checks
+# of each final layout, each with its bad-input case. The supply reports
+# join the hand-off after the DC current check, which reads the sign-off's
+# currents. Each revision's part runs once its layout exists, so make -j
+# runs them side by side; every part runs, the results are listed in each
+# revision's reports folder, and the target fails if any part failed.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
 OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check-top-layer-broken \
@@ -358,13 +359,20 @@ OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check-top
               xcheck-broken netlist-latency netlist-latency-broken bonding-diagram bonding-diagram-broken \
               latency-sdf latency-sdf-broken pad-list timing-excerpts timing-excerpts-broken \
               handoff handoff-broken
+REVISION_DIRS := $(RESULTS_DIR) $(ECO_DIR) $(SPARE_DIR) $(MT_DIR)
 
-.PHONY: signoff
+.PHONY: signoff signoff-rev1 signoff-rev1-run
 
-signoff: gds handoff-views
+signoff-rev1-run: gds handoff-views
 	@mkdir -p $(REPORTS_DIR)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	echo "$$status" > $(REPORTS_DIR)/signoff_status.txt
+
+# The hand-off check of revision 1 also copies the views of the later
+# revisions, which are therefore built first.
+signoff-rev1: signoff-rev1-run eco-handoff-views spares-handoff-views mt-handoff-views
+	@status=$$(cat $(REPORTS_DIR)/signoff_status.txt); \
 	: > $(REPORTS_DIR)/own_checks.txt; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
@@ -377,7 +385,22 @@ signoff: gds handoff-views
 	  fi; \
 	done; \
 	echo "=== own checks"; cat $(REPORTS_DIR)/own_checks.txt; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -k signoff-rev1 eco-signoff spares-signoff mt-signoff || status=1; \
+	echo "=== sign-off of revisions 1 to 4"; \
+	for name in $(DESIGN) $(ECO_NAME) $(SPARE_NAME) $(MT_NAME); do \
+	  printf '%-22s ' $$name; \
+	  python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("verdict", "no verdict"))' \
+	    build/signoff/$$name/report.json 2>/dev/null || echo "no sign-off report"; \
+	done; \
+	for dir in $(REVISION_DIRS); do \
+	  printf '%-32s %s passed, %s failed\n' $$dir/reports/own_checks.txt \
+	    "$$(grep -c '^PASS' $$dir/reports/own_checks.txt 2>/dev/null)" \
+	    "$$(grep -c '^FAIL' $$dir/reports/own_checks.txt 2>/dev/null)"; \
+	done; \
 	exit $$status
 
 ci-flow: place check-floorplan check-ci-flow

@@ -8,13 +8,16 @@ Integration notes
 
 Angelica-SEQ is delivered as one GDS with its pad ring and seal ring, for a
 QFN-88 package with 86 bonded pads, together with abstract, timing and
-parasitic views of the same layout. Two revisions exist, and each has its
+parasitic views of the same layout. Four revisions exist, and each has its
 own GDS and views. Revision 1 is release 1.1. Revision 2 adds the register
 ``SEQ_PC`` and reads ``ID`` 0x41535132 (interface specification, section
-5.1); its layout is revision 1's with the ECO's cells added, and its pins,
-pads, outline and power grid are those of revision 1. Pins, registers and timing limits are
-defined in the Angelica-SEQ interface specification, which is cited here by
-section.
+5.1); its layout is revision 1's with the ECO's cells added. Revision 3 is
+revision 2 with 76 groups of spare cells added and reads the same ``ID``.
+Revision 4 adds ``ERRORS.MISSED_TRIGGER`` and reads ``ID`` 0x41535134
+(section 5.2); it differs from revision 3 in metal and vias only. The pins,
+pads, outline and power grid of every revision are those of revision 1.
+Pins, registers and timing limits are defined in the Angelica-SEQ interface
+specification, which is cited here by section.
 
 1. Hand-off views
 =================
@@ -23,19 +26,23 @@ section.
 ---------------------
 
 ``make handoff`` builds every view and report of revision 1 from its final
-database into ``build/angelica_seq/handoff``, and the views of revision 2
-from the ECO's final database into ``build/angelica_seq_eco1/handoff``. The
-files have the same names in both folders, so a GDS is told by its folder,
-and by the ``ID`` that the chip reads.
+database into ``build/angelica_seq/handoff``, and the views of revisions 2
+and 4 from their final databases into their own folders. The views of
+revision 3 are built by ``make spares-handoff-views``, and each revision's
+views are built with its sign-off by ``make signoff``. The files have the
+same names in every folder, so a GDS is told by its folder, and by the
+``ID`` that the chip reads.
 
 =================  ===========  ============================================  ==========================================
 Revision           ``ID``       GDS                                           Views
 =================  ===========  ============================================  ==========================================
 1 (release 1.1)    0x41535131   ``build/angelica_seq/6_final.gds``            ``build/angelica_seq/handoff``
 2 (release 1.2)    0x41535132   ``build/angelica_seq_eco1/6_final.gds``       ``build/angelica_seq_eco1/handoff``
+3 (release 1.3)    0x41535132   ``build/angelica_seq_eco2/6_final.gds``       ``build/angelica_seq_eco2/handoff``
+4 (release 1.3)    0x41535134   ``build/angelica_seq_eco3/6_final.gds``       ``build/angelica_seq_eco3/handoff``
 =================  ===========  ============================================  ==========================================
 
- Each timing session loads one corner alone
+Each timing session loads one corner alone
 and one mode, because a timing view written with several corners loaded
 mixes their delays. The following table gives the files and the make target
 that builds each of them.
@@ -287,7 +294,9 @@ Chain  Clock         Scan input   Scan output   Flops
 
 In revision 2 the nine ``SEQ_PC`` flip-flops are stitched into chain 2,
 which then holds 1,407 flip-flops and is the longest chain. The other chains
-are unchanged.
+are unchanged. Revision 3 keeps the chains of revision 2; its spare
+flip-flops are on no chain. In revision 4 chain 3 holds 1,400 flip-flops
+and chain 4 holds 782, so chain 2 stays the longest.
 
 All chains shift together on the rising edge of their clocks, which the
 tester drives at the shift frequency of section 9, a period of 40 ns. One
@@ -310,3 +319,32 @@ Scan outputs           +18.8 ns (slow)      +2.61 ns (fast)
 
 The worst shift-mode paths inside the chip are in ``timing_shift_CORNER.rpt``
 (hold +0.081 ns at the fast corner, setup +9.22 ns at the fast corner).
+
+9. Spare cells and later changes in metal
+=========================================
+
+Revisions 3 and 4 carry 76 groups of spare cells, placed on a 200 um grid
+over the core and beside registers that the grid leaves more than 250 um
+away (implementation specification, section 9). Each group holds two scan
+flip-flops with reset, four NAND2, two NOR2, two inverters, a 2:1
+multiplexer, an AOI21, an OAI21 and a buffer, with three tie-low and two
+tie-high cells that hold every input. A spare is named
+``spare_GROUP_KIND_N``, and ``spare_cells.tsv`` in the build folder of
+revision 3 lists every spare with its master and place.
+``spare_use.tsv`` in the folder of revision 4 lists the 22 spares that
+revision 4 uses; every other spare is free for the next change.
+
+A later change in metal starts from the final database of revision 4 and
+follows the connection script of revision 4 (``eco/missed_trigger``). Its
+table names each gate of the change, the spare kind that realizes it and
+the nets it reads, and the script takes the free spare of that kind
+nearest to the cells it connects to. A spare input leaves its tie net when
+it takes its source, and a pin that turns constant takes a tie-low or
+tie-high net of a nearby group with a load to spare. A new flip-flop takes
+its clock from a leaf of its domain's free-running tree with a load to
+spare, never from behind a clock gate, its reset from the domain's chip
+reset tree after the test-mode selection, and its scan enable from the scan
+enable tree, and it joins the nearest link of a chain of its own clock.
+Only the nets whose pins changed are routed again, and antenna repair,
+which would add diodes, is not allowed. A spare buffer can repair a slow or
+a hold-critical net in metal alone.
