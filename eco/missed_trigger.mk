@@ -101,7 +101,7 @@ mt-paths: $(MT_DIR)/6_final.odb eco/missed_trigger/paths.tcl
 	  eco/missed_trigger/paths.tcl > /dev/null || { tail -5 $(MT_DIR)/logs/signoff_paths.log; exit 1; }
 	@grep -E '^(Endpoint|-|[a-z_].*\((MET|VIOLATED)\))' $(MT_DIR)/reports/6_final_signoff_paths.timing | head -40
 
-$(MT_DIR)/unloaded.txt: $(MT_DIR)/6_final.odb eco/unloaded.tcl
+$(MT_DIR)/unloaded.txt: $(MT_DIR)/6_final.odb eco/unloaded.tcl eco/spares/open_outputs.tcl
 	$(call unloaded_list,$(MT_DIR))
 
 MT_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(MT_DIR) ECO_SUBMAKE=1

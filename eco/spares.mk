@@ -20,12 +20,15 @@ define revision_stage
 	@grep '^eco:' $(1)/logs/$(2).log | tail -4
 endef
 
-# Drivers of a final database with no load, which the SDF check allows to
-# lack parasitics
+# Drivers of a final database with no load and outputs with no net, which
+# the SDF check allows to lack parasitics
 define unloaded_list
 	ECO_DB=$(1)/6_final.odb ECO_UNLOADED=$@ $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit \
 	  -log $(1)/logs/unloaded.log eco/unloaded.tcl > /dev/null
 	@test -f $@ || { tail -5 $(1)/logs/unloaded.log; exit 1; }
+	ECO_DB=$(1)/6_final.odb ECO_UNLOADED=$@ $(PNR) $(PNR_FLAGS) -threads $(NUM_THREADS) -exit \
+	  -log $(1)/logs/open_outputs.log eco/spares/open_outputs.tcl > /dev/null
+	@grep -q '^open outputs:' $(1)/logs/open_outputs.log || { tail -5 $(1)/logs/open_outputs.log; rm -f $@; exit 1; }
 endef
 
 # The final DEF, read afresh and extracted by OpenROAD as the sign-off
@@ -99,7 +102,7 @@ $(SPARE_DIR)/6_final.def $(SPARE_DIR)/6_final.v $(SPARE_DIR)/spare_cells.tsv: $(
 
 spares-layout: $(SPARE_DIR)/6_final.odb
 
-$(SPARE_DIR)/unloaded.txt: $(SPARE_DIR)/6_final.odb eco/unloaded.tcl
+$(SPARE_DIR)/unloaded.txt: $(SPARE_DIR)/6_final.odb eco/unloaded.tcl eco/spares/open_outputs.tcl
 	$(call unloaded_list,$(SPARE_DIR))
 
 SPARE_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(SPARE_DIR) ECO_SUBMAKE=1
