@@ -45,6 +45,16 @@ E1-S   a536983      sign-off,    +0.209 ns    +0.33 ns      0.00 ns   +0.069 ns 
 1.2-M  92f87e1      sign-off,    +0.209 ns    +0.33 ns      0.00 ns   +0.069 ns    0           0      55.29 %
                     clean, both
                     revisions
+X1-9   7686158      extraction   --           --            --        --           --          --     --
+                    study
+E2     2f3eed8      spares of    +0.862 ns    +0.847 ns     0.00 ns   +0.129 ns    --          0      55.76 %
+                    rev. 3
+                    (flow)
+E2-S   2f3eed8      sign-off,    +0.209 ns    +0.33 ns      0.00 ns   +0.069 ns    0           0      55.76 %
+                    rev. 3
+E3     3d2d919      metal ECO    +0.860 ns    +0.846 ns     0.00 ns   +0.129 ns    --          0      55.76 %
+                    of rev. 4
+                    (flow)
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -55,6 +65,12 @@ Records:
 * ``eco.rst``: run R4, slew and hold repaired on the routed database.
 * ``eco1.rst``: runs E1 and E1-S, revision 2 as a functional ECO on the
   routed database of release 1.1, and its sign-off.
+* ``extraction.rst``: runs X1 to X9, the flow's extraction against the
+  sign-off's on the copied read paths of revision 2.
+* ``spares.rst``: runs E2 and E2-S, the spare cells of revision 3 and its
+  sign-off.
+* ``eco3.rst``: runs E3 and E3-S, revision 4 made on the spares in metal
+  only, and its sign-off.
 * ``signoff.rst``: the whole sign-off run of the final layout of R4, and
   the clean-checkout runs C1, C2 and those of releases 1.0 and 1.1 (1.1-M,
   ``make signoff``, and 1.1-R, the release run on its results, both

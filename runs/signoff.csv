@@ -33,3 +33,37 @@ angelica_seq_eco1,setup_slack_ns,0.208786
 angelica_seq_eco1,synth_cells,23683
 angelica_seq_eco1,timed_endpoints,41208
 angelica_seq_eco1,wire_length_um,3.46691e+06
+angelica_seq_eco2,bench_stream_rate_pct,100
+angelica_seq_eco2,bench_trigger_latency_cycles,5.97
+angelica_seq_eco2,bench_workload_end_ns,281136
+angelica_seq_eco2,bench_workload_start_ns,248746
+angelica_seq_eco2,cell_area_um2,710715
+angelica_seq_eco2,core_area_um2,4.23536e+06
+angelica_seq_eco2,die_area_um2,7.7284e+06
+angelica_seq_eco2,excepted_endpoints,17138
+angelica_seq_eco2,exceptions,26
+angelica_seq_eco2,hold_slack_ns,0.068786
+angelica_seq_eco2,max_delays_ns,48.5106
+angelica_seq_eco2,period_ns,8.5106
+angelica_seq_eco2,power_mw,203.429
+angelica_seq_eco2,setup_slack_ns,0.208658
+angelica_seq_eco2,synth_cells,23683
+angelica_seq_eco2,timed_endpoints,41208
+angelica_seq_eco2,wire_length_um,3.48409e+06
+angelica_seq_eco3,bench_stream_rate_pct,100
+angelica_seq_eco3,bench_trigger_latency_cycles,5.97
+angelica_seq_eco3,bench_workload_end_ns,281136
+angelica_seq_eco3,bench_workload_start_ns,248746
+angelica_seq_eco3,cell_area_um2,710715
+angelica_seq_eco3,core_area_um2,4.23536e+06
+angelica_seq_eco3,die_area_um2,7.7284e+06
+angelica_seq_eco3,excepted_endpoints,17152
+angelica_seq_eco3,exceptions,26
+angelica_seq_eco3,hold_slack_ns,0.068786
+angelica_seq_eco3,max_delays_ns,48.5106
+angelica_seq_eco3,period_ns,8.5106
+angelica_seq_eco3,power_mw,203.46
+angelica_seq_eco3,setup_slack_ns,0.20751
+angelica_seq_eco3,synth_cells,23824
+angelica_seq_eco3,timed_endpoints,41226
+angelica_seq_eco3,wire_length_um,3.49011e+06
