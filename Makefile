@@ -107,8 +107,10 @@ $(RESULTS_DIR)/5_2_eco.odb: $(RESULTS_DIR)/5_2_eco.stamp
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.stamp
 	$(call run_stage,6_final,final)
 
-# The final stage writes its DEF beside the database
+# The final stage writes its DEF beside the database, and the stitching
+# after global placement writes the chain files
 $(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/6_final.odb ;
+$(RESULTS_DIR)/scan_chains.tsv $(RESULTS_DIR)/scan_chains_flops.tsv: $(RESULTS_DIR)/3_place.odb ;
 
 endif
 

@@ -70,6 +70,11 @@ define revision_signoff
 	exit $$status
 endef
 
+# Revision 2's insertion stage writes its chain files.
+ifndef ECO_SUBMAKE
+build/$(DESIGN)_eco1/scan_chains.tsv build/$(DESIGN)_eco1/scan_chains_flops.tsv: build/$(DESIGN)_eco1/6_1_cells.odb ;
+endif
+
 # The spares join no chain, so the chains are those of revision 2.
 $(SPARE_DIR)/scan_chains.tsv $(SPARE_DIR)/scan_chains_flops.tsv: $(SPARE_DIR)/%: build/$(DESIGN)_eco1/%
 	@mkdir -p $(dir $@)
