@@ -50,11 +50,13 @@ X1-9   7686158      extraction   --           --            --        --        
 E2     2f3eed8      spares of    +0.862 ns    +0.847 ns     0.00 ns   +0.129 ns    --          0      55.76 %
                     rev. 3
                     (flow)
-E2-S   2f3eed8      sign-off,    +0.209 ns    +0.33 ns      0.00 ns   +0.069 ns    0           0      55.76 %
+E2-S   2f3eed8      sign-off,    +0.209 ns    +0.32 ns      0.00 ns   +0.069 ns    0           0      55.76 %
                     rev. 3
 E3     3d2d919      metal ECO    +0.860 ns    +0.846 ns     0.00 ns   +0.129 ns    --          0      55.76 %
                     of rev. 4
                     (flow)
+E3-S   3d2d919      sign-off,    +0.208 ns    +0.32 ns      0.00 ns   +0.069 ns    0           0      55.76 %
+                    rev. 4
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:

@@ -326,3 +326,37 @@ lines:
 CI (``bash .ci/run`` in a fresh clone of 92f87e1 with an empty home folder)
 gave 19 passed, 0 failed, in 1,221 s, while the runs above shared the
 machine.
+
+Release 1.3
+===========
+
+Release 1.3 adds revision 3 (spare cells, runs/spares.rst) and revision 4
+(``ERRORS.MISSED_TRIGGER`` in metal only, runs/eco3.rst). ``make signoff``
+now builds and signs off all four revisions, and each revision's part starts
+once its layout exists, so that ``make -j`` runs the four sign-offs side by
+side. The release run is one ``make -j4 signoff SIGNOFF_ARGS=--release`` from
+a clean checkout with an empty build folder, so every sign-off in it is a
+``signoff run --release`` on that run's own results.
+
+The first such run, on commit 0a3dbc2 (05:35 UTC), stopped the parts of
+revisions 2 to 4 at once:
+
+::
+
+    make[1]: *** No rule to make target 'build/angelica_seq/scan_chains.tsv',
+                 needed by 'build/angelica_seq_eco1/6_1_cells.stamp'.
+    make[1]: Target 'eco-signoff' not remade because of errors.
+
+The chain files are written by revision 1's stitching after global
+placement and by revision 2's insertion stage, but no rule named them, so a
+parallel make from an empty folder found them missing before those stages
+ran. In release 1.2 the revisions ran one after the other, and the files
+existed by then. The run was stopped after 20 minutes, with only revision
+1's sign-off under way, and commit 947b04b names both pairs of files as
+results of their stages. A dry run of the whole target in a fresh clone
+then found no missing rule other than the patched sources that a dry run
+does not write.
+
+CI (``bash .ci/run`` in a fresh clone of 669436f with an empty home
+folder) gave 21 passed, 0 failed, in about 1,400 s, while runs E2-S and
+E3-S shared the machine.
