@@ -57,6 +57,10 @@ E3     3d2d919      metal ECO    +0.860 ns    +0.846 ns     0.00 ns   +0.129 ns 
                     (flow)
 E3-S   3d2d919      sign-off,    +0.208 ns    +0.32 ns      0.00 ns   +0.069 ns    0           0      55.76 %
                     rev. 4
+1.3-M  947b04b      sign-off,    +0.211 /     --            0.00 ns   +0.069 ns    0           0      55.24 to
+                    clean, four  +0.209 /                                                              55.76 %
+                    revisions,   +0.209 /
+                    release      +0.208 ns
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:

@@ -360,3 +360,48 @@ does not write.
 CI (``bash .ci/run`` in a fresh clone of 669436f with an empty home
 folder) gave 21 passed, 0 failed, in about 1,400 s, while runs E2-S and
 E3-S shared the machine.
+
+Run 1.3-M, ``make -j4 signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=5``
+in a clean checkout of the release commit 947b04b (tag ``1.3``) with an
+empty build folder, at 4 threads for the flow (05:54 to 07:32 UTC on
+2026-12-24), rebuilt the four revisions from the committed files and ran
+the four sign-offs side by side, each with the release bars. It ended with
+these lines:
+
+::
+
+    === sign-off of revisions 1 to 4
+    angelica_seq           PASS
+    angelica_seq_eco1      PASS
+    angelica_seq_eco2      PASS
+    angelica_seq_eco3      PASS
+    build/angelica_seq/reports/own_checks.txt 22 passed, 0 failed
+    build/angelica_seq_eco1/reports/own_checks.txt 19 passed, 0 failed
+    build/angelica_seq_eco2/reports/own_checks.txt 19 passed, 0 failed
+    build/angelica_seq_eco3/reports/own_checks.txt 19 passed, 0 failed
+
+The following table gives each sign-off's last line and figures. Record
+passed on all four (19 of 19 items), so every figure lies within 2% of the
+recorded runs C2, E1-S, E2-S and E3-S; the figures below equal them.
+
+=====================  =========================================================  ===========  ===========  =========
+Configuration          Verdict                                                    Setup (ns)   Hold (ns)    Power
+=====================  =========================================================  ===========  ===========  =========
+``angelica_seq``       SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.211045    +0.068796    203.34 mW
+``angelica_seq_eco1``  SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.208786    +0.068796    203.42 mW
+``angelica_seq_eco2``  SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.208658    +0.068786    203.43 mW
+``angelica_seq_eco3``  SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.207510    +0.068786    203.46 mW
+=====================  =========================================================  ===========  ===========  =========
+
+Frozen, goals and every fault passed on revisions 2 to 4: revision 3 with
+1,444 cells added and none moved, resized or removed, revision 4 with none
+added, removed, moved or resized and 178 nets rerouted, and its fault
+``missed_trigger_saturated`` caught by the bench. Revision 4's layout in
+this run was byte for byte the DEF of run E3, with chain 2 at 1,407, chain
+3 at 1,400 and chain 4 at 782 flip-flops, and its scan shift simulation
+passed through every chain at those lengths. DRC took 3,473 to 3,660 s of
+each run and LVS 2,118 to 2,323 s.
+
+The four sign-offs at once took up to 41 of the machine's 47 GB. A swap
+file of 16 GB was added by hand at 06:33 as a guard; no swap was in use
+when the run ended.
