@@ -405,3 +405,7 @@ each run and LVS 2,118 to 2,323 s.
 The four sign-offs at once took up to 41 of the machine's 47 GB. A swap
 file of 16 GB was added by hand at 06:33 as a guard; no swap was in use
 when the run ended.
+
+CI (``bash .ci/run`` in a fresh clone of 5c42009, the release commit with
+the records of this section, with an empty home folder) then gave 21
+passed, 0 failed, in 1,051 s, alone on the machine.
