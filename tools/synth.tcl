@@ -13,10 +13,13 @@ set top      angelica_seq
 # Libraries
 # ----------------------------------------------------------------------------
 
-# The slow standard cells come first, since the first library sets the units
+# The slow standard cells come first, since the first library sets the units,
+# and the SRAM macros of the level's design file last
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro_lib $::env(MACRO_LIBS) {
+  read_liberty $macro_lib
+}
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 

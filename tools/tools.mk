@@ -3,6 +3,7 @@
 # ============================================================================
 
 DESIGN      ?= angelica_seq
+TOP         ?= angelica_seq
 RESULTS_DIR ?= build/$(DESIGN)
 NUM_THREADS ?= 4
 
@@ -19,16 +20,20 @@ PNR_FLAGS   := -no_splash
 SIM_FLAGS   := --threads $(NUM_THREADS) -nospecify
 EQ_BUDGET_S ?= 3600
 
+# The level's design file names its RTL and its SRAM macros
+DESIGN_JSON ?= $(firstword $(wildcard designs/$(DESIGN).json) design.json)
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+MACROS      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
+
 KIT_DIR     := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACRO_LIBS  := $(foreach macro,$(MACROS),$(KIT_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 KIT_LIBS    := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(KIT_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-               $(KIT_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+               $(MACRO_LIBS)
 KIT_MODELS  := $(KIT_DIR)/verilog/sg13g2_stdcell.v \
                $(KIT_DIR)/verilog/sg13g2_io.v \
-               $(KIT_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(foreach macro,$(MACROS),$(KIT_DIR)/verilog/$(macro).v) \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-
-RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: synth-netlist eqcheck eqcheck-broken scan-sim scan-sim-broken tools-inputs
 
@@ -38,17 +43,17 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 SYNTH_NETLIST := $(RESULTS_DIR)/1_synth.v
 SYNTH_SDC     := $(RESULTS_DIR)/1_synth.sdc
-SYNTH_INPUTS  := tools/synth.tcl design.json constraints/func.sdc constraints/common.sdc $(RTL_FILES)
+SYNTH_INPUTS  := tools/synth.tcl $(DESIGN_JSON) constraints/func.sdc constraints/common.sdc $(RTL_FILES)
 
 # Synthesis reruns when the content of its inputs changes, not their dates
 $(RESULTS_DIR)/1_synth.stamp: $(SYNTH_INPUTS) tools-inputs
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(SYNTH_INPUTS); $(SYNTH) --version; } | sha256sum | cut -d' ' -f1 > $@.new
+	@{ sha256sum $(SYNTH_INPUTS); echo $(MACRO_LIBS); $(SYNTH) --version; } | sha256sum | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 
 $(SYNTH_NETLIST): $(RESULTS_DIR)/1_synth.stamp
 	@mkdir -p $(RESULTS_DIR)/logs
-	$(SYNTH) tools/synth.tcl $(RESULTS_DIR) constraints/func.sdc $(NUM_THREADS) $(RTL_FILES) \
+	MACRO_LIBS="$(MACRO_LIBS)" $(SYNTH) tools/synth.tcl $(RESULTS_DIR) constraints/func.sdc $(NUM_THREADS) $(RTL_FILES) \
 	  > $(RESULTS_DIR)/logs/1_synth.log 2>&1 || { tail -30 $(RESULTS_DIR)/logs/1_synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(RESULTS_DIR)/logs/1_synth.log || true
 
@@ -82,7 +87,7 @@ EQ_DRAWN   := 'bondpad_70x70|sg13g2_Corner|sg13g2_Filler[0-9]+|sg13g2_IOPad(Vdd|
 eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/pads.v tools/eqcheck/strip_cells.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(SYNTH) ref --top $(DESIGN) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --threads $(NUM_THREADS) \
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --threads $(NUM_THREADS) \
 	  --findings $(EQ_DIR)/in/reference.found -o $(EQ_DIR)/in/reference.v $(RTL_FILES) tools/eqcheck/pads.v \
 	  > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 	python3 tools/eqcheck/strip_cells.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v $(EQ_DRAWN)
@@ -150,7 +155,7 @@ XCHECK_NETLIST ?= $(RESULTS_DIR)/3_place.v
 XCHECK_RUN     ?= netlist
 XCHECK_DIR      = $(RESULTS_DIR)/xcheck
 XCHECK_MODELS   = $(RESULTS_DIR)/models/cells_lib.v tests/models/sg13g2_slgcp_1.v tests/models/pad_ring.v \
-                  -DFUNCTIONAL $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                  -DFUNCTIONAL $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v) \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: xcheck xcheck-netlist xcheck-broken
