@@ -3,6 +3,7 @@
 # =============================================================================
 
 DESIGN        := angelica_seq
+TOP           := angelica_seq
 RESULTS_DIR   ?= build/$(DESIGN)
 REPORTS_DIR   := $(RESULTS_DIR)/reports
 LOG_DIR       := $(RESULTS_DIR)/logs
@@ -24,7 +25,7 @@ KLAYOUT       ?= klayout
 
 .DEFAULT_GOAL := ci-flow
 
-export DESIGN RESULTS_DIR PLATFORM_DIR FLOW_DIR SCAN_DIR NETLIST SDC_FILE NUM_THREADS
+export DESIGN TOP RESULTS_DIR PLATFORM_DIR FLOW_DIR SCAN_DIR NETLIST SDC_FILE NUM_THREADS
 
 .PHONY: synth floorplan place cts groute route eco final gds handoff pad-list readme-image images ci-flow \
         timing-excerpts timing-excerpts-record timing-excerpts-broken \
@@ -141,7 +142,7 @@ $(RESULTS_DIR)/6_seal_ring.gds: $(DESIGN_DIR)/setup.tcl
 
 $(RESULTS_DIR)/6_merged.gds: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_seal_ring.gds $(FLOW_DIR)/stages/gds.py
 	$(KLAYOUT_KIT) -r $(FLOW_DIR)/stages/gds.py -rd platform_dir=$(PLATFORM_DIR) \
-	  -rd design_name=$(DESIGN) -rd def_file=$(RESULTS_DIR)/6_final.def \
+	  -rd design_name=$(TOP) -rd def_file=$(RESULTS_DIR)/6_final.def \
 	  -rd seal_file=$(RESULTS_DIR)/6_seal_ring.gds -rd out_file=$@ \
 	  > $(LOG_DIR)/6_merge.log 2>&1 || { tail -20 $(LOG_DIR)/6_merge.log; exit 1; }
 

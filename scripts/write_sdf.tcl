@@ -17,7 +17,7 @@ foreach lib $::env(SDF_LIBS) {
   read_liberty $lib
 }
 read_verilog $netlist
-link_design $::env(DESIGN)
+link_design $::env(TOP)
 
 # The timer leaves asynchronous clear and preset arcs out unless told, and
 # would write them with a delay of 0.

@@ -19,7 +19,7 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
-source $flow_dir/$design_name/clock.tcl
+source $flow_dir/[flow_env DESIGN]/clock.tcl
 report_cts -out_file [report_path 4_cts_tree.rpt]
 
 estimate_parasitics -placement

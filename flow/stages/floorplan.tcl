@@ -12,13 +12,13 @@ read_verilog [flow_env NETLIST]
 link_design $design_name
 read_timing_setup
 
-source $flow_dir/$design_name/floorplan.tcl
+source $flow_dir/[flow_env DESIGN]/floorplan.tcl
 source_hook floorplan
 
 # Scan flops are swapped once the floorplan stands, before the grid.
 source_if_present [flow_env SCAN_DIR]/swap.tcl
 
-source $flow_dir/$design_name/pdn.tcl
+source $flow_dir/[flow_env DESIGN]/pdn.tcl
 
 report_design_area
 save_stage 2_floorplan
