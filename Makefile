@@ -341,7 +341,8 @@ check-floorplan-flipped: $(FLIPPED_DB)
 	  echo "FAIL check_floorplan passed a database with a flipped SRAM"; exit 1; \
 	fi
 
-include scripts/checks.mk scripts/bus_plan.mk scripts/dc_current.mk scripts/bonding.mk scripts/latency_sdf.mk
+include scripts/checks.mk scripts/bus_plan.mk scripts/dc_current.mk scripts/bonding.mk scripts/latency_sdf.mk \
+        scripts/digests.mk
 include eco/eco.mk eco/spares.mk eco/missed_trigger.mk
 
 # -----------------------------------------------------------------------------
