@@ -343,7 +343,13 @@ check-floorplan-flipped: $(FLIPPED_DB)
 
 include scripts/checks.mk scripts/bus_plan.mk scripts/dc_current.mk scripts/bonding.mk scripts/latency_sdf.mk \
         scripts/digests.mk
+
+# Revisions 2 to 4 are made on the chip's own layout, and the compact
+# derivative is the same Makefile with DESIGN=angelica_seq_compact
+ifeq ($(DESIGN),angelica_seq)
 include eco/eco.mk eco/spares.mk eco/missed_trigger.mk
+endif
+include designs/angelica_seq_compact.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -363,26 +369,28 @@ OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check-top
               xcheck-broken netlist-latency netlist-latency-broken bonding-diagram bonding-diagram-broken \
               latency-sdf latency-sdf-broken pad-list timing-excerpts timing-excerpts-broken \
               handoff handoff-broken
-REVISION_DIRS := $(RESULTS_DIR) $(ECO_DIR) $(SPARE_DIR) $(MT_DIR)
+LEVEL_OWN_CHECKS ?= $(OWN_CHECKS)
+REVISION_DIRS := $(RESULTS_DIR) $(ECO_DIR) $(SPARE_DIR) $(MT_DIR) $(COMPACT_DIR)
 
 .PHONY: signoff signoff-rev1 signoff-rev1-run
 
-signoff-rev1-run: gds handoff-views
+# The sign-off run of the level, whose verdict the own checks then join
+define run_signoff
 	@mkdir -p $(REPORTS_DIR)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	echo "$$status" > $(REPORTS_DIR)/signoff_status.txt
+endef
 
-# The hand-off check of revision 1 also copies the views of the later
-# revisions, which are therefore built first.
-signoff-rev1: signoff-rev1-run eco-handoff-views spares-handoff-views mt-handoff-views
+# Every own check on the final layout, each listed with its result
+define run_own_checks
 	@status=$$(cat $(REPORTS_DIR)/signoff_status.txt); \
 	: > $(REPORTS_DIR)/own_checks.txt; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(1); do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check LATENCY_NETLIST=$(RESULTS_DIR)/6_final.v \
 	      XCHECK_NETLIST=$(RESULTS_DIR)/6_final.v SCAN_NETLIST=$(RESULTS_DIR)/6_final.v \
-	      BUS_PLAN_DB=$(RESULTS_DIR)/6_final.odb; then \
+	      BUS_PLAN_DB=$(RESULTS_DIR)/6_final.odb COMPACT_HANDOFF=0; then \
 	    echo "PASS $$check" >> $(REPORTS_DIR)/own_checks.txt; \
 	  else \
 	    echo "FAIL $$check" >> $(REPORTS_DIR)/own_checks.txt; status=1; \
@@ -390,12 +398,30 @@ signoff-rev1: signoff-rev1-run eco-handoff-views spares-handoff-views mt-handoff
 	done; \
 	echo "=== own checks"; cat $(REPORTS_DIR)/own_checks.txt; \
 	exit $$status
+endef
+
+signoff-rev1-run: gds handoff-views
+	$(run_signoff)
+
+# The hand-off check of revision 1 also copies the views of the later
+# revisions, which are therefore built first.
+signoff-rev1: signoff-rev1-run eco-handoff-views spares-handoff-views mt-handoff-views
+	$(call run_own_checks,$(OWN_CHECKS))
+
+# A level without later revisions, such as the compact derivative
+.PHONY: signoff-level signoff-level-run
+
+signoff-level-run: gds handoff-views
+	$(run_signoff)
+
+signoff-level: signoff-level-run
+	$(call run_own_checks,$(LEVEL_OWN_CHECKS))
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k signoff-rev1 eco-signoff spares-signoff mt-signoff || status=1; \
-	echo "=== sign-off of revisions 1 to 4"; \
-	for name in $(DESIGN) $(ECO_NAME) $(SPARE_NAME) $(MT_NAME); do \
+	$(MAKE) --no-print-directory -k signoff-rev1 eco-signoff spares-signoff mt-signoff compact-signoff || status=1; \
+	echo "=== sign-off of revisions 1 to 4 and of the compact derivative"; \
+	for name in $(DESIGN) $(ECO_NAME) $(SPARE_NAME) $(MT_NAME) $(COMPACT_NAME); do \
 	  printf '%-22s ' $$name; \
 	  python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("verdict", "no verdict"))' \
 	    build/signoff/$$name/report.json 2>/dev/null || echo "no sign-off report"; \
