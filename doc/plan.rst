@@ -626,3 +626,245 @@ with the same limits, the patched netlist as the synthesis result, goals of
 no cell added, removed, moved or resized, and a fault that breaks
 ``MISSED_TRIGGER`` for events after saturation, which the testbench must
 catch. The project's own checks run on it as on revision 2.
+
+11. Compact derivative
+======================
+
+The compact derivative ``angelica_seq_compact`` is the chip on a smaller
+die, for die cost. Only the memories and the outline change. Its function,
+ports, pad order and sides (86 bonded pads in the QFN-88, at most 22 to an
+edge), package, registers, clocks, modes, scan chains and every target of
+the requirements are those of the chip, and the interface specification
+holds for it. Its RTL is that of revision 1, so it reads the ``ID`` of
+revision 1. The RTL top module stays ``angelica_seq``, and the sign-off
+level is ``angelica_seq_compact``. Its sign-off configuration holds the
+chip's limits with the derivative's macro area and a die ceiling of 2,720 um
+square (7,398,400 um2). The derivative's design file
+(designs/angelica_seq_compact.json) names new versions of wave_engine and
+pattern_engine and the new wrapper sram_1024x64 in place of the chip's, so
+the files that build revisions 1 to 4 stay as they are.
+
+11.1 Memories
+-------------
+
+The following table gives the memories. The six macros take 1,469,833 um2,
+11% less than the chip's 1,651,126 um2.
+
+=============  ====================================  =========  ==========================
+Group          Macro                                 Instances  Content
+=============  ====================================  =========  ==========================
+Instruction    ``RM_IHPSG13_1P_512x64_c2_bm_bist``   1          512 instructions
+DAC A samples  ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  2 banks    2,048 words, 8,192 slots
+DAC B samples  ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  2 banks    2,048 words, 8,192 slots
+Pattern        ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  1          1,024 words, 4,096 vectors
+=============  ====================================  =========  ==========================
+
+The 1024x64 macro measures 784.48 um x 336.46 um (0.2639 mm2). The SPI
+memory map and the engines' word addresses (11 bits for a DAC stream, 10
+bits for the pattern stream) are those of the chip. A DAC engine selects its
+bank by address bit 10 and gives bits 9:0 to the macro, so its bank mux has
+two inputs. The pattern engine has one macro, addressed by bits 9:0, and no
+bank mux. The word register behind the mux stays in both engines, so the
+pipelines keep the chip's depth. The instruction memory is unchanged. The
+wrapper sram_1024x64 ties the BIST inputs inactive, ``A_DLY`` to 1 and the
+bit mask to all ones, like sram_512x64.
+
+The rest of each engine is as on the chip (section 2): the DOUT registers
+at the macro pins, the owner marks, one access per macro per cycle, and the
+SPI access first with the engine read retried. The DOUT registers drop from
+640 to 320. The access rule of section 2.1 covers all six macros, and the
+testbench checks it on the 1024x64 through a model shell of the same kind
+as that of the 512x64. The setup and hold tables of the 1024x64 inputs equal
+those of the 512x64 (kit's model), so the hold repair at the SRAM inputs
+stays as in section 2.
+
+11.2 SRAM read
+--------------
+
+At the slow corner the 1024x64 gives ``A_DOUT`` 7.27 to 7.41 ns after
+``A_CLK`` across its load axis at the sharpest clock edge, and up to 7.58 ns
+at a clock transition of 0.6 ns. The 512x64 gives 6.42 to 6.56 ns (up to
+6.73 ns). At every point of the tables the 1024x64 is 0.855 to 0.870 ns
+later (kit's model). The worst read of the chip, from bank 3 of DAC A into
+its DOUT register, was timed again on the final layout of revision 4 at the
+slow corner with the sign-off's parasitics. The following table splits it
+and the same read with the 1024x64 at the same clock transition (0.054 ns)
+and load (5 fF).
+
+================================================  ============  ====================
+Part                                              512x64        1024x64
+================================================  ============  ====================
+Clock period                                      8.511 ns      8.511 ns
+Setup uncertainty (3%)                            -0.255 ns     -0.255 ns
+DOUT register setup (``sg13g2_sdfrbpq_1``)        -0.330 ns     -0.330 ns
+``A_CLK`` to ``A_DOUT`` with 5% late derate       -6.767 ns     -7.676 ns (kit's model)
+DOUT wire and buffer                              -0.142 ns     -0.142 ns
+Macro clock behind its register clock, derated    -0.154 ns     -0.154 ns
+Slack with the chip's clock tree                  +0.863 ns     -0.046 ns (kit's model)
+Macro clock 0.3 to 0.6 ns ahead, less 5%          --            +0.29 to +0.57 ns
+Slack planned                                     --            +0.24 to +0.52 ns
+================================================  ============  ====================
+
+The chip's worst read thus has about +0.86 ns, and the 1024x64 on the
+chip's clock tree would leave about -0.05 ns. The DOUT registers
+nevertheless stay at the macro pins, and the read keeps one cycle with no
+multicycle path. Instead, the clock of each of the six macros arrives 0.3 to
+0.6 ns before the clock pins of its DOUT registers at the slow corner. After
+the clock tree is built, each macro's ``A_CLK`` is moved from its leaf to a
+net of the ``clk_core`` tree above the leaves that clock its registers. On
+the chip's tree, the DOUT registers lay 0.6 to 0.7 ns below the clock input
+of their clock gate (the gate and three buffer levels).
+
+The read needs only 0.05 ns of skew (kit's model). The lower bound of 0.3 ns
+also covers the difference between the flow's parasitics and the sign-off's
+(0.10 ns on this read, +0.966 ns against +0.863 ns) and DOUT wires longer
+than the chip's. More skew would gain the read nothing and would take it
+from the SRAM input paths.
+
+The skew works on the other paths of the macro as follows. The SRAM input
+setup paths lose it, against +4.57 ns of slack on the chip (``A_REN`` of
+DAC B bank 0). The hold of the SRAM inputs gains it. At the fast corner the
+tree is about 0.46 times as fast, so the chip's worst hold path (+0.069 ns
+into ``A_ADDR`` of DAC B bank 2) would gain 0.14 to 0.28 ns. Hold into the
+DOUT registers is not at risk, since ``A_DOUT`` changes at least 2.64 ns
+after ``A_CLK`` at the fast corner (kit's model). The register-to-register
+paths keep their clocks. The first layout sets the taps and the skews, and
+the sign-off must show positive setup slack on the read of all six macros.
+
+11.3 Die and pad ring
+---------------------
+
+Utilization is counted as on the chip (section 5.1). The chip has 0.69 mm2
+of cells after the clock tree and repair (55.24% of its 4.244 mm2 core, less
+the SRAMs). The derivative drops the cells of the following table.
+
+=============================================  ===========
+Cells dropped                                  Area
+=============================================  ===========
+320 DOUT flip-flops and their 5 clock gates    0.0205 mm2
+Bank mux, at the kit's mux4 and mux2 sizes     0.0037 mm2
+Tie cells of five macros, 207 each             0.0075 mm2
+Total                                          0.032 mm2
+=============================================  ===========
+
+In the bank mux, 128 four-input muxes become two-input muxes and 64
+two-input muxes go. The layout gives every tied BIST, mask and delay pin
+of a macro a tie cell.
+
+At 56%, the chip's 0.69 mm2 of cells and 1.470 mm2 of SRAM need 3.86 mm2 of
+core, a square of about 1,965 um. Each side adds 70 um of seal ring, 70 um
+of bond pad, 180 um of pad and 40 um of core ring, 360 um in all, so the die
+is about 2,685 um square (7.21 mm2, 6.7% below the chip's 7.73 mm2). With
+the cells dropped the same sum gives a core of 1,950 um, so on the 10 um
+step the estimate lies between a die of 2,680 um (55.5%) and one of 2,690 um
+(55.7% with the chip's cells unchanged).
+
+The outline is the smallest square die on a 10 um step at which
+utilization lies between 55% and 56% at global route with no overflow. The
+first routed layout sets it. It is frozen at the derivative's RTL freeze,
+never grows, and must stay within the ceiling of 2,720 um, where the
+estimate stands at 54%.
+
+The pads keep the chip's order and sides and are placed uniformly on the
+shorter ring. On a 2,690 um die, the corners, seal ring and bond pads leave
+2,050 um of each edge, a pitch of about 93 um for 80 um pads at 22 to an
+edge (97 um on the chip). The package body is the same, so the bond wires
+are longer. With the package outline that the bonding diagram assumes, the
+longest wire grows by about 60 um from the chip's 4.61 mm. The bonding
+diagram of the derivative gives its longest wire against the chip's.
+
+11.4 Floorplan
+--------------
+
+The chip's three strips of facing SRAM rows give way to one macro row per
+stream, two macros wide across the central spine. Every macro stands in R0
+with its pins on its bottom edge, facing the band below it. That band holds
+the stream's DOUT registers next to the pins, the bank mux, the gain lanes,
+the word packing and the FIFO write side, and the FIFO region crosses the
+spine at the band. The following table gives the rows and bands from south
+to north on a core of 1,965 um, with the lower edge of each counted from the
+core's south edge.
+
+==================  ==========  =========  ======================================================
+Band or row         Lower edge  Height     Contents
+==================  ==========  =========  ======================================================
+South edge band     0           70         DAC B output registers and station
+DAC B band          70          275        DAC B DOUT registers, bank mux, gain lanes, packing,
+                                           FIFO B
+DAC B row           345         336.46     two 1024x64, west and east of the spine
+DAC A band          681         285        the same for DAC A
+DAC A row           967         336.46     two 1024x64
+Pattern band        1,303       175        pattern DOUT registers, engine and FIFO P, and east of
+                                           the spine the instruction register
+North row           1,478       336.46     pattern 1024x64 west of the spine, instruction 512x64
+                                           east of it, the sequencer above the 512x64
+North band          1,814       150        SPI slave, register file, synchronizers and reset cells
+                                           below their pads, memory port, stream control
+==================  ==========  =========  ======================================================
+
+The three rows take 1,009.4 um of the core height, which leaves 955.6 um for
+the bands. The south edge band keeps the chip's 70 um. The four other bands
+share the rest in proportion to their cells, after the 10 um halo of each
+row edge that they touch, so each band is about 38% cells over the 1,825 um
+between the edge bands. The cells are those of the chip's final layout, less
+the cells dropped, with the repair buffers spread in proportion (17%):
+0.182 mm2 for each DAC stream, 0.104 mm2 for the pattern band and 0.097 mm2
+for the north band. The sequencer (0.059 mm2 once its instruction register
+stands at the SRAM pins) fills the 135 um above the instruction SRAM and its
+halo to about 55%. The instruction word therefore crosses the instruction
+SRAM on TopMetal1 to the sequencer.
+
+Across the core, two macros (1,568.96 um) and the two 70 um edge bands leave
+256 um for the spine, against 288 um on the chip. The macros abut the spine
+and the edge bands, and their halos reach into both. The spine carries the
+vertical buses and, at its centre, the sample-domain hub and the trigger
+decision, near the lower edge of the DAC A row. The spine must route without
+overflow at global route, since the outline rule cannot widen it. The east,
+south and west edge bands hold the output registers in their outer half,
+each within 100 um of the core pin of its pad as on the chip (section 5.5),
+and the stream stations in their inner half.
+
+These heights and widths are planned figures. The flow sets the final
+figures from the first placement, on whole rows and the router's grid, and
+the bus plan document gives the measured routes.
+
+11.5 Buses
+----------
+
+The derivative has the chip's long buses, with one station each at the
+sites that section 5.4 gives. Each stream bus starts at the head registers
+in its FIFO region and runs in its own band, so no stream crosses an SRAM.
+The following table gives the planned routes.
+
+================  ====================================================================
+Bus               Route
+================  ====================================================================
+DAC A stream      east along the DAC A band to the east edge band
+DAC B stream      down the spine to the south edge band
+Pattern stream    west along the pattern band to the west edge band
+Trigger syncs     north pads down the spine to the hub
+Descriptors       sequencer to the spine, down the spine into each engine's band
+Gain A and B      stream control down the spine into the DAC bands
+SPI write data    SPI bridge down the spine to the six macros
+SPI read-back     DOUT registers of the three bands up the spine to the memory port
+================  ====================================================================
+
+The SPI write data reaches six macros instead of eleven. As on the chip,
+each bit has a buffer at the spine end of each half of the three bands below
+a row, now feeding one macro. The gain and read-back stations stand in the
+spine beside the DAC A row, above the hub.
+
+11.6 Power, test and timing
+---------------------------
+
+The power grid is that of the chip (section 6). A core ring on TopMetal2
+and TopMetal1 joins the pad cells, horizontal TopMetal2 straps carry power
+only, vertical TopMetal1 straps leave a gap over the spine's bus tracks, and
+horizontal Metal5 straps cross the Metal4 supply pins of each macro
+(``VDD!``, ``VDDARRAY!``, ``VSS!``). The core and I/O supply pads are those
+of the chip, and the static IR drop is at most 3% of 1.2 V per rail.
+
+Test and timing are those of the chip. The six scan chains keep their
+pads and lose the 320 DOUT flip-flops, and each mode has the chip's
+constraints file. The timing targets and budgets of section 4 hold
+unchanged.
