@@ -1,0 +1,456 @@
+.. ===========================================================================
+.. release_notes.rst : Angelica-SEQ releases, revisions and their sign-off
+.. ===========================================================================
+
+==========================
+Angelica-SEQ release notes
+==========================
+
+Angelica-SEQ exists in four revisions of one chip, each built from the
+committed files and signed off with its own configuration under the same
+locked limits. Revision 1 is the layout of release 1.1, routed, filled and
+sealed in the frozen outline of 2,780 um. Revision 2 adds the read-only
+register ``SEQ_PC`` (register 0xF, the address of the instruction that the
+sequencer executed last) and reads ``ID`` 0x41535132. It is a functional
+ECO on the routed revision 1 database, with every revision 1 cell in place.
+Revision 3 adds 76 groups of spare cells to revision 2 without moving a
+cell. Its function is revision 2's, and it reads the same ``ID``,
+0x41535132. Revision 4 adds the error bit ``ERRORS.MISSED_TRIGGER`` and
+reads ``ID`` 0x41535134. It is made on the spares of revision 3 in metal
+and vias alone (section 2).
+
+Every run named here is listed in the run table, whose records give its
+cause, fix and figures. The release runs are recorded in the sign-off
+record ("Sign-off of the final layout"), in the section of each release.
+
+1. Release 1.4
+==============
+
+Release 1.4 adds the compact derivative ``angelica_seq_compact`` beside the
+four revisions of the chip, whose files and synthesized netlists are
+unchanged. CI compares the digests of the synthesized netlists of revisions
+1, 2 and 4 with those of release 1.3, recorded in
+``tests/cases/release_1.3_digests.txt`` and written by
+``scripts/netlist_digests.py`` (make target ``netlist-digests``, with its
+bad-input case ``netlist-digests-broken``).
+
+2. Release 1.3
+==============
+
+Release 1.3 adds revisions 3 and 4. The files that build revisions 1 and 2
+are unchanged, so ``make`` rebuilds them with the figures of C2 and E1-S.
+
+* Revision 3 places 76 groups of spare cells (1,444 cells: per group two
+  scan flip-flops with reset, four NAND2, two NOR2, two inverters, a
+  multiplexer, an AOI21, an OAI21, a buffer, and five tie cells that hold
+  every input) into the final database of revision 2, with every revision 2
+  cell locked (implementation specification, section 9). Every register
+  lies within 249.8 um of a spare flip-flop, and utilization rises from
+  55.29% to 55.76%. Only the 380 tie nets were routed (record of runs E2
+  and E2-S).
+* Revision 4 adds ``ERRORS.MISSED_TRIGGER``, set by every missed trigger
+  event, also after ``MISSED`` has saturated, and ``ID`` 0x41535134
+  (interface specification, section 5.2, and implementation specification,
+  section 10). The change was specified first and reviewed by reading. The
+  23 findings and what they changed are in the design review findings,
+  section 5. It was realized on 22 spares of revision 3 in metal and vias
+  alone, and no cell was added, removed, moved or resized, fill included.
+  Three spare flip-flops were clocked from free-running leaves of the clock
+  trees and stitched into chains 3 and 4 (record of runs E3 and E3-S).
+* The flow's extraction read the copied read paths of revision 2 about
+  0.5 ns better than the sign-off's, because it applies no corner factor to
+  capacitance. ``eco/extract.tcl`` extracts as the sign-off does, and the
+  worst paths of revision 4 are reported with it and on the sign-off's own
+  parasitics (record of runs X1 to X9, record of runs E3 and E3-S).
+
+Release 1.3 is commit 947b04b (tag ``1.3``). Runs E2-S and E3-S, the whole
+sign-offs of revisions 3 and 4 before the release commit, recorded their
+figures in ``runs/signoff.csv``, and E3-S gave ``SIGNOFF PASS
+angelica_seq_eco3``. The following runs were made from one clean checkout
+of the release commit with an empty build folder (sign-off record, section
+"Release 1.3"):
+
+* Run 1.3-M, one uninterrupted ``make -j4 signoff SIGNOFF_ARGS=--release``,
+  so that each sign-off in it is a ``signoff run --release``, gave
+  ``SIGNOFF PASS`` on all four configurations: ``angelica_seq`` 31 passed,
+  ``angelica_seq_eco1``, ``_eco2`` and ``_eco3`` 32 passed each, record
+  passing on all four. All own checks passed: 22 of revision 1 and 19 of
+  each later revision. Make exited 0.
+* An earlier attempt on commit 0a3dbc2 stopped revisions 2 to 4 at once for
+  want of a rule for the scan chain files, which only a parallel make from
+  an empty folder meets. Commit 947b04b names them, and the run was made
+  again on it.
+* CI on 669436f, whose checks and flow equal the release commit's but for
+  those two rules, gave 21 passed, 0 failed, in about 1,400 s. CI on
+  5c42009, the release commit with its records, gave 21 passed, 0 failed,
+  in 1,051 s.
+
+The ``tool:`` row of the I/O rails stays open (section 8).
+
+3. Release 1.2
+==============
+
+Release 1.2 is commit 92f87e1 (tag ``1.2``). It adds revision 2, made as a
+functional ECO on the routed database of release 1.1, whose RTL, testbench,
+constraints and layout scripts stay as they were, so that ``make`` rebuilds
+revision 1 with the figures of C2.
+
+* Register 0xF, ``SEQ_PC``, gives the address of the instruction that the
+  sequencer executed last, held through a stream reset and cleared at every
+  start, and ``ID`` reads 0x41535132 (interface specification, section
+  5.1). The change was specified first and reviewed by reading. The ten
+  findings and what they changed are in the design review findings,
+  section 4.
+* eco/ holds the RTL and testbench patch, which make applies to a copy under
+  ``build/``, and the ECO's stages. The patched copy is synthesized with the
+  project's script and compared with the 1.1 netlist register by register
+  by an equivalence job, which found 27 differing register inputs and left
+  none undecided. Only their cones (199 gates and the nine new registers)
+  were copied into the routed 1.1 database, placed in the gaps next to their
+  loads with every 1.1 cell locked, and only the nets whose pins changed
+  were rerouted. No 1.1 cell moved, was resized or was removed, and 290 of
+  the 132,185 fill cells gave way (record of runs E1 and E1-S).
+* The testbench checks ``SEQ_PC`` after ``HALT`` and after each halting
+  error at known addresses, after a chip reset with ``run`` high and low,
+  with ``run`` low after a halt, at a start after a stop that was not a
+  halt, on reads while a program runs, and the new ``ID``, within the
+  existing twelve runs. The sign-off's fault ``seq_pc_fetch_address``,
+  which reads the sequencer's execute address in place of the register,
+  fails the bench in six runs.
+
+Run E1-S, the whole sign-off of revision 2 on the ECO's layout before the
+release commit, gave ``SIGNOFF PASS angelica_seq_eco1`` and wrote its
+figures to ``runs/signoff.csv``. The following runs were made from one
+clean checkout of the release commit (sign-off record, section
+"Release 1.2"):
+
+* Run 1.2-M, ``make signoff``, gave ``SIGNOFF PASS angelica_seq: 31
+  passed`` and ``SIGNOFF PASS angelica_seq_eco1: 32 passed``, each with
+  record passing. All 22 own checks of revision 1 passed. Of the 19 of
+  revision 2, ``check-bus-plan-broken`` failed for want of a placed database
+  in the ECO's folder, so make exited 2. Commit c5325fa mends that case,
+  which then passed alone. The whole run was not repeated.
+* Runs 1.2-R1 and 1.2-R2, ``signoff run --release`` on both configurations,
+  gave ``SIGNOFF PASS`` (31 and 32 passed).
+* CI on the release commit gave 19 passed, 0 failed, in 1,221 s.
+
+4. Release 1.1
+==============
+
+Release 1.1 is commit 3fbc486 (tag ``1.1``). Two runs were made from a clean
+checkout of that commit with an empty build folder (sign-off record,
+section "Release 1.1"):
+
+* Run 1.1-M, ``make signoff``, gave ``SIGNOFF PASS angelica_seq: 31 passed;
+  not applicable: frozen, rebuilt, levels``, record and faults among the
+  31. All 22 own checks and bad-input cases passed, and the checkout stayed
+  clean.
+* Run 1.1-R, ``signoff run signoff/angelica_seq.toml --release`` on the
+  results of 1.1-M, gave ``SIGNOFF PASS angelica_seq: 31 passed; not
+  applicable: frozen, rebuilt, levels``.
+
+The following changed since 1.0, with no change to the RTL, the
+constraints, the flow or the layout:
+
+* The implementation specification states the SRAM access rule (section
+  2.1). At every clock edge of each macro, ``A_WEN`` and ``A_REN`` are
+  never both high, idle cycles included.
+* The testbench checks that rule at all eleven macros in every cycle of
+  every run, in its simulation model of the macro
+  (``tb/sram_macro_model.sv``, the kit's behavioural core behind an own
+  shell), which the sign-off takes for the RTL, the mutant runs and both
+  netlists. A checker bound to the macro's module was tried first and
+  refused by the sign-off's design check, as a bench that reaches inside
+  the design. The sign-off's fault ``sram_read_during_write``
+  (``tests/faults/``) holds the wrapper's read enable high and fails the
+  bench.
+* The mutant check now catches the SRAM read-enable mutant, the one that
+  held the bar open in 1.0: 26 of 30 against 26, and 17 of 20 in control
+  logic against 14. The mutant row of ``signoff/pending`` is gone. The
+  remaining survivors and their causes are in the design review findings,
+  section 3.
+* A sign-off run writes its timing excerpts under ``build/`` and compares
+  them with ``runs/timing_paths.rst``. Only ``make timing-excerpts-record
+  RUN=NAME`` rewrites the record.
+
+The figures of revision 1 (section 6.1) are those of run C2, which both
+runs of 1.1 repeated.
+
+5. Release 1.0
+==============
+
+Release 1.0 is commit bad895c (tag ``1.0``), the closing state of runs C2
+and R5 with the final DEF's make rule added. Two runs were made from a
+clean checkout of that commit with an empty build folder:
+
+* ``make signoff`` gave ``SIGNOFF OPEN``: 29 checks passed, record among
+  them (the figures equal those of C2 in ``runs/signoff.csv``), and the
+  mutant bar stood open under its pending row. Every own check passed, and
+  the timing excerpts it regenerated matched the committed ones figure for
+  figure.
+* ``signoff run --release`` on the same results gave ``SIGNOFF FAIL`` on
+  mutants alone (25 of 30 against 26), since a release accepts no pending
+  row. The other 29 checks passed.
+
+Closed in this release were timing in both modes at every corner, the port
+windows, DRC with fill and seal ring, LVS, IR drop and DC current of all
+four rails, the frozen outline, the bus plan placed and routed, the trigger
+latency with delays, the bonding diagram and the hand-off views and
+reports. The mutant bar stayed open, 25 of 30 caught against 26, and
+release 1.1 closed it.
+
+6. Revisions
+============
+
+The RTL is frozen at commit 30a134e, on the outline of 2,780 um (core
+2,060 um). Revisions 2 and 4 change it only through the RTL and testbench
+patches in ``eco/``, which make applies to a copy under ``build/``. The
+following table gives each revision with the configuration that signs it
+off.
+
+========  ===========  ========  ==========================================  ======================================
+Revision  ``ID``       Release   Made as                                     Sign-off configuration
+========  ===========  ========  ==========================================  ======================================
+1         0x41535131   1.1       layout of the frozen RTL                    ``signoff/angelica_seq.toml``
+2         0x41535132   1.2       functional ECO on revision 1's database     ``signoff/angelica_seq_eco1.toml``
+3         0x41535132   1.3       76 spare groups added to revision 2         ``signoff/angelica_seq_eco2.toml``
+4         0x41535134   1.3       metal and via change on revision 3's        ``signoff/angelica_seq_eco3.toml``
+                                 spares
+========  ===========  ========  ==========================================  ======================================
+
+Every revision is held to the same targets under the same locked limits.
+Each is built in the folder of ``build/`` that bears its configuration's
+name, for example ``build/angelica_seq_eco3`` for revision 4.
+
+6.1 Revision 1
+--------------
+
+The table of targets in the README, section 1, gives revision 4's figures
+where its own runs recorded them. The following table gives the figures of
+revision 1 in those rows. Every other figure of the chip in that table is
+revision 1's as well.
+
+====================================  ======================  ==========================  ================
+Target                                Specified               Measured, revision 1        Run
+====================================  ======================  ==========================  ================
+Core clock, slow corner with OCV      117.5 MHz               setup +0.211 ns worst       C2, sign-off
+Hold, slow and fast corners           >= 0                    +0.069 ns worst (fast)      C2, sign-off
+Scan shift, every clock               25 MHz                  setup +9.32 ns              C2, sign-off
+Trigger to first sample, all edges    <= 7 sample clocks      5.97 (bench); 6.81 slow,    bench, RTL and
+                                                              6.32 fast with SDF, all     netlists; C2,
+                                                              edges on one clock edge     latency-sdf
+Stream rate, sustained workload       100 %                   100 %                       bench, RTL
+Utilization                           56 %                    55.24 %                     C2, sign-off
+Die outline                           <= 7,728,400 um2        7,728,400 um2               C2, goals
+Static IR drop, core rails            <= 3 %                  0.72 % VDD, 0.60 % VSS      C2, sign-off
+Power, sustained workload             --                      203.3 mW (pads 171.7 mW)    C2, sign-off
+Cells                                 about 31,000            22,249 logic cells          C2, sign-off
+                                                              (24,000 planned, S1)
+Mutants caught                        26 of 30, 14 of 20      26 of 30, 17 of 20          1.1-M, 1.1-R
+====================================  ======================  ==========================  ================
+
+The layout is unchanged since run C2 (commit 2ce0304), so the figures named
+C2 are those of C2. The two runs of release 1.1, 1.1-M and 1.1-R, repeated
+them, and their record check passed against ``runs/signoff.csv``. The port
+margins give setup and hold against each window at the worse of the two
+corners (record "Timing of the routed design").
+
+The pattern bus's load of 10 pF is an assumption of the constraints. The
+requirements give the bus's data window but not its load, so it is loaded
+like the DAC buses.
+
+The SRAM's timing views are the kit's, at the slow, typical and fast
+corners. The fast corner uses the SRAM's -55 C view, since the kit has no
+-40 C one.
+
+6.2 Revision 2
+--------------
+
+Revision 2 has the same targets under the same locked limits. The following
+table gives the figures of revision 2 that differ from those of revision 1,
+from its whole sign-off run E1-S (record of runs E1 and E1-S). Every other
+figure of revision 1 is met by revision 2 as well, in the same run.
+
+====================================  ======================  ==========================  ================
+Target                                Specified               Measured, revision 2        Run
+====================================  ======================  ==========================  ================
+Core clock, slow corner with OCV      117.5 MHz               setup +0.209 ns worst       E1-S, sign-off
+Scan shift, every clock               25 MHz                  setup +9.21 ns (fast),      E1-S, sign-off
+                                                              +9.30 ns (slow)
+Power, sustained workload             --                      203.4 mW (pads 171.7 mW)    E1-S, sign-off
+Utilization                           56 %                    55.29 %                     E1-S, sign-off
+Static IR drop, core rails            <= 3 %                  0.72 %                      E1-S, sign-off
+Cells added by the ECO                synthesis of the        213 (208 from synthesis,    E1-S, frozen
+                                      patch and stated        5 buffers); none moved,
+                                      buffers, <= 223         resized or removed
+====================================  ======================  ==========================  ================
+
+6.3 Revisions 3 and 4
+---------------------
+
+Revisions 3 and 4 have the same targets under the same locked limits. The
+following table gives their figures that differ from those of revision 2,
+from their whole sign-off runs E2-S and E3-S (records of runs E2 and E2-S
+and of runs E3 and E3-S). Every other figure of revisions 1 and 2 is met by
+both, in the same runs.
+
+====================================  ======================  ==========================  ================
+Target                                Specified               Measured, rev. 3 / rev. 4   Run
+====================================  ======================  ==========================  ================
+Core clock, slow corner with OCV      117.5 MHz               setup +0.2087 / +0.2075 ns  E2-S / E3-S
+Scan shift, every clock               25 MHz                  setup +9.29 / +9.28 ns      E2-S / E3-S
+                                                              (slow)
+Power, sustained workload             --                      203.43 / 203.46 mW          E2-S / E3-S
+Utilization                           56 %                    55.76 % / 55.76 %           E2-S / E3-S
+Static IR drop, core rails            <= 3 %                  0.72 % / 0.72 %             E2-S / E3-S
+Spare cells                           groups on a grid over   1,444 cells in 76 groups,   E2, E2-S
+                                      every standard-cell     every register within
+                                      region                  249.8 um of a spare flop
+Cells added, removed, moved,          spares and ties only /  1,444, 0, 0, 0 /            E2-S / E3-S,
+resized                               none                    0, 0, 0, 0                  frozen
+Layers changed by revision 4          metal and vias only     Metal1 to TopMetal1 and     E3, layers
+                                                              Via1 to TopVia1; base
+                                                              layers and TopMetal2 kept
+====================================  ======================  ==========================  ================
+
+7. Build and sign-off of the revisions
+======================================
+
+``make`` rebuilds all four revisions from the committed files, and ``make
+signoff`` signs off all four, each with its own configuration (section 6)
+and the same locked limits. For revision 1 it rebuilds every stage and runs
+the sign-off command and the project's own checks: DC current and IR drop
+of all four rails, signal layers, the bus plan placed and routed, scan
+shift, four-state checks, the trigger latency on the final netlist without
+and with SDF (``latency-sdf``), the bonding diagram (``bonding-diagram``,
+``doc/images/bonding.png``), the pad list, the timing excerpts
+(``timing-excerpts``, written under ``build/`` and compared line by line
+with ``runs/timing_paths.rst``, whose record ``make timing-excerpts-record
+RUN=NAME`` rewrites and names after the run) and the hand-off folder, each
+with its bad-input case. ``build/angelica_seq/reports/own_checks.txt``
+lists their results.
+
+``make signoff`` also builds revisions 2 to 4 in order. Revision 2 is built
+by ``eco-sources``, the synthesis of the patched copy and its
+register-by-register comparison, ``eco-cones``, ``eco-layout`` and
+``eco-gds``. Revision 3 is built by ``spares-layout`` and ``spares-gds``,
+and revision 4 by ``mt-sources``, ``mt-compare``, ``mt-layout`` and
+``mt-gds``, with the layer comparison and its bad-input case. The target
+runs the sign-off on each revision's configuration and the own checks that
+apply to it (scan shift, four-state, trigger latency with and without SDF,
+DC current, signal layers, bus plan, bonding and the hand-off, each with
+its bad-input case), listed in ``reports/own_checks.txt`` of each
+revision's build folder, and ends with one line per revision. Each
+revision's part starts once its layout exists, so ``make -j4 signoff`` runs
+them side by side (in run 1.3-M the four sign-offs at once took up to 41 of
+the machine's 47 GB). The target fails if any revision fails. ``make
+handoff`` writes the views of revisions 1, 2 and 4, each in its own build
+folder, and ``make spares-handoff-views`` those of revision 3.
+
+CI runs revision 1's checks (the function checks, the flow through global
+placement with its checks, the equivalence check of the placed netlist
+against the RTL, the scan shift simulation, the four-state check, the
+netlist simulation of the trigger latency, the early sign-off run and each
+bad-input case of the own checks). Of the later revisions it runs the
+function checks of revision 4 (``--only lock,design,bench,mutants`` on its
+configuration with the patches applied), whose testbench holds revision 2's
+checks of ``SEQ_PC``, the layouts of revisions 2, 3 and 4 on the routed
+revision 1 database, and an early sign-off of revision 4's layout. The GDS,
+the whole sign-off and the own checks of revisions 2 to 4 run in ``make
+signoff`` only.
+
+The chip is one flat level, so the sign-off's own timing is the flat timing
+of the whole chip.
+
+8. Open items and known weaknesses
+==================================
+
+``signoff/pending`` lists every miss with its figure and cause. One row
+stands, a project row under which no check of the sign-off fails:
+
+* The I/O rails, which the sign-off's IR check leaves out (``tool:``). In
+  runs E2-S and E3-S of release 1.3, with version 1.6d of the sign-off, it
+  still noted IOVDD and IOVSS as not analysed. ``make check-dc-current``
+  stands in, with the output pads' current at the sustained workload
+  carried through the pad ring (I/O supply, sections 2 and 3).
+
+The following weaknesses are known and not mended:
+
+* The sequencer takes three ``clk_core`` cycles per instruction, so a
+  program chains 32-sample segments without a gap only while it spends
+  fewer than about 12 instructions per segment.
+* If ``clk_core`` stops while the core domain is out of reset, an SPI
+  request that it has not answered makes every later access be refused
+  until a chip reset.
+* Two software triggers less than two ``clk_core`` periods apart can merge
+  into one.
+* The underrun test checks the ``UNDERRUN`` flag and the error pin, not the
+  held samples one by one. ``MISSED`` is driven to saturation only in
+  revision 4's testbench.
+* Operation with ``clk_sample`` below 100 MHz is tested at 25 MHz only, in
+  one group of the chip reset run.
+* Scan capture (``test_mode`` high, ``scan_en`` low) is not a timing mode of
+  the sign-off.
+* The read-back station's region in the spine costs its input path about
+  0.4 ns of setup margin (record of run R5), and the global route near the
+  north spine has little spare capacity.
+* The forwarded clocks leave the pads with a high time of about 3.6 ns at
+  the slow corner, from the clock input pad's slow fall (record "Trigger
+  latency of the R4 layout with delays"). No requirement bounds it.
+* The bonding diagram assumes a 10 mm QFN-88 body with a 0.4 mm pitch,
+  since the package drawing is not part of the project.
+* The hand-off's own SPEF, from the router's extraction, gives setup about
+  60 ps worse than the sign-off's on the worst path (integration notes,
+  section 1.3).
+* The SRAM access rule is checked in simulation only, by the testbench's
+  model of the macro, and no formal proof holds it. The model's shell is
+  the project's own, and the latency runs with SDF use the kit's timing
+  shell, which does not check the rule.
+* Revision 2 keeps the nine 1.1 gates that fed the replaced register
+  inputs, and the part of their cones that feeds nothing else, with
+  unloaded outputs, since the ECO removes no cell. They serve no function.
+  The SDF latency check allows exactly these nine drivers to lack
+  parasitics.
+* The new gates of revision 2 were repaired against a setup margin of
+  2.0 ns on the router's extraction, because that extraction read the
+  copied read paths about 1 ns better than the sign-off did (record of runs
+  E1 and E1-S).
+* The testbench accepts ``SEQ_PC`` = 0x000 just after a start but cannot
+  require it, since that state lasts a few core clocks. It sets no upper
+  bound on a value read while the program runs, so a value one instruction
+  ahead would pass there. The held values after a halt and with ``run`` low
+  are checked exactly. A ``STREAM_RESET`` pulse with ``run`` high is too
+  short to read over SPI and is checked only after it.
+* The sign-off's frozen check does not count fill cells. The fill that the
+  ECO removed and added comes from its own stage figures.
+* Revision 3's spare flip-flops are listed under the frozen check's
+  exceptions, since its clock tree item counts every added flip-flop,
+  although their clocks are tied low. Legalization moved a spare up to
+  84.5 um from its group's site, so a group can span about 170 um.
+* The router writes a net's wiring in an order that OpenROAD's DEF reader,
+  which the sign-off uses, may not join. The final stage of revisions 3 and
+  4 reads the DEF afresh, lists the split nets and writes them again in
+  joining order (one tie net so far). The router's own reader would not
+  show them.
+* Revision 4 needed three flip-flops, not one. The core domain learns of an
+  event only with a copy of the count, which stops changing at saturation,
+  so two sample-domain flip-flops carry an event flag with the copy.
+* The revision 4 testbench checks the flag at the pins only. It bounds its
+  rise from the trigger's capture edge (158 ns), looser than the 108 ns
+  that the specification gives from the counting edge. It checks that the
+  bit and the count arrive together only through the order of reads. It
+  drives ``MISSED`` to saturation with trig[0] alone and checks the other
+  sources once each after that. It reaches a clear in the same core cycle
+  as an event by aiming events at a calibrated edge, which hit it 2 times
+  in 15 attempts in its seed (the run fails if 60 attempts never hit).
+* No mutant of the sign-off's 50 fell in the new flag logic, so the planted
+  fault ``missed_trigger_saturated`` is the only evidence from mutation
+  that the bench sees a broken flag.
+* ``eco_extract`` reads the worst copied path of revision 2 0.14 ns worse
+  than the sign-off (record of runs X1 to X9). It was used for reports, not
+  for repair.
+* Four mutants of the 30 and three of the 20 in control logic survive,
+  within the bars: lost resets of registers that are always written before
+  they are read, the scan mux input that a tie cell holds low, a FIFO guard
+  that the engines never reach, and three redundant control terms (design
+  review findings, section 3, the control ones by reading alone).
