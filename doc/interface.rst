@@ -280,6 +280,11 @@ Address           Words   Content
 
 All other addresses are unmapped. A memory read returns the word as stored.
 
+The compact derivative has the same map. Its memories are split as follows,
+which software never sees: a DAC sample memory is two banks, bank =
+address[10] and row = address[9:0], and the pattern memory is one bank, row
+= address[9:0] (implementation specification, section 11.1).
+
 5. Registers
 ============
 
