@@ -69,12 +69,16 @@ if {$utilization > $utilization_target} {
 # Macro slots and orientation
 # -----------------------------------------------------------------------------
 
+# The chip has eleven SRAMs. A level with another count sets sram_count.
 set macro_failures $failures
 set srams [insts_of_master $sram_master]
-if {[llength $srams] != 11} {
-  fail sram_count "[llength $srams] SRAMs, 11 expected"
+if {![info exists sram_count]} {
+  set sram_count 11
+}
+if {[llength $srams] != $sram_count} {
+  fail sram_count "[llength $srams] SRAMs, $sram_count expected"
 } else {
-  pass sram_count "11 SRAMs"
+  pass sram_count "$sram_count SRAMs"
 }
 
 set slotted {}

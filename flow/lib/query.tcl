@@ -25,10 +25,11 @@ proc insts_matching {pattern} {
   return $found
 }
 
-proc insts_of_master {master_name} {
+# A level with SRAMs of two sizes names both masters in a list.
+proc insts_of_master {master_names} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
+    if {[[$inst getMaster] getName] in $master_names} {
       lappend found $inst
     }
   }
@@ -39,7 +40,7 @@ proc insts_of_master {master_name} {
 proc sram_matching {pattern} {
   set found {}
   foreach inst [insts_matching $pattern] {
-    if {[[$inst getMaster] getName] eq $::sram_master} {
+    if {[[$inst getMaster] getName] in $::sram_master} {
       lappend found $inst
     }
   }

@@ -16,6 +16,7 @@ LEF_FILES = [
     "lef/sg13g2_io.lef",
     "lef/bondpad_70x70.lef",
     "lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef",
+    "lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef",
 ]
 GDS_FILES = [
     "gds/sg13g2_stdcell.gds",
@@ -23,6 +24,13 @@ GDS_FILES = [
     "gds/bondpad_70x70.gds",
     "gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds",
 ]
+
+# SRAMs that only some levels use. Their layouts hold the same cells as the
+# 512 x 64's by name, which a plain read would add a second time, so each
+# one is read only where the design uses it, over the cells already there.
+LEVEL_GDS_FILES = {
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist": "gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds",
+}
 
 # The SRAM layout holds placeholder cells without shapes.
 ALLOW_EMPTY = re.compile(
@@ -157,6 +165,13 @@ def main():
     for gds in GDS_FILES:
         print(f"gds: reading {platform}/{gds}")
         layout.read(f"{platform}/{gds}")
+    used = {layout.cell(index).name for index in top.called_cells()}
+    for name, gds in LEVEL_GDS_FILES.items():
+        if name in used:
+            print(f"gds: reading {platform}/{gds} over the cells it shares")
+            over = pya.LoadLayoutOptions()
+            over.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+            layout.read(f"{platform}/{gds}", over)
 
     # Only the design's own tree is written
     result = pya.Layout()
