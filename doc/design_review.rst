@@ -276,3 +276,50 @@ M22    Comparing after scan stitching would find more      low       None needed
 M23    Unloaded inverters and tie cells, and changed       low       The unloaded drivers are listed for the SDF check;    sign-off ``drc`` (density),
        metal density.                                                the GDS is filled again.                              ``lvs``
 =====  ==================================================  ========  ====================================================  ==============================
+
+6. Review of the compact derivative
+===================================
+
+The plan of the compact derivative (implementation specification, section
+11) was reviewed by reading, against the requirements, the interface
+specification and the kit's views of both macros, before the derivative's
+layout was fixed. The reviewer had those documents and the derivative's RTL,
+and no run record or layout script. The following table gives each finding,
+what was done, and the test or run that covers it. Runs L1 to L4 are the
+derivative's first layouts (run record of the derivative's layout).
+
+=====  ==================================================  ========  ====================================================  ==============================
+No.    Failing case                                        Severity  Fix                                                   Covered by
+=====  ==================================================  ========  ====================================================  ==============================
+C1     On a 10 um step only one die puts utilization       high      The outline was chosen at global route, with the      runs L1 to L4: utilization
+       between 55% and 56%, which fixes the spine width,             hub, stations and every vertical bus placed: 2,690,   and overflow at 2,690, 2,670
+       and the plan budgets no cells for the hub,                    2,670 and 2,660 um were tried, and 2,670 um holds     and 2,660 um; sign-off
+       stations and glue that stand in the spine. If the             55.46% with no overflow. Section 11 gives the spine   ``placement`` and ``routing``
+       spine overflows at that die, no die meets the                 and its cells. Had the spine overflowed, routability
+       rule.                                                         would have gone before utilization, up to the
+                                                                     locked ceiling.
+C2     With the instruction SRAM at the pattern band, its  medium    The instruction SRAM stands at the top of the north   run L1 onwards; sign-off
+       fetch loop (instruction register to the SRAM                  row, so its pins face the free slot beside the        ``slack``
+       address) crosses the macro twice, about 0.45 to               pattern macro, which holds the sequencer with its
+       1.2 mm more wire, on TopMetal1 tracks that the                instruction register and SRAM input flops. No
+       grid does not leave free.                                     signal crosses it.
+C3     The Metal5 VDD straps must cross the short          low       The SRAM grid is drawn in each macro's own frame,     sign-off ``grid`` and ``ir``
+       ``VDD!`` pins in the lowest 38.8 um of every                  with a VDD strap 10 um above its pin edge, in R0 on
+       macro; a grid laid out for the chip's rows could              both masters.
+       miss them and leave the periphery fed through
+       four narrow stripes.
+C4     The interface specification gave the chip's bank    low       Section 4 of the interface specification states the   ``test=traffic``,
+       split (address[10:9], rows [8:0]), which does not             derivative's split, which software does not see.      ``test=registers`` on the
+       hold for the derivative.                                                                                            derivative
+=====  ==================================================  ========  ====================================================  ==============================
+
+The reviewer also checked, and found sound, the read budget at the slow
+corner with OCV (the 1024x64 on the chip's tree at -0.05 ns, and +0.36 to
++0.67 ns with the macro clock 0.3 to 0.6 ns ahead), hold into the DOUT
+registers (``A_DOUT`` changes no sooner than 2.5 ns after the clock, derated)
+and into the SRAM inputs, the SRAM input setup margin, the bank switch at
+word 1,023 to 1,024 and the wraps at 2,047 and 1,023 in the RTL, SPI access
+against an engine read on the same and on another bank, the pad pitch, the
+trigger budget, scan and the resets at the SRAMs. It noted that the
+derivative reads the ``ID`` of revision 1, which the locked testbench
+requires.
