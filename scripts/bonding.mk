@@ -5,14 +5,30 @@
 BOND_DEF     ?= $(RESULTS_DIR)/6_final.def
 BOND_DIR     := $(RESULTS_DIR)/bonding
 BOND_TESTS   := $(RESULTS_DIR)/tests
-BOND_IMAGE   := doc/images/bonding.png
+BOND_IMAGE   := doc/images/bonding$(LEVEL_SUFFIX).png
 BOND_INPUTS  := scripts/bonding_diagram.py doc/interface.rst scripts/pad_list.py
 
 BONDING       = python3 scripts/bonding_diagram.py --spec doc/interface.rst \
                   --pin-table scripts/pad_list.py --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
                   --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 
-.PHONY: bonding-diagram bonding-diagram-broken
+# Another level in the same package gives its longest wire beside the
+# chip's, from the chip's final DEF, and fails when that is not built.
+BOND_REFERENCE_DEF ?= build/angelica_seq/6_final.def
+BOND_DIAGRAM  = $(BONDING) --def $(BOND_DEF) --output $(BOND_DIR)/bonding.png
+ifneq ($(LEVEL_SUFFIX),)
+BOND_DIAGRAM += --name "Angelica-SEQ $(LEVEL_NAME)" --reference-def $(BOND_REFERENCE_DEF)
+endif
+
+# The pad list goes beside the chip's, with the level's diagram
+PAD_LIST_RST := doc/pad_list$(LEVEL_SUFFIX).rst
+PAD_LIST      = python3 scripts/pad_list.py $(RESULTS_DIR)/6_final.def $(PAD_LIST_RST)
+ifneq ($(LEVEL_SUFFIX),)
+PAD_LIST     += --subject "The $(LEVEL_NAME) derivative" --figure $(patsubst doc/%,%,$(BOND_IMAGE)) \
+                --make "$(LEVEL_MAKE)" --target pad-list-level
+endif
+
+.PHONY: bonding-diagram bonding-diagram-broken pad-list-level
 
 # -----------------------------------------------------------------------------
 # Diagram
@@ -22,9 +38,13 @@ BONDING       = python3 scripts/bonding_diagram.py --spec doc/interface.rst \
 # pin numbers on the die legible at about 350 kB.
 bonding-diagram: $(BOND_DEF) $(BOND_INPUTS)
 	@mkdir -p $(BOND_DIR) doc/images
-	$(BONDING) --def $(BOND_DEF) --output $(BOND_DIR)/bonding.png
+	$(BOND_DIAGRAM)
 	convert $(BOND_DIR)/bonding.png -resize 2000x -colors 64 -strip \
 	  -define png:compression-level=9 $(BOND_IMAGE)
+
+# The pad list of the level, as the Makefile's pad-list writes the chip's
+pad-list-level: $(RESULTS_DIR)/6_final.def scripts/pad_list.py
+	$(PAD_LIST)
 
 # -----------------------------------------------------------------------------
 # Bad inputs

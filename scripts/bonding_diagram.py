@@ -6,6 +6,7 @@
 import argparse
 import ast
 import math
+import os
 import re
 import sys
 
@@ -223,9 +224,9 @@ def pad_kind(name):
 # Bonding
 # -----------------------------------------------------------------------------
 
-def build_bonding(args):
+def build_bonding(args, def_file):
     sizes = read_lef_sizes(args.lef)
-    scale, die, cells = read_def(args.def_file, sizes)
+    scale, die, cells = read_def(def_file, sizes)
     order = read_pad_order(args.spec)
     first_pin = read_first_pins(args.pin_table)
     centre = ((die[0] + die[2]) // 2, (die[1] + die[3]) // 2)
@@ -263,7 +264,7 @@ def build_bonding(args):
     bond_pads = {name[len("IO_BOND_u_pad_"):]: outline
                  for name, (_, outline) in cells.items() if name.startswith("IO_BOND_u_pad_")}
     if not bond_pads:
-        fail(f"pads: no bond pad (IO_BOND_u_pad_*) found in {args.def_file}")
+        fail(f"pads: no bond pad (IO_BOND_u_pad_*) found in {def_file}")
         return None, 1
     pin_of = {}
     for pin, lead in sorted(leads.items()):
@@ -311,7 +312,9 @@ def build_bonding(args):
     return bonding, failures
 
 
-def report(bonding):
+def wire_figures(bonding):
+    """Length in mm and angle to the pad normal in degrees, with the pin, of
+    every wire."""
     scale, leads = bonding["scale"], bonding["leads"]
     lengths, angles = [], []
     normals = {"south": (0, -1), "east": (1, 0), "north": (0, 1), "west": (-1, 0)}
@@ -322,16 +325,44 @@ def report(bonding):
         angle = math.degrees(math.acos((dx * normal[0] + dy * normal[1]) / length))
         lengths.append((length / scale / 1000, pin))
         angles.append((angle, pin))
+    return lengths, angles
+
+
+def report(bonding):
+    lengths, angles = wire_figures(bonding)
     longest, shortest, widest = max(lengths), min(lengths), max(angles)
     print(f"NOTE wire length {shortest[0]:.2f} mm (pin {shortest[1]}) to {longest[0]:.2f} mm "
           f"(pin {longest[1]}), largest angle to the pad normal {widest[0]:.1f} deg (pin {widest[1]})")
+
+
+def compare_longest(bonding, args):
+    """The longest wire beside the longest of the reference layout, which has
+    the same package and pad order, as failures and a caption line."""
+    longest = max(wire_figures(bonding)[0])
+    mine = f"longest wire {longest[0]:.2f} mm (pin {longest[1]})"
+    unknown = f"Longest wire {longest[0]:.2f} mm (pin {longest[1]}), {args.reference_name}'s is not known."
+    if not os.path.isfile(args.reference_def):
+        print(f"FAIL {mine}, {args.reference_name}'s is not known: {args.reference_def} is not built")
+        return 1, unknown
+    try:
+        reference, failures = build_bonding(args, args.reference_def)
+    except (OSError, ValueError, SyntaxError, AttributeError) as error:
+        reference, failures = None, error
+    if failures:
+        reason = f"{failures} faults" if isinstance(failures, int) else failures
+        print(f"FAIL {mine}, {args.reference_name}'s is not known: {args.reference_def} does not bond ({reason})")
+        return 1, unknown
+    theirs = max(wire_figures(reference)[0])
+    against = f"{args.reference_name}'s {theirs[0]:.2f} mm (pin {theirs[1]})"
+    print(f"NOTE {mine}, {against}, {1000 * (longest[0] - theirs[0]):+.0f} um")
+    return 0, f"Longest wire {longest[0]:.2f} mm (pin {longest[1]}), {against}."
 
 
 # -----------------------------------------------------------------------------
 # Drawing
 # -----------------------------------------------------------------------------
 
-def draw(bonding, output):
+def draw(bonding, output, die_name, note=None):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -438,7 +469,8 @@ def draw(bonding, output):
     put([("pin 1", "text", 110)], 0, (corner[0] + 200 * um, corner[1]), "left")
 
     # Die name and size
-    put([("Angelica-SEQ", "text", 150)], 0, (cx, cy + 150 * um), "centre")
+    # A name longer than the chip's is set smaller to stay on the die
+    put([(die_name, "text", 150 * min(1.0, 12 / len(die_name)))], 0, (cx, cy + 150 * um), "centre")
     size = f"{(die[2] - die[0]) / um / 1000:.2f} x {(die[3] - die[1]) / um / 1000:.2f} mm die"
     put([(size, "text_grey", 100)], 0, (cx, cy - 150 * um), "centre")
 
@@ -446,7 +478,7 @@ def draw(bonding, output):
     field_half = half + LABEL_SPACE * um
     left, right = cx - field_half, cx + field_half
     bottom, top_edge = cy - field_half - CAPTION_SPACE * um, cy + field_half + TITLE_SPACE * um
-    put([("Angelica-SEQ bonding diagram, QFN-88, top view", "text", 240)], 0,
+    put([(f"{die_name} bonding diagram, QFN-88, top view", "text", 240)], 0,
         (cx, top_edge - 450 * um), "centre")
 
     legend_x, legend_y = cx + half + 300 * um, cy + half + 1650 * um
@@ -460,6 +492,8 @@ def draw(bonding, output):
     caption = ("Straight wires from each lead tip to the centre of its bond pad, die centred in the body.",
                f"Package outline assumed: {BODY / 1000:.1f} x {BODY / 1000:.1f} mm body, "
                f"{LEAD_PITCH / 1000:.2f} mm pitch, {LEAD_LENGTH / 1000:.2f} mm leads. Die and leads to scale.")
+    if note:
+        caption += (note,)
     for row, line in enumerate(caption):
         put([(line, "text", 120)], 0, (left + 300 * um, bottom + (850 - 230 * row) * um), "left")
     put([("generated by scripts/bonding_diagram.py from the final DEF", "text_grey", 90)], 0,
@@ -497,10 +531,13 @@ def main():
     parser.add_argument("--pin-table", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--name", default="Angelica-SEQ", help="die name in the picture")
+    parser.add_argument("--reference-def", help="final DEF of a layout in the same package, whose longest wire is given beside")
+    parser.add_argument("--reference-name", default="the chip")
     args = parser.parse_args()
 
     try:
-        bonding, failures = build_bonding(args)
+        bonding, failures = build_bonding(args, args.def_file)
     except (OSError, ValueError, SyntaxError, AttributeError) as error:
         fail(f"input: {error}")
         return 1
@@ -509,8 +546,11 @@ def main():
         return 1
 
     report(bonding)
+    note = None
+    if args.reference_def:
+        failures, note = compare_longest(bonding, args)
     try:
-        height = draw(bonding, args.output)
+        height = draw(bonding, args.output, args.name, note)
     except ImportError as error:
         fail(f"picture: {error}")
         return 1
@@ -518,6 +558,9 @@ def main():
     unbonded = ", ".join(str(pin) for pin in bonding["open_leads"])
     print(f"PASS bonding: {bonded} wires from {LEADS} leads, pins {unbonded} unbonded, no two wires cross")
     print(f"bonding_diagram: {args.output} ({IMAGE_WIDTH} x {height} px)")
+    if failures:
+        print(f"FAIL bonding: the longest wire is not compared with {args.reference_name}'s")
+        return 1
     return 0
 
 

@@ -1,6 +1,21 @@
 # =============================================================================
-# checks.mk : checks of the placed design that the CI flow runs
+# checks.mk : own checks of the layout, and files of each level
 # =============================================================================
+
+# -----------------------------------------------------------------------------
+# Files of each level
+# -----------------------------------------------------------------------------
+
+# The chip's files under doc/ and runs/ keep their names. Another level's
+# take the end of its name, so the compact derivative writes
+# doc/pad_list_compact.rst and runs/timing_paths_compact.rst.
+LEVEL_SUFFIX := $(patsubst angelica_seq%,%,$(DESIGN))
+LEVEL_NAME   := $(patsubst _%,%,$(LEVEL_SUFFIX))
+LEVEL_MAKE   := make$(if $(LEVEL_SUFFIX), DESIGN=$(DESIGN))
+
+# -----------------------------------------------------------------------------
+# Placed design
+# -----------------------------------------------------------------------------
 
 CHECK_ENV   = DESIGN=$(DESIGN) RESULTS_DIR=$(RESULTS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
               FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(SDC_FILE)
@@ -40,15 +55,22 @@ check-ci-flow-broken: $(BROKEN_PLACED) tests/cases/bad_func.sdc
 
 # The testbench's trigger run on a layout netlist, with cell models made from
 # the kit's typical Liberty and zero delays. It prints the latency figure and
-# fails unless all three edges start on one sample clock. The SRAM macros take
-# the testbench's model, which checks the SRAM access rule at every clock edge.
+# fails unless all three edges start on one sample clock. Each SRAM macro of
+# the design file takes the testbench's model of its size, which checks the
+# SRAM access rule at every clock edge.
 LATENCY_NETLIST ?= $(RESULTS_DIR)/3_place.v
 LATENCY_RUN     ?= latency
 LATENCY_DIR      = $(RESULTS_DIR)/$(LATENCY_RUN)
 KIT_REF         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS     := $(RESULTS_DIR)/models/cells_lib.v
+
+SRAM_MODEL_RM_IHPSG13_1P_512x64_c2_bm_bist  := tb/sram_macro_model.sv
+SRAM_MODEL_RM_IHPSG13_1P_1024x64_c2_bm_bist := tb/sram_1024x64_macro_model.sv
+SRAM_MODELS     := $(foreach macro,$(MACROS),$(SRAM_MODEL_$(macro)))
+SRAM_UNMODELLED := $(strip $(foreach macro,$(MACROS),$(if $(SRAM_MODEL_$(macro)),,$(macro))))
+
 SIM_MODELS      := $(CELL_MODELS) tests/models/sg13g2_slgcp_1.v tests/models/pad_ring.v \
-                   tb/sram_macro_model.sv \
+                   $(SRAM_MODELS) \
                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH_FILES     := tb/seq_model.sv tb/spi_master.sv tb/angelica_seq_tb.sv
 
@@ -61,6 +83,7 @@ $(CELL_MODELS):
 	  write_verilog -noattr $@"
 
 netlist-latency: $(LATENCY_NETLIST) $(SIM_MODELS) $(BENCH_FILES)
+	$(if $(SRAM_UNMODELLED),@echo "FAIL no testbench model for $(SRAM_UNMODELLED)"; exit 1)
 	@mkdir -p $(LATENCY_DIR)
 	verilator --binary --timing -j $(NUM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 	  --top-module angelica_seq_tb -Mdir $(LATENCY_DIR)/obj -DFUNCTIONAL \
@@ -103,3 +126,40 @@ check-top-layer-broken: $(TOP_DEF) tests/cases/lift_wire.py
 	@if python3 scripts/check_top_layer.py $(RESULTS_DIR)/tests/lifted_wire.def TopMetal1 TopMetal2; then \
 	  echo "FAIL the layer check passed a signal wire on TopMetal2"; exit 1; \
 	else echo "PASS the layer check refused the signal wire on TopMetal2"; fi
+
+# -----------------------------------------------------------------------------
+# Timing excerpts of a level
+# -----------------------------------------------------------------------------
+
+# The timing excerpts as the Makefile's rules make them, against the level's
+# own record. For the chip they run exactly those rules' commands.
+TIMING_RECORD := runs/timing_paths$(LEVEL_SUFFIX).rst
+
+.PHONY: timing-excerpts-level timing-excerpts-level-record timing-excerpts-level-broken
+
+timing-excerpts-level: scripts/timing_excerpts.py
+	@mkdir -p $(REPORTS_DIR)
+	python3 scripts/timing_excerpts.py $(SIGNOFF_DIR) $(REPORTS_DIR)/timing_paths.rst \
+	  "this sign-off run" --compare $(TIMING_RECORD)
+
+timing-excerpts-level-record: scripts/timing_excerpts.py
+	@test -n "$(RUN)" || { echo "FAIL timing-excerpts-level-record needs RUN, the name of the run"; exit 1; }
+	python3 scripts/timing_excerpts.py $(SIGNOFF_DIR) $(TIMING_RECORD) "the sign-off reports of run $(RUN)"
+
+# The generator must refuse a report with a clock's paths cut out, and the
+# comparison a record whose worst slack differs from the run's
+timing-excerpts-level-broken: scripts/timing_excerpts.py
+	$(if $(wildcard $(TIMING_RECORD)),,@echo "FAIL no record $(TIMING_RECORD) to change; $(LEVEL_MAKE) timing-excerpts-level-record RUN=NAME writes it"; exit 1)
+	@rm -rf $(RESULTS_DIR)/tests/timing_cut && mkdir -p $(RESULTS_DIR)/tests/timing_cut
+	cp -r $(SIGNOFF_DIR)/timing $(SIGNOFF_DIR)/report.json $(RESULTS_DIR)/tests/timing_cut/
+	sed -i 's/^Path Group: pat_clk/Path Group: pattern/' $(RESULTS_DIR)/tests/timing_cut/timing/func/slow_1p08V_125C/setup.rpt
+	@if python3 scripts/timing_excerpts.py $(RESULTS_DIR)/tests/timing_cut $(RESULTS_DIR)/tests/timing_cut.rst test; then \
+	  echo "FAIL the timing excerpts passed a report without pat_clk paths"; exit 1; \
+	else echo "PASS the timing excerpts refused a report without pat_clk paths"; fi
+	sed '0,/+0\.[0-9][0-9][0-9] /s//+9.999 /' $(TIMING_RECORD) > $(RESULTS_DIR)/tests/timing_changed.rst
+	@if cmp -s $(TIMING_RECORD) $(RESULTS_DIR)/tests/timing_changed.rst; then \
+	  echo "FAIL the changed record equals the committed one"; exit 1; fi
+	@if python3 scripts/timing_excerpts.py $(SIGNOFF_DIR) $(RESULTS_DIR)/tests/timing_compare.rst test \
+	    --compare $(RESULTS_DIR)/tests/timing_changed.rst; then \
+	  echo "FAIL the timing excerpts passed a record with a changed slack"; exit 1; \
+	else echo "PASS the timing excerpts refused a record with a changed slack"; fi

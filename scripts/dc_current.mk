@@ -20,8 +20,9 @@ DC_TESTS          := $(RESULTS_DIR)/tests
 DC_TECH_LEF       ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 DC_PAD_LEF        ?= $(PLATFORM_DIR)/lef/sg13g2_io.lef
 DC_PAD_LIB        := $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+DC_MACRO_LEFS     := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 DC_LEFS           := --tech-lef $(DC_TECH_LEF) \
-                     --macro-lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                     $(addprefix --macro-lef ,$(DC_MACRO_LEFS)) \
                      --macro-lef $(DC_PAD_LEF) --macro-lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
                      --macro-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 

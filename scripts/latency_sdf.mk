@@ -15,13 +15,15 @@ STA             ?= sta
 SDF_STA_THREADS ?= 4
 SDF_SIM_THREADS ?= 2
 
+# The SRAMs of the design file have no -40 C view, so their -55 C views
+# stand in at the fast corner.
 SDF_LIB_DIR     := $(PLATFORM_DIR)/lib
 SDF_LIBS_slow   := $(SDF_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(SDF_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                   $(SDF_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+                   $(foreach macro,$(MACROS),$(SDF_LIB_DIR)/$(macro)_slow_1p08V_125C.lib)
 SDF_LIBS_fast   := $(SDF_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(SDF_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-                   $(SDF_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+                   $(foreach macro,$(MACROS),$(SDF_LIB_DIR)/$(macro)_fast_1p32V_m55C.lib)
 SDF_SPEF_slow   ?= $(SDF_SPEF_DIR)/slow_1p08V_125C.spef
 SDF_SPEF_fast   ?= $(SDF_SPEF_DIR)/fast_1p32V_m40C.spef
 SDF_MTM_slow    := max

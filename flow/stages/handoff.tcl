@@ -23,7 +23,7 @@ set handoff_corners [dict create \
   typ  [dict create name typ_1p20V_25C   capacitance 1.00 libs [list \
     $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-    $platform_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib]] \
+    {*}[lmap master $sram_master {string cat $platform_dir/lib/ $master _typ_1p20V_25C.lib}]]] \
   fast [dict create name fast_1p32V_m40C capacitance 0.88 libs [dict get $corner_libs fast]]]
 
 # -----------------------------------------------------------------------------
@@ -158,7 +158,7 @@ read_spef $spef_file
 # -----------------------------------------------------------------------------
 
 if {$mode eq "func"} {
-  write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+  write_timing_model -library_name ${design}_$corner -cell_name [flow_env TOP $design] $out_dir/${design}_$corner.lib
 }
 
 # -----------------------------------------------------------------------------
