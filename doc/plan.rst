@@ -797,7 +797,7 @@ DAC A row           967         336.46     two 1024x64
 Pattern band        1,303       175        pattern DOUT registers, engine and FIFO P, and east of
                                            the spine the instruction register
 North row           1,478       336.46     pattern 1024x64 west of the spine, instruction 512x64
-                                           east of it, the sequencer above the 512x64
+                                           east of it at the top of the row, the sequencer below
 North band          1,814       150        SPI slave, register file, synchronizers and reset cells
                                            below their pads, memory port, stream control
 ==================  ==========  =========  ======================================================
@@ -809,10 +809,11 @@ row edge that they touch, so each band is about 38% cells over the 1,825 um
 between the edge bands. The cells are those of the chip's final layout, less
 the cells dropped, with the repair buffers spread in proportion (17%):
 0.182 mm2 for each DAC stream, 0.104 mm2 for the pattern band and 0.097 mm2
-for the north band. The sequencer (0.059 mm2 once its instruction register
-stands at the SRAM pins) fills the 135 um above the instruction SRAM and its
-halo to about 55%. The instruction word therefore crosses the instruction
-SRAM on TopMetal1 to the sequencer.
+for the north band. The instruction SRAM stands at the top of the north row, so that its pins
+face the 145 um that it leaves below it beside the pattern macro. That room
+and the east half of the pattern band hold the sequencer (0.059 mm2), with
+its instruction register and the SRAM input flops at the pins, so no signal
+of the fetch loop crosses the macro.
 
 Across the core, two macros (1,568.96 um) and the two 70 um edge bands leave
 256 um for the spine, against 288 um on the chip. The macros abut the spine
@@ -861,10 +862,44 @@ The power grid is that of the chip (section 6). A core ring on TopMetal2
 and TopMetal1 joins the pad cells, horizontal TopMetal2 straps carry power
 only, vertical TopMetal1 straps leave a gap over the spine's bus tracks, and
 horizontal Metal5 straps cross the Metal4 supply pins of each macro
-(``VDD!``, ``VDDARRAY!``, ``VSS!``). The core and I/O supply pads are those
+(``VDD!``, ``VDDARRAY!``, ``VSS!``). Both macros have their short ``VDD!``
+pins in the lowest 38.8 um, so the Metal5 straps are laid out in each
+macro's own frame and start with a VDD strap 10 um above its pin edge. The core and I/O supply pads are those
 of the chip, and the static IR drop is at most 3% of 1.2 V per rail.
 
 Test and timing are those of the chip. The six scan chains keep their
 pads and lose the 320 DOUT flip-flops, and each mode has the chip's
 constraints file. The timing targets and budgets of section 4 hold
 unchanged.
+
+11.7 Outline and first layout
+-----------------------------
+
+Runs L1 to L4 took the floorplan through placement, the clock tree and
+global route at three sizes (run record of the derivative's layout). The
+following table gives the figures at global route.
+
+========  ==========  ========  ===========  ========
+Die       Core width  Spine     Utilization  Overflow
+========  ==========  ========  ===========  ========
+2,690 um  1,970 um    230.4 um  54.40%       1
+2,670 um  1,950 um    208.8 um  55.46%       0
+2,660 um  1,940 um    201.6 um  56.11%       2
+========  ==========  ========  ===========  ========
+
+The outline is therefore a 2,670 um square die (7,128,900 um2) with a core
+of 1,950 um. The spine is what the core leaves beside two macros, their
+halos and the edge bands, with its edges on the router's 7.2 um grid, and it
+holds the hub, the stations and every vertical bus without overflow. The
+three stream bands are 223.02 um high, each with an 80 um channel under its
+macros for the DOUT registers, the bank mux and the SRAM input drivers, and
+the north band is 196.5 um. The SPI write data buffers of each band half
+stand in two columns of 32 rows at the spine end, which cleared the one
+overflowing gcell edge of the first try at this size.
+
+Each macro's ``A_CLK`` is taken off before the tree is built and hung
+afterwards on the tree net that feeds the clock gate of its DOUT registers,
+through one delay cell. On the sign-off's parasitics of the final layout it
+leads its registers by 0.41 to 0.52 ns at the slow corner, inside the
+planned 0.3 to 0.6 ns, and the worst read has +0.49 ns.
+
