@@ -16,8 +16,13 @@ revision 2 with 76 groups of spare cells added and reads the same ``ID``.
 Revision 4 adds ``ERRORS.MISSED_TRIGGER`` and reads ``ID`` 0x41535134
 (section 5.2); it differs from revision 3 in metal and vias only. The pins,
 pads, outline and power grid of every revision are those of revision 1.
-Pins, registers and timing limits are defined in the Angelica-SEQ interface
-specification, which is cited here by section.
+The compact derivative is the chip with five 1024x64 SRAMs in place of its
+ten 512x64 sample and vector SRAMs, on a 2,670 um die. Its pins, pad order,
+package, registers and timing are those of revision 1, and it reads
+revision 1's ``ID`` (0x41535131), so software cannot tell the two apart.
+Its bond pads stand closer together and its bond wires are longer, as its
+own pad list gives. Pins, registers and timing limits are defined in the
+Angelica-SEQ interface specification, which is cited here by section.
 
 1. Hand-off views
 =================
@@ -31,7 +36,12 @@ and 4 from their final databases into their own folders. The views of
 revision 3 are built by ``make spares-handoff-views``, and each revision's
 views are built with its sign-off by ``make signoff``. The files have the
 same names in every folder, so a GDS is told by its folder, and by the
-``ID`` that the chip reads.
+``ID`` that the chip reads. The derivative's views are built by ``make
+handoff`` too, and by ``make compact-handoff-views`` alone. Its files are
+named ``angelica_seq_compact`` in place of ``angelica_seq`` below, while
+the top cell of its GDS, LEF, netlist and timing model stays
+``angelica_seq``, and its supply reports follow its own sign-off run
+(``build/signoff/angelica_seq_compact``).
 
 =================  ===========  ============================================  ==========================================
 Revision           ``ID``       GDS                                           Views
@@ -40,6 +50,7 @@ Revision           ``ID``       GDS                                           Vi
 2 (release 1.2)    0x41535132   ``build/angelica_seq_eco1/6_final.gds``       ``build/angelica_seq_eco1/handoff``
 3 (release 1.3)    0x41535132   ``build/angelica_seq_eco2/6_final.gds``       ``build/angelica_seq_eco2/handoff``
 4 (release 1.3)    0x41535134   ``build/angelica_seq_eco3/6_final.gds``       ``build/angelica_seq_eco3/handoff``
+Compact (1.4)      0x41535131   ``build/angelica_seq_compact/6_final.gds``    ``build/angelica_seq_compact/handoff``
 =================  ===========  ============================================  ==========================================
 
 Each timing session loads one corner alone
