@@ -4,7 +4,10 @@
 
 COMPACT_NAME  := angelica_seq_compact
 COMPACT_DIR   := build/$(COMPACT_NAME)
-COMPACT_MAKE   = $(MAKE) --no-print-directory DESIGN=$(COMPACT_NAME) RESULTS_DIR=$(COMPACT_DIR)
+# The chip's Makefile exports its netlist and constraints, which the
+# derivative's make would otherwise take from the environment.
+COMPACT_MAKE   = $(MAKE) --no-print-directory DESIGN=$(COMPACT_NAME) RESULTS_DIR=$(COMPACT_DIR) \
+                 NETLIST=$(COMPACT_DIR)/1_synth.v SDC_FILE=$(COMPACT_DIR)/1_synth.sdc
 
 .PHONY: compact-layout compact-signoff compact-handoff-views
 
@@ -17,10 +20,10 @@ compact-%:
 compact-layout:
 	$(COMPACT_MAKE) gds handoff-views
 
-# Four sign-offs at once took up to 41 of the machine's 47 GB in release
-# 1.3, so the derivative's waits for revision 1's to end. Its layout is
-# built beforehand, beside the others.
-compact-signoff: compact-layout signoff-rev1-run
+# The derivative's sign-off runs beside the four of the chip. Four at once
+# took up to 41 of the machine's 47 GB in release 1.3, so a fifth needs
+# swap space or fewer SIGNOFF_THREADS on such a machine.
+compact-signoff: compact-layout
 	$(COMPACT_MAKE) signoff-level
 
 # make handoff writes the derivative's views too. Its supply reports follow

@@ -61,6 +61,21 @@ E3-S   3d2d919      sign-off,    +0.208 ns    +0.32 ns      0.00 ns   +0.069 ns 
                     clean, four  +0.209 /                                                              55.76 %
                     revisions,   +0.209 /
                     release      +0.208 ns
+SC1    1c8d6c6      synthesis,   +0.39 ns     +2.30 ns      --        --           --          --     22,747 cells
+                    derivative
+L1     86e1b2a      global       +0.494 ns    +1.601 ns     --        +0.079 ns    1           --     54.40 %
+                    route, der.
+                    2,690 um
+L2     86e1b2a      global       +0.492 ns    +2.510 ns     --        --           1           --     55.51 %
+                    route, der.
+                    2,670 um
+L3     86e1b2a      global       --           --            --        --           2           --     56.11 %
+                    route, der.
+                    2,660 um
+L4     86e1b2a      final, der.  +0.485 ns    +2.461 ns     0.00 ns   +0.109 ns    0           0      55.75 %
+                    2,670 um
+CS1    86e1b2a      sign-off,    +0.492 ns    --            0.00 ns   +0.092 ns    0           --     --
+                    derivative
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -86,3 +101,8 @@ Records:
   and fast SDF.
 * ``timing.rst`` with ``timing_paths.rst``: the worst paths and port
   margins of the closing sign-off run.
+* ``compact_synthesis.rst``: run SC1, the derivative's first synthesis.
+* ``compact_layout.rst``: runs L1 to L4, the derivative's outline, SRAM
+  clocks and routed layout.
+* ``compact_signoff.rst`` with ``timing_paths_compact.rst``: run CS1, the
+  derivative's whole sign-off.

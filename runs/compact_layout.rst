@@ -131,8 +131,7 @@ check passes on the placed and the routed design.
 
 Only the slack and electrical items of the sign-off were run. Its layout
 checks (DRC, LVS, antennas on the GDS, grid, IR drop, power, clocks) and its
-function checks have not been run on this layout. The hand-off views are not
-written yet, and the hand-off session names the 512 x 64's typical Liberty
-alone, so its typical corner would miss the 1024 x 64's view.
+function checks have not been run on this layout, and the hand-off views
+were not built in these runs.
 The free room in the north band west of the spine and in the pattern band
 west of FIFO P is unused.

@@ -124,10 +124,10 @@ set macro_strips {
 
 # Sizes in um. The edge bands are those of the chip. The SRAMs stand one
 # halo inside the east and west bands, and the spine takes the rest of the
-# core's width. The north band is fixed, and the three stream bands share
-# what the rows leave of the core's height. The channel is the strip of a
-# band right below its SRAMs, for the DOUT registers, the bank mux and the
-# SRAM input drivers.
+# core's width. The north band gets at least its figure here, and the three
+# stream bands share, on whole rows, what the rows leave of the core's
+# height. The channel is the strip of a band right below its SRAMs, for the
+# DOUT registers, the bank mux and the SRAM input drivers.
 set edge_band         70.0
 set north_band        190.0
 set channel_height    80.0
