@@ -34,6 +34,29 @@ unchanged. CI compares the digests of the synthesized netlists of revisions
 ``scripts/netlist_digests.py`` (make target ``netlist-digests``, with its
 bad-input case ``netlist-digests-broken``).
 
+Release 1.4 is not made. Its state at commit 5795a15 and after:
+
+* The chip's synthesized netlists of revisions 1, 2 and 4 equal release
+  1.3's (``make netlist-digests``), and revision 1's final DEF and netlist,
+  rebuilt from a clean checkout of commit 0d4934b, equal release 1.3's byte
+  for byte, so its sign-off figures are those of 1.3-M. No sign-off of
+  revisions 1 to 4 was run in this release.
+* The derivative (implementation specification, section 11; review
+  findings C1 to C4 in the design review) was synthesized (run SC1), laid
+  out at 2,670 um (runs L1 to L4) and signed off in run CS1: 30 checks
+  passed and ``record`` failed for want of its rows, which were then
+  written. 21 of its 22 own checks and bad-input cases passed; the trigger
+  latency with SDF fails at the fast corner, as ``signoff/pending`` says.
+* CI on commit 4c97493 gave 24 passed and 3 failed in 1,635 s: the
+  derivative's flow, equivalence and early sign-off, because its make took
+  the chip's netlist from the environment. Commit 5795a15 passes the
+  derivative's netlist explicitly; its flow, equivalence and early sign-off
+  were then run once from a clean checkout, and the whole CI was not run
+  again.
+* The clean ``make signoff`` of all five configurations with ``--release``
+  was started on commit 5795a15 and stopped before its end, for want of
+  time, and tag ``1.4`` is not set.
+
 2. Release 1.3
 ==============
 

@@ -25,6 +25,12 @@ stands in the spine beside the lower half of the DAC A row, at the centre of
 the core. The edge bands, the stations and the SPI write data buffers follow
 the chip.
 
+.. image:: ../doc/images/layout_compact.png
+   :width: 400
+
+The picture shows the placed layout of run L4 (``3_place.png``, which ``make
+DESIGN=angelica_seq_compact images`` writes).
+
 1. Outline
 ==========
 

@@ -1,0 +1,71 @@
+.. ===========================================================================
+.. compact_signoff.rst : run CS1, whole sign-off of the derivative
+.. ===========================================================================
+
+=============================================
+Run CS1: whole sign-off of the derivative
+=============================================
+
+Run CS1 is ``signoff run signoff/angelica_seq_compact.toml -j 8`` on the
+final layout of run L4 (flow of commit 86e1b2a), from 10:02 to 10:55. It
+passed 30 checks and failed one, ``record``, because ``runs/signoff.csv``
+held no row of the derivative yet:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3062 s
+    PASS  lvs          24 of 24 items passed, 1670 s
+    PASS  mutants      2 of 2 items passed, 1230 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for angelica_seq_compact: run once with --record, and commit it
+    SIGNOFF FAIL angelica_seq_compact (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+
+A second run with ``--only bench,size,placement,routing,power,slack,
+exceptions,constrained,sdc --record`` wrote the 17 main figures, equal to
+those of CS1, into ``runs/signoff.csv``. No whole run has been made since,
+so the derivative has not yet given ``SIGNOFF PASS`` in one run.
+
+The following table gives the main figures of CS1.
+
+==================================  ===============================================
+Figure                              CS1
+==================================  ===============================================
+Setup, slow corner with OCV         +0.492 ns (SRAM read of ``u_wave_b.u_bank_0``)
+Hold, slow and fast                 +0.092 ns (fast)
+Port windows, worse corner          DAC A +1.146 / +1.043 ns, DAC B +1.173 /
+                                    +0.975 ns, pattern +0.639 / +0.958 ns
+Scan shift                          setup +9.371 ns, hold +0.092 ns
+Utilization                         55.75 % (cells 646,289 um2, SRAM 1,469,833 um2,
+                                    core 3,795,598 um2)
+Die                                 2,670 um square, 7,128,900 um2
+Static IR drop                      0.748 % VDD, 0.493 % VSS
+Power, sustained workload           203.5 mW (pads 171.7 mW)
+Wire, vias                          3,020,456 um, 256,933, none on TopMetal2
+DRC, LVS, antennas                  0 violations, clean, 0
+Coverage, mutants                   100 % lines and branches; 26 of 30, 17 of 20
+Cells                               21,503 logic cells (synthesis), 32,359 placed
+==================================  ===============================================
+
+The project's own checks were then run on the same layout and sign-off
+outputs, each with its bad-input case (22 targets). All passed but
+``latency-sdf``, which passes at the slow corner (worst 6.81 sample clocks,
+all edges within 0.040 ns) and fails at the fast corner at one trigger phase
+of 40:
+
+::
+
+    FAIL [118348.875 ns] trig[3] phase 8.875 ns: first sample captured at edges A 6, B 7, pattern 6
+    CLOCK DAC A forwarded clock pin 2.975 ns after the first clk_sample edge, high for 4.118 ns at least
+    CLOCK DAC B forwarded clock pin 3.002 ns after the first clk_sample edge, high for 4.114 ns at least
+    SPREAD corner fast: 0.021 ns between the three edges at worst
+
+The three buses change within 21 ps, but DAC B's forwarded clock reaches
+its pin 27 ps after DAC A's, and the check counts forwarded clock edges from
+the trigger pin's edge, so at that phase one DAC B edge falls after the
+trigger that the DAC A edge precedes. With DAC B's clock made 27 ps earlier
+in a copy of the SDF, the fast corner passed. The flow sets the delay behind
+each clock inverter (1.781 ns on all three at the slow corner), not the
+arrival at the pins; on the chip the three arrivals differ by at most 3 ps.
+The miss stands in ``signoff/pending`` until a layout balances the
+arrivals. The bonding diagram gives the longest bond wire as 4.69 mm
+(pin 67), against 4.61 mm on the chip.
