@@ -212,6 +212,19 @@ set forwarded_clocks {
 }
 set delay_cell        sg13g2_dlygate4sd3_1
 
+# The forwarded clocks leave different leaves of the tree, which reach their
+# inverters up to 60 ps apart in the sign-off's extraction. These ports get
+# one more cell on the routed database (eco.tcl), behind their inverter or
+# in front of their pad, chosen from the sign-off's parasitics of the routed
+# layout: with no trim the DAC B pin came 57 and 63 ps after the DAC A and
+# pattern pins at the slow corner and 32 and 30 ps at the fast; a buf_1 in
+# front of the pad adds about 92 and 37 ps there, behind the inverter 95 to
+# 110 and 40 to 45, and a buf_2 in front of the pad takes 40 ps off.
+set forwarded_trims {
+  dac_a_clk sg13g2_buf_1 pad
+  pat_clk   sg13g2_buf_1 pad
+}
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

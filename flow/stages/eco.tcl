@@ -38,6 +38,11 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
+# Changes of the design's own, where its settings give them
+if {[info procs design_eco] ne ""} {
+  design_eco
+}
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
