@@ -137,3 +137,15 @@ latency-sdf-broken: $(SDF_DIR)/broken.sdf $(SDF_BENCH) $(SDF_NETLIST)
 .PHONY: latency-sdf-run-broken
 latency-sdf-run-broken:
 	$(call run_latency,$(SDF_BROKEN_CORNER),broken,$(SDF_DIR)/broken.sdf)
+
+# -----------------------------------------------------------------------------
+# Forwarded clock pins on the sign-off's parasitics (a report)
+# -----------------------------------------------------------------------------
+
+.PHONY: forwarded-clocks
+forwarded-clocks: $(RESULTS_DIR)/6_final.odb scripts/forwarded_clocks.tcl
+	@mkdir -p $(REPORTS_DIR)
+	$(CHECK_ENV) FORWARDED_SPEF_DIR=$(SDF_SPEF_DIR) FORWARDED_REPORT=$(REPORTS_DIR)/forwarded_clocks.txt \
+	  $(PNR) $(PNR_FLAGS) -threads 4 -exit scripts/forwarded_clocks.tcl > $(LOG_DIR)/forwarded_clocks.log 2>&1 || \
+	  { tail -20 $(LOG_DIR)/forwarded_clocks.log; exit 1; }
+	@cat $(REPORTS_DIR)/forwarded_clocks.txt
