@@ -34,28 +34,32 @@ unchanged. CI compares the digests of the synthesized netlists of revisions
 ``scripts/netlist_digests.py`` (make target ``netlist-digests``, with its
 bad-input case ``netlist-digests-broken``).
 
-Release 1.4 is not made. Its state at commit 5795a15 and after:
+Release 1.4 is not made yet. Its state at commit 8f21f74 and after:
 
 * The chip's synthesized netlists of revisions 1, 2 and 4 equal release
   1.3's (``make netlist-digests``), and revision 1's final DEF and netlist,
-  rebuilt from a clean checkout of commit 0d4934b, equal release 1.3's byte
-  for byte, so its sign-off figures are those of 1.3-M. No sign-off of
-  revisions 1 to 4 was run in this release.
+  rebuilt from a clean checkout of commit 0d4934b and again with the repair
+  stage of commit 8f21f74, equal release 1.3's byte for byte, so its
+  sign-off figures are those of 1.3-M. No sign-off of revisions 1 to 4 was
+  run in this release before its release run.
 * The derivative (implementation specification, section 11; review
   findings C1 to C4 in the design review) was synthesized (run SC1), laid
   out at 2,670 um (runs L1 to L4) and signed off in run CS1: 30 checks
   passed and ``record`` failed for want of its rows, which were then
   written. 21 of its 22 own checks and bad-input cases passed; the trigger
-  latency with SDF fails at the fast corner, as ``signoff/pending`` says.
-* CI on commit 4c97493 gave 24 passed and 3 failed in 1,635 s: the
-  derivative's flow, equivalence and early sign-off, because its make took
-  the chip's netlist from the environment. Commit 5795a15 passes the
-  derivative's netlist explicitly; its flow, equivalence and early sign-off
-  were then run once from a clean checkout, and the whole CI was not run
-  again.
+  latency with SDF failed at the fast corner at one trigger phase of 40,
+  because DAC B's forwarded clock reached its pin 27 ps after DAC A's.
+* Runs L5 to L8 trimmed the forwarded clocks: from commit 8f21f74 the
+  repair stage puts a buffer in front of the DAC A and pattern clock pads
+  into the routed database. The pins lie 35 ps apart at the slow corner and
+  8 ps at the fast (``make forwarded-clocks``). Run CS2 on that layout gave
+  ``SIGNOFF PASS`` with ``--record``, and all 22 own checks and bad-input
+  cases passed, the SDF latency check at both corners among them.
+* CI runs the sign-off's function steps beside the flow steps. From a clean
+  checkout of commit 65af91e it gave 27 passed and 0 failed in 21 min 43 s,
+  while run CS2 shared the machine.
 * The clean ``make signoff`` of all five configurations with ``--release``
-  was started on commit 5795a15 and stopped before its end, for want of
-  time, and tag ``1.4`` is not set.
+  and tag ``1.4`` follow.
 
 2. Release 1.3
 ==============

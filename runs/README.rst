@@ -76,6 +76,14 @@ L4     86e1b2a      final, der.  +0.485 ns    +2.461 ns     0.00 ns   +0.109 ns 
                     2,670 um
 CS1    86e1b2a      sign-off,    +0.492 ns    --            0.00 ns   +0.092 ns    0           --     --
                     derivative
+L5-L7  before       final, der.  --           --            --        --           --          --     --
+       8f21f74      forwarded
+                    clock trims
+L8     8f21f74      final, der.  +0.485 ns    +2.461 ns     0.00 ns   +0.109 ns    0           0      55.75 %
+                    trims on
+                    routed db
+CS2    8f21f74      sign-off,    +0.492 ns    --            0.00 ns   +0.092 ns    0           0      55.75 %
+                    derivative
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -102,7 +110,7 @@ Records:
 * ``timing.rst`` with ``timing_paths.rst``: the worst paths and port
   margins of the closing sign-off run.
 * ``compact_synthesis.rst``: run SC1, the derivative's first synthesis.
-* ``compact_layout.rst``: runs L1 to L4, the derivative's outline, SRAM
-  clocks and routed layout.
-* ``compact_signoff.rst`` with ``timing_paths_compact.rst``: run CS1, the
-  derivative's whole sign-off.
+* ``compact_layout.rst``: runs L1 to L8, the derivative's outline, SRAM
+  clocks, routed layout and forwarded clock trims.
+* ``compact_signoff.rst`` with ``timing_paths_compact.rst``: runs CS1 and
+  CS2, the derivative's whole sign-offs (CS2 ``SIGNOFF PASS``).

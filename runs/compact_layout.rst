@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. compact_layout.rst : runs L1 to L4, layout of the compact derivative
+.. compact_layout.rst : runs L1 to L8, layout of the compact derivative
 .. ===========================================================================
 
 ===================================================
-Runs L1 to L4: layout of the compact derivative
+Runs L1 to L8: layout of the compact derivative
 ===================================================
 
 The compact derivative is the chip with its ten 512 x 64 sample and vector
@@ -132,12 +132,63 @@ sign-off's slack and electrical items passed (39 and 19 items) with setup
 The CI checks of the placed design (``make ci-flow``) pass, and the bus plan
 check passes on the placed and the routed design.
 
-4. Open items
+4. Forwarded clocks in step (runs L5 to L8)
+===========================================
+
+The SDF latency check of run CS1 failed at the fast corner for one trigger
+phase of 40: it counts each forwarded clock's edges from the trigger pin's
+edge, and DAC B's clock reached its pin 27 ps after DAC A's, so that the
+phase fell between the two edges. The flow had set the same delay behind
+each clock's inverter (1.781 ns at the slow corner), but the three inverters
+hang on different leaves of the tree, and on the sign-off's parasitics DAC
+B's leaf came 57 ps (slow) and 32 ps (fast) after DAC A's inverter input and
+63 and 30 ps after the pattern clock's.
+
+The flow's own estimates could not choose a trim. After placement they read
+DAC B 5 ps after DAC A, and the flow's extraction of the routed layout read
+it 17 ps before; the sign-off's extraction gives higher resistance and
+scales the capacitance by 1.12 (slow) and 0.88 (fast). A trim was therefore
+chosen on the sign-off's parasitics of the routed layout (``signoff run
+--only parasitics``), with ``make forwarded-clocks`` and a few cell swaps
+timed on those parasitics. The following table gives the arrival of the
+forwarded rising edge at the pad inputs, late, in ns after clk_sample.
+
+=====  ==========================================  ======================  ======================  ======================
+Run    Trim                                        DAC A slow / fast       DAC B slow / fast       Pattern slow / fast
+=====  ==========================================  ======================  ======================  ======================
+CS1    none                                        9.7388 / 7.4800         9.7954 / 7.5120         9.7324 / 7.4821
+L5     buf_1 before the pad, in the tree stage     9.8217 / 7.5125         9.7784 / 7.4996         9.8014 / 7.5075
+L6     buf_1 behind the inverter, tree stage       9.8263 / 7.5149         9.7715 / 7.4934         9.8270 / 7.5186
+L7     buf_1 behind the inverter, routed database  9.8343 / 7.5203         9.7954 / 7.5120         9.8428 / 7.5267
+L8     buf_1 before the pad, routed database       9.8303 / 7.5167         9.7954 / 7.5120         9.8272 / 7.5198
+=====  ==========================================  ======================  ======================  ======================
+
+In L5 and L6 the trims went in with the tree, and the repairs and
+legalization after it moved DAC B's pin by 17 to 24 ps. In L7 and L8 the
+repair stage puts them into the routed database, so that the tree and every
+other wire stay as routed and DAC B's pin stays where it was in CS1. A
+buf_1 behind the inverter adds 95 to 110 ps (slow) and 40 to 45 ps (fast),
+too much; before the pad it adds 92 and 37 ps. A buf_2 or larger before
+the pad takes 35 to 50 ps off, since it sharpens the edge into the pad, and
+resizing the inverter moves the pin by 10 ps at most. Every cell adds about
+2.3 to 2.5 times as much at the slow corner as at the fast, while the
+leaves differ by 1.8 to 2.1 times as much, so that no single cell brings
+the pins together at both corners. L8 is kept (``forwarded_trims`` in the
+derivative's settings): its pins lie 35 ps apart at the slow corner and
+8 ps at the fast, against 63 and 32 ps in CS1 and 22 and 7 ps on the chip
+of release 1.3 (``make forwarded-clocks`` on its sign-off parasitics).
+
+The SDF latency check passes at both corners on L8, with the pins at
+7.579, 7.559 and 7.602 ns (slow) and 3.000, 3.002 and 3.013 ns (fast) after
+the first clk_sample edge, against 7.508, 7.559 and 7.527 ns and 2.975,
+3.002 and 2.988 ns in CS1 (DAC A, DAC B, pattern). The worst latency is
+6.81 clocks (slow) and 6.29 (fast), as before.
+
+5. Open items
 =============
 
-Only the slack and electrical items of the sign-off were run. Its layout
-checks (DRC, LVS, antennas on the GDS, grid, IR drop, power, clocks) and its
-function checks have not been run on this layout, and the hand-off views
-were not built in these runs.
+In runs L1 to L8 only the slack, electrical and parasitics items of the
+sign-off were run. The whole sign-off of L4 is run CS1, and that of L8 run
+CS2 (see the derivative's sign-off record).
 The free room in the north band west of the spine and in the pattern band
 west of FIFO P is unused.

@@ -1,10 +1,13 @@
 .. ===========================================================================
-.. compact_signoff.rst : run CS1, whole sign-off of the derivative
+.. compact_signoff.rst : runs CS1 and CS2, whole sign-offs of the derivative
 .. ===========================================================================
 
-=============================================
-Run CS1: whole sign-off of the derivative
-=============================================
+=====================================================
+Runs CS1 and CS2: whole sign-offs of the derivative
+=====================================================
+
+Run CS1
+=======
 
 Run CS1 is ``signoff run signoff/angelica_seq_compact.toml -j 8`` on the
 final layout of run L4 (flow of commit 86e1b2a), from 10:02 to 10:55. It
@@ -69,3 +72,49 @@ arrival at the pins; on the chip the three arrivals differ by at most 3 ps.
 The miss stands in ``signoff/pending`` until a layout balances the
 arrivals. The bonding diagram gives the longest bond wire as 4.69 mm
 (pin 67), against 4.61 mm on the chip.
+
+Run CS2
+=======
+
+Run CS2 is ``make compact-signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=12
+NUM_THREADS=8`` on the flow of commit 8f21f74, whose repair stage puts the
+forwarded clock trims of run L8 into the routed database (see the layout
+record, section 4). It rebuilt the layout from the floorplan, ran the whole
+sign-off with ``--record`` from 16:05 to 17:13 and then the own checks, and
+took 83 minutes:
+
+::
+
+    PASS  lvs          24 of 24 items passed, 1894 s
+    PASS  drc          3 of 3 items passed, 3452 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 106 s
+    SIGNOFF PASS angelica_seq_compact: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+``record`` is not applicable in a run that writes the record. The main
+figures moved by less than 0.01 % from those of CS1 (cell area 646,307 um2,
+power 203.498 mW, wire 3,020,477 um); setup, hold and the die are equal.
+The following table gives the figures that moved, from the sign-off
+reports and ``runs/timing_paths_compact.rst``, which the run's excerpts
+now write.
+
+==================================  =========================  =========================
+Figure                              CS1                        CS2
+==================================  =========================  =========================
+DAC A window, setup / hold          +1.146 / +1.043 ns         +1.178 / +0.958 ns
+Pattern window, setup / hold        +0.639 / +0.958 ns         +0.665 / +0.937 ns
+Forwarded pins apart, slow / fast   63 / 32 ps                 35 / 8 ps
+Placed cells                        32,359                     32,361
+==================================  =========================  =========================
+
+All 22 own checks and bad-input cases passed but ``timing-excerpts-level``,
+which compared the run's excerpts with those of CS1, committed then; with
+the excerpts written from CS2 (``make compact-timing-excerpts-level-record
+RUN=CS2``) it passed. The SDF latency check passed at both corners (worst
+6.81 sample clocks slow, 6.29 fast; all edges on one forwarded clock edge).
+
+The sign-off's IR check, version 1.6d, again solved VDD and VSS alone
+(``ir/`` holds those two nets), so the ``io_supply`` row stays in
+``signoff/pending`` with ``make check-dc-current`` in its place, which
+passed.
+

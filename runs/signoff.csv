@@ -20,7 +20,7 @@ angelica_seq_compact,bench_stream_rate_pct,100
 angelica_seq_compact,bench_trigger_latency_cycles,5.97
 angelica_seq_compact,bench_workload_end_ns,281136
 angelica_seq_compact,bench_workload_start_ns,248746
-angelica_seq_compact,cell_area_um2,646289
+angelica_seq_compact,cell_area_um2,646307
 angelica_seq_compact,core_area_um2,3.7956e+06
 angelica_seq_compact,die_area_um2,7.1289e+06
 angelica_seq_compact,excepted_endpoints,16444
@@ -28,11 +28,11 @@ angelica_seq_compact,exceptions,26
 angelica_seq_compact,hold_slack_ns,0.092298
 angelica_seq_compact,max_delays_ns,48.5106
 angelica_seq_compact,period_ns,8.5106
-angelica_seq_compact,power_mw,203.493
+angelica_seq_compact,power_mw,203.498
 angelica_seq_compact,setup_slack_ns,0.491823
 angelica_seq_compact,synth_cells,22719
 angelica_seq_compact,timed_endpoints,38375
-angelica_seq_compact,wire_length_um,3.02046e+06
+angelica_seq_compact,wire_length_um,3.02048e+06
 angelica_seq_eco1,bench_stream_rate_pct,100
 angelica_seq_eco1,bench_trigger_latency_cycles,5.97
 angelica_seq_eco1,bench_workload_end_ns,281136
