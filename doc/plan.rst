@@ -903,3 +903,17 @@ through one delay cell. On the sign-off's parasitics of the final layout it
 leads its registers by 0.41 to 0.52 ns at the slow corner, inside the
 planned 0.3 to 0.6 ns, and the worst read has +0.49 ns.
 
+
+The forwarded clocks keep the chip's plan (section 4.2), with one
+addition. Their inverters hang on different leaves of the tree, and on the
+sign-off's parasitics of the routed layout DAC B's leaf came 57 ps (slow)
+and 32 ps (fast) after the others, enough for the trigger latency check
+with SDF to count one trigger phase of 40 at different forwarded edges. The
+repair stage therefore puts one buffer (``sg13g2_buf_1``) in front of the
+DAC A and pattern clock pads into the routed database, so that the tree and
+every other wire stay as routed. The three pins then lie within 35 ps at
+the slow corner and 8 ps at the fast (chip: 22 and 7 ps). No single cell
+brings them closer at both corners, since a cell adds about 2.4 times as
+much delay at the slow corner as at the fast and the leaves differ by about
+twice as much. The trims are set from the sign-off's parasitics of one
+layout and must be chosen again after any change ahead of the repair stage.
