@@ -34,14 +34,13 @@ unchanged. CI compares the digests of the synthesized netlists of revisions
 ``scripts/netlist_digests.py`` (make target ``netlist-digests``, with its
 bad-input case ``netlist-digests-broken``).
 
-Release 1.4 is not made yet. Its state at commit 8f21f74 and after:
+Release 1.4 is commit bcd14d5 (tag ``1.4``). Its steps:
 
 * The chip's synthesized netlists of revisions 1, 2 and 4 equal release
   1.3's (``make netlist-digests``), and revision 1's final DEF and netlist,
   rebuilt from a clean checkout of commit 0d4934b and again with the repair
   stage of commit 8f21f74, equal release 1.3's byte for byte, so its
-  sign-off figures are those of 1.3-M. No sign-off of revisions 1 to 4 was
-  run in this release before its release run.
+  sign-off figures are those of 1.3-M.
 * The derivative (implementation specification, section 11; review
   findings C1 to C4 in the design review) was synthesized (run SC1), laid
   out at 2,670 um (runs L1 to L4) and signed off in run CS1: 30 checks
@@ -58,8 +57,12 @@ Release 1.4 is not made yet. Its state at commit 8f21f74 and after:
 * CI runs the sign-off's function steps beside the flow steps. From a clean
   checkout of commit 65af91e it gave 27 passed and 0 failed in 21 min 43 s,
   while run CS2 shared the machine.
-* The clean ``make signoff`` of all five configurations with ``--release``
-  and tag ``1.4`` follow.
+* Run 1.4-M, one ``make -j5 signoff SIGNOFF_ARGS=--release`` from a clean
+  checkout of bcd14d5 with an empty build folder, gave ``SIGNOFF PASS`` on
+  all five configurations, record passing on each, and every own check
+  passed (22, 19, 19, 19 and 22). The final DEFs of revisions 1 to 4 equal
+  release 1.3's byte for byte, and the derivative's equals run CS2's (sign-off
+  record, release 1.4).
 
 2. Release 1.3
 ==============

@@ -84,6 +84,11 @@ L8     8f21f74      final, der.  +0.485 ns    +2.461 ns     0.00 ns   +0.109 ns 
                     routed db
 CS2    8f21f74      sign-off,    +0.492 ns    --            0.00 ns   +0.092 ns    0           0      55.75 %
                     derivative
+1.4-M  bcd14d5      sign-off,    +0.211 /     --            0.00 ns   +0.069 ns    0           0      55.24 to
+                    clean, four  +0.209 /                             (chip),                         55.76 %
+                    revisions    +0.209 /                             +0.092 ns
+                    and der.,    +0.208 /                             (der.)
+                    release      +0.492 ns
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -101,9 +106,9 @@ Records:
 * ``eco3.rst``: runs E3 and E3-S, revision 4 made on the spares in metal
   only, and its sign-off.
 * ``signoff.rst``: the whole sign-off run of the final layout of R4, and
-  the clean-checkout runs C1, C2 and those of releases 1.0 and 1.1 (1.1-M,
+  the clean-checkout runs C1, C2 and those of releases 1.0 to 1.4 (1.1-M,
   ``make signoff``, and 1.1-R, the release run on its results, both
-  ``SIGNOFF PASS``).
+  ``SIGNOFF PASS``; 1.4-M, all five configurations with the release bars).
 * ``stations.rst``: run R5, the bus stations placed in floorplan regions.
 * ``latency_sdf.rst``: the trigger latency of the routed netlist with slow
   and fast SDF.

@@ -409,3 +409,57 @@ when the run ended.
 CI (``bash .ci/run`` in a fresh clone of 5c42009, the release commit with
 the records of this section, with an empty home folder) then gave 21
 passed, 0 failed, in 1,051 s, alone on the machine.
+
+Release 1.4
+===========
+
+Release 1.4 adds the compact derivative ``angelica_seq_compact`` (runs SC1,
+L1 to L8, CS1 and CS2) beside revisions 1 to 4, whose files and
+synthesized netlists are those of release 1.3. ``make signoff`` now runs
+the derivative's sign-off and own checks beside the four of the chip.
+
+Run 1.4-M, ``make -j5 signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=3
+NUM_THREADS=4`` in a clean checkout of the release commit bcd14d5 (tag
+``1.4``) with an empty build folder and 16 GB of swap space (17:32 to 19:19
+UTC on 2026-12-24), rebuilt the four revisions and the derivative from the
+committed files and ran the five sign-offs side by side, each with the
+release bars. It ended with these lines:
+
+::
+
+    === sign-off of revisions 1 to 4 and of the compact derivative
+    angelica_seq           PASS
+    angelica_seq_eco1      PASS
+    angelica_seq_eco2      PASS
+    angelica_seq_eco3      PASS
+    angelica_seq_compact   PASS
+    build/angelica_seq/reports/own_checks.txt 22 passed, 0 failed
+    build/angelica_seq_eco1/reports/own_checks.txt 19 passed, 0 failed
+    build/angelica_seq_eco2/reports/own_checks.txt 19 passed, 0 failed
+    build/angelica_seq_eco3/reports/own_checks.txt 19 passed, 0 failed
+    build/angelica_seq_compact/reports/own_checks.txt 22 passed, 0 failed
+
+The following table gives each sign-off's last line and figures. Record
+passed on all five (19 of 19 items), so every figure lies within 2% of the
+recorded runs C2, E1-S, E2-S, E3-S and CS2; the figures below equal them.
+
+=========================  =========================================================  ===========  ===========  =========
+Configuration              Verdict                                                    Setup (ns)   Hold (ns)    Power
+=========================  =========================================================  ===========  ===========  =========
+``angelica_seq``           SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.211045    +0.068796    203.34 mW
+``angelica_seq_eco1``      SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.208786    +0.068796    203.42 mW
+``angelica_seq_eco2``      SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.208658    +0.068786    203.43 mW
+``angelica_seq_eco3``      SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.207510    +0.068786    203.46 mW
+``angelica_seq_compact``   SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.491823    +0.092298    203.50 mW
+=========================  =========================================================  ===========  ===========  =========
+
+The final DEF of each revision in this run equals, byte for byte, that of
+run 1.3-M, and the derivative's equals that of run CS2. The figures of
+revisions 1 to 4 are therefore those of release 1.3. The ``io_supply`` row
+stays in ``signoff/pending`` under ``tool:``; no check of the sign-off
+fails under it.
+
+CI (``bash .ci/run`` in a fresh clone of 65af91e with an empty home
+folder) gave 27 passed, 0 failed, in 21 min 43 s, while run CS2 shared the
+machine. Commit bcd14d5 changed only records, docs and the pending list
+after it.
