@@ -69,9 +69,9 @@ trigger that the DAC A edge precedes. With DAC B's clock made 27 ps earlier
 in a copy of the SDF, the fast corner passed. The flow sets the delay behind
 each clock inverter (1.781 ns on all three at the slow corner), not the
 arrival at the pins; on the chip the three arrivals differ by at most 3 ps.
-The miss stands in ``signoff/pending`` until a layout balances the
-arrivals. The bonding diagram gives the longest bond wire as 4.69 mm
-(pin 67), against 4.61 mm on the chip.
+The miss stood in ``signoff/pending`` until run CS2, on a layout that
+brings the arrivals together, passed. The bonding diagram gives the
+longest bond wire as 4.69 mm (pin 67), against 4.61 mm on the chip.
 
 Run CS2
 =======
