@@ -56,7 +56,8 @@ Release 1.4 is commit bcd14d5 (tag ``1.4``). Its steps:
   cases passed, the SDF latency check at both corners among them.
 * CI runs the sign-off's function steps beside the flow steps. From a clean
   checkout of commit 65af91e it gave 27 passed and 0 failed in 21 min 43 s,
-  while run CS2 shared the machine.
+  while run CS2 shared the machine, and from one of commit f6f4280, alone
+  on the machine, 27 passed and 0 failed in 18 min 22 s.
 * Run 1.4-M, one ``make -j5 signoff SIGNOFF_ARGS=--release`` from a clean
   checkout of bcd14d5 with an empty build folder, gave ``SIGNOFF PASS`` on
   all five configurations, record passing on each, and every own check

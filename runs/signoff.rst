@@ -462,4 +462,5 @@ fails under it.
 CI (``bash .ci/run`` in a fresh clone of 65af91e with an empty home
 folder) gave 27 passed, 0 failed, in 21 min 43 s, while run CS2 shared the
 machine. Commit bcd14d5 changed only records, docs and the pending list
-after it.
+after it. After the release run, CI on commit f6f4280 gave 27 passed, 0
+failed, in 18 min 22 s, alone on the machine.
