@@ -24,6 +24,7 @@ EQ_BUDGET_S ?= 3600
 DESIGN_JSON ?= $(firstword $(wildcard designs/$(DESIGN).json) design.json)
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 MACROS      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
+FUNC_SDC    := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["flow"]["sdc"][0])')
 
 KIT_DIR     := $(FLOW_HOME)/platforms/ihp-sg13g2
 MACRO_LIBS  := $(foreach macro,$(MACROS),$(KIT_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -43,7 +44,7 @@ KIT_MODELS  := $(KIT_DIR)/verilog/sg13g2_stdcell.v \
 
 SYNTH_NETLIST := $(RESULTS_DIR)/1_synth.v
 SYNTH_SDC     := $(RESULTS_DIR)/1_synth.sdc
-SYNTH_INPUTS  := tools/synth.tcl $(DESIGN_JSON) constraints/func.sdc constraints/common.sdc $(RTL_FILES)
+SYNTH_INPUTS  := tools/synth.tcl $(DESIGN_JSON) $(FUNC_SDC) constraints/common.sdc $(RTL_FILES)
 
 # Synthesis reruns when the content of its inputs changes, not their dates
 $(RESULTS_DIR)/1_synth.stamp: $(SYNTH_INPUTS) tools-inputs
@@ -53,15 +54,15 @@ $(RESULTS_DIR)/1_synth.stamp: $(SYNTH_INPUTS) tools-inputs
 
 $(SYNTH_NETLIST): $(RESULTS_DIR)/1_synth.stamp
 	@mkdir -p $(RESULTS_DIR)/logs
-	MACRO_LIBS="$(MACRO_LIBS)" $(SYNTH) tools/synth.tcl $(RESULTS_DIR) constraints/func.sdc $(NUM_THREADS) $(RTL_FILES) \
+	MACRO_LIBS="$(MACRO_LIBS)" $(SYNTH) tools/synth.tcl $(RESULTS_DIR) $(FUNC_SDC) $(NUM_THREADS) $(RTL_FILES) \
 	  > $(RESULTS_DIR)/logs/1_synth.log 2>&1 || { tail -30 $(RESULTS_DIR)/logs/1_synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(RESULTS_DIR)/logs/1_synth.log || true
 
 # The layout reads one file, so the common part is written into it
-$(SYNTH_SDC): constraints/func.sdc constraints/common.sdc
+$(SYNTH_SDC): $(FUNC_SDC) constraints/common.sdc
 	@mkdir -p $(dir $@)
 	awk '/^source .*common\.sdc/ { while ((getline line < "constraints/common.sdc") > 0) print line; next } { print }' \
-	  constraints/func.sdc > $@
+	  $(FUNC_SDC) > $@
 
 synth-netlist: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
