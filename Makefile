@@ -38,6 +38,10 @@ export DESIGN TOP RESULTS_DIR PLATFORM_DIR FLOW_DIR SCAN_DIR NETLIST SDC_FILE NU
 
 FLOW_LIB      := $(wildcard $(FLOW_DIR)/lib/*.tcl)
 SETUP         := $(DESIGN_DIR)/setup.tcl $(FLOW_LIB)
+# The speed grade's settings and stage scripts read the chip's
+ifeq ($(DESIGN),angelica_seq_fast)
+SETUP         += $(wildcard $(FLOW_DIR)/angelica_seq/*.tcl)
+endif
 
 FLOORPLAN_IN  := $(NETLIST) $(SDC_FILE) $(SETUP) $(DESIGN_DIR)/floorplan.tcl \
                  $(DESIGN_DIR)/pdn.tcl $(FLOW_DIR)/stages/floorplan.tcl \
@@ -178,8 +182,11 @@ define handoff_session
 	@grep '^handoff:' $(LOG_DIR)/handoff_$(4).log
 endef
 
-# The common constraints are written into each mode's file
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/common.sdc
+# The common constraints are written into each mode's file. The functional
+# mode's file is the one that the level's design file names.
+$(HANDOFF_DIR)/$(DESIGN)_func.sdc:  $(FUNC_SDC) constraints/common.sdc
+$(HANDOFF_DIR)/$(DESIGN)_shift.sdc: constraints/shift.sdc constraints/common.sdc
+$(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc:
 	@mkdir -p $(dir $@)
 	awk '/^source .*common\.sdc/ { while ((getline line < "constraints/common.sdc") > 0) print line; next } { print }' \
 	  $< > $@
@@ -349,7 +356,7 @@ include scripts/checks.mk scripts/bus_plan.mk scripts/dc_current.mk scripts/bond
 ifeq ($(DESIGN),angelica_seq)
 include eco/eco.mk eco/spares.mk eco/missed_trigger.mk
 endif
-include designs/angelica_seq_compact.mk
+include designs/angelica_seq_compact.mk designs/angelica_seq_fast.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -372,7 +379,7 @@ OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check-top
 # Another level writes its pad list and timing record beside the chip's
 LEVEL_OWN_CHECKS ?= $(filter-out pad-list timing-excerpts timing-excerpts-broken,$(OWN_CHECKS)) \
                     pad-list-level timing-excerpts-level timing-excerpts-level-broken
-REVISION_DIRS := $(RESULTS_DIR) $(ECO_DIR) $(SPARE_DIR) $(MT_DIR) $(COMPACT_DIR)
+REVISION_DIRS := $(RESULTS_DIR) $(ECO_DIR) $(SPARE_DIR) $(MT_DIR) $(COMPACT_DIR) $(FAST_DIR)
 
 .PHONY: signoff signoff-rev1 signoff-rev1-run
 
@@ -392,7 +399,7 @@ define run_own_checks
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check LATENCY_NETLIST=$(RESULTS_DIR)/6_final.v \
 	      XCHECK_NETLIST=$(RESULTS_DIR)/6_final.v SCAN_NETLIST=$(RESULTS_DIR)/6_final.v \
-	      BUS_PLAN_DB=$(RESULTS_DIR)/6_final.odb COMPACT_HANDOFF=0; then \
+	      BUS_PLAN_DB=$(RESULTS_DIR)/6_final.odb COMPACT_HANDOFF=0 FAST_HANDOFF=0; then \
 	    echo "PASS $$check" >> $(REPORTS_DIR)/own_checks.txt; \
 	  else \
 	    echo "FAIL $$check" >> $(REPORTS_DIR)/own_checks.txt; status=1; \
@@ -421,9 +428,9 @@ signoff-level: signoff-level-run
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k signoff-rev1 eco-signoff spares-signoff mt-signoff compact-signoff || status=1; \
-	echo "=== sign-off of revisions 1 to 4 and of the compact derivative"; \
-	for name in $(DESIGN) $(ECO_NAME) $(SPARE_NAME) $(MT_NAME) $(COMPACT_NAME); do \
+	$(MAKE) --no-print-directory -k signoff-rev1 eco-signoff spares-signoff mt-signoff compact-signoff fast-signoff || status=1; \
+	echo "=== sign-off of revisions 1 to 4, the compact derivative and the speed grade"; \
+	for name in $(DESIGN) $(ECO_NAME) $(SPARE_NAME) $(MT_NAME) $(COMPACT_NAME) $(FAST_NAME); do \
 	  printf '%-22s ' $$name; \
 	  python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("verdict", "no verdict"))' \
 	    build/signoff/$$name/report.json 2>/dev/null || echo "no sign-off report"; \

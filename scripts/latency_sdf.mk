@@ -7,7 +7,7 @@
 # fast corner with the minimum.
 SDF_NETLIST     ?= $(RESULTS_DIR)/6_final.v
 SDF_SPEF_DIR    ?= build/signoff/$(DESIGN)/parasitics
-SDF_SDC         ?= constraints/func.sdc
+SDF_SDC         ?= $(FUNC_SDC)
 SDF_DIR         ?= $(RESULTS_DIR)/latency_sdf
 SDF_CORNERS     ?= slow fast
 SDF_UNLOADED    ?= /dev/null
