@@ -917,3 +917,270 @@ brings them closer at both corners, since a cell adds about 2.4 times as
 much delay at the slow corner as at the fast and the leaves differ by about
 twice as much. The trims are set from the sign-off's parasitics of one
 layout and must be chosen again after any change ahead of the repair stage.
+
+12. Speed grade
+===============
+
+The speed grade ``angelica_seq_fast`` is the chip at a 129.25 MHz core
+clock (7.7369 ns) and a 110 MHz sample clock (9.0909 ns), on the chip's die
+of 2,780 um square, pad ring, package and eleven 512x64 SRAMs. The core
+clock stays 1.175 times the sample clock, so every sequence takes the same
+number of cycles in each domain as on the chip. Function, ports, registers,
+the SPI clock of 20 MHz, scan shift at 25 MHz, the data windows at the pins
+in ns, the trigger latency of at most 7 sample clocks on one edge at all
+three outputs, the IR drop, the layers and the utilization of 56% are the
+chip's targets. Setup uncertainty is 3% of each period (0.2321 ns for
+``clk_core``, 0.2727 ns for ``clk_sample``) and hold uncertainty 50 ps, with
+5% OCV.
+
+Its RTL is that of revision 1, unchanged. The design file
+(designs/angelica_seq_fast.json) names the chip's RTL files. The speed
+grade therefore reads the ``ID`` of revision 1, which the locked testbench
+expects, as the compact derivative does. The sign-off level is
+``angelica_seq_fast``, with a sign-off configuration that holds the
+specification's limits at the new periods. The functional constraints are
+constraints/func_fast.sdc, and the scan shift mode keeps
+constraints/shift.sdc. The layout settings in flow/angelica_seq_fast/ read
+the chip's and add the SRAM clock lead of section 12.3.
+
+Run FY1, the first synthesis, gave 23,915 cells against the chip's 23,692
+(run S3). Both netlists hold the same 6,602 flip-flops, so the difference
+lies in the logic that synthesis sized and restructured for the shorter
+core period.
+
+12.1 Clocks and verification
+----------------------------
+
+The following table gives the periods of the speed grade by mode.
+
+=================================  ===========  ===========
+Clock                              func         shift
+=================================  ===========  ===========
+``clk_core``                       7.7369 ns    40 ns
+``clk_sample``                     9.0909 ns    40 ns
+``spi_sclk``                       50 ns        40 ns
+``dac_a_clk``, ``dac_b_clk``,      9.0909 ns    --
+``pat_clk``
+=================================  ===========  ===========
+
+The setup and hold uncertainty from ``clk_sample`` into each forwarded
+clock carries a further 0.1818 ns for the duty cycle of ``clk_sample``
+(section 12.5). The crossings between ``clk_core`` and ``clk_sample``, the
+SPI requests and responses, the asynchronous pins and the ``error`` output
+keep the chip's schemes, and their bound is one ``clk_core`` period,
+7.7369 ns. SPI keeps its 20 MHz and the chip's input and output delays.
+
+The testbench is locked and runs the chip's clocks, with the sample clock
+fixed at 10 ns. The design file therefore gives each clock the testbench's
+period (``period_ns`` of 8.5106 and 10.0 ns) and the speed grade's period
+as its target (``target_ns`` of 7.7369 and 9.0909 ns). The testbench thus
+checks the function of the speed grade at the chip's clocks with the same
+ratio, and the constraints time it at the new periods. This leaves out three
+things:
+
+* The absolute rates at 110 MHz. The testbench checks the rate per sample
+  clock, which is the same because the ratio is.
+* The timing of the crossings at the new periods. Static timing covers it
+  through the bounds above and the synchronizers.
+* The analog behaviour of the pads at 110 MHz.
+
+The project's simulations of the netlist and of the netlist with SDF
+(scan shift, four-state and trigger latency) run at the speed grade's
+periods, the scan shift at 25 MHz.
+
+12.2 Timing at the new periods
+------------------------------
+
+On the same layout a path inside ``clk_core`` loses 0.7737 ns of period and
+gains 0.0232 ns of uncertainty, 0.75 ns in all, and a path inside
+``clk_sample`` loses 0.88 ns. A path with less slack than that on the chip
+fails at the speed grade's clocks until the layout repairs it.
+
+Run F0 timed the final layout of revision 1 (release 1.4) with its sign-off
+parasitics under the speed grade's constraints, at the slow and the fast
+corner, one corner per session. At the chip's clocks only 8 endpoints
+lie below +0.8 ns. The following table gives the worst setup slack of each
+group of interest at the slow corner, at the chip's and at the speed
+grade's clocks.
+
+=====================  ===============================================  ==========  ============  ==============
+Group                  Worst path                                       Chip        Speed grade   Fix
+=====================  ===============================================  ==========  ============  ==============
+Read-back station      ``u_wave_a.dout_loaded`` to                      +0.211 ns   -0.539 ns     sizing (12.4)
+                       ``u_mem.read_station``
+FIFO B read            ``u_fifo_b.rd_pointer`` to                       +0.331 ns   -0.551 ns     sizing (12.4)
+                       ``u_hub.u_realign_b.head_out``
+SRAM read              DAC A bank 3 into its DOUT register              --          +0.107 ns     clock lead
+                                                                                                  (12.3)
+Instruction read       instruction SRAM into its DOUT register          --          +0.165 ns     clock lead
+Gain multiply          ``u_wave_a.mux_word`` to                         --          +0.535 ns     none
+                       ``u_lane_2.partial_high``
+Bank mux               DOUT registers to the word register              --          > +0.8 ns     none
+=====================  ===============================================  ==========  ============  ==============
+
+Hold over all endpoints is +0.29 ns at the slow
+corner and +0.07 ns at the fast (the chip: +0.33 and +0.07 ns). The hold
+targets are unchanged, and the layout repairs hold with 0.1 ns of margin as
+on the chip. The output windows are given in section 12.5.
+
+12.3 SRAM read
+--------------
+
+The following table splits the worst read of the chip (section 11.2) at
+both core periods.
+
+================================================  ============  ====================
+Part                                              8.5106 ns     7.7369 ns
+================================================  ============  ====================
+Clock period                                      8.511 ns      7.737 ns
+Setup uncertainty (3%)                            -0.255 ns     -0.232 ns
+DOUT register setup (``sg13g2_sdfrbpq_1``)        -0.330 ns     -0.330 ns
+``A_CLK`` to ``A_DOUT`` with 5% late derate       -6.767 ns     -6.767 ns
+DOUT wire and buffer                              -0.142 ns     -0.142 ns
+Macro clock behind its register clock, derated    -0.154 ns     -0.154 ns
+Slack with the chip's clock tree                  +0.863 ns     +0.112 ns
+Macro clock 0.3 to 0.6 ns ahead, less 5%          --            +0.29 to +0.57 ns
+Slack planned                                     --            +0.40 to +0.68 ns
+================================================  ============  ====================
+
+Run F0 agrees with +0.107 ns on this read. That margin is smaller than the
+difference of 0.10 ns between the flow's parasitics and the sign-off's on
+the same read (section 11.2), so the speed grade takes the derivative's
+method. After the clock tree is built, each SRAM's ``A_CLK`` is hung on a
+net of the ``clk_core`` tree above the clock gate of its DOUT registers, so
+that it leads their clock pins by 0.3 to 0.6 ns at the slow corner. Where
+the first net that leads by 0.3 ns leads by more than 0.6 ns, one buffer in
+front of ``A_CLK`` takes up the difference. The DOUT registers stay at the
+macro pins, and the read keeps one cycle with no multicycle path.
+
+The SRAM input setup paths lose the lead. The chip's least, +4.57 ns into
+``A_REN`` of DAC B bank 0, becomes about +3.2 ns. The hold of the SRAM
+inputs gains it, and hold into the DOUT registers is not at risk, since
+``A_DOUT`` changes at least 2.64 ns after ``A_CLK`` at the fast corner
+(kit's model).
+
+12.4 Read-back station and FIFO B read path
+-------------------------------------------
+
+Both groups that fail in run F0 are driven by weak cells that the chip's
+repair left, since it stopped once the chip met timing. The read-back path
+crosses the middle strip through an ``sg13g2_a22oi_1`` into 78 fF, an
+``sg13g2_buf_1`` into 189 fF (1.17 ns) and an ``sg13g2_nand2_2`` into
+205 fF (1.38 ns). The FIFO B read path has an ``sg13g2_sdfrbpq_1`` driving
+108 fF (0.81 ns) and an ``sg13g2_inv_1`` driving 175 fF (1.16 ns) ahead of
+the read mux. The following table gives what stronger cells or a buffer
+gain at the same loads, from the kit's slow tables at a 0.3 ns input
+transition without derate.
+
+==================  ===================  ===================================  ==========
+Path                Driver and load      Change                               Gain
+==================  ===================  ===================================  ==========
+Read-back station   a22oi_1, 78 fF       buf_2 behind it                      0.25 ns
+                    buf_1, 189 fF        buf_4                                0.54 ns
+                    nand2_2, 205 fF      buf_4 behind it                      0.26 ns
+                    total                0.54 ns needed                       1.05 ns
+FIFO B read         sdfrbpq_1, 108 fF    sdfrbpq_2                            0.17 ns
+                    inv_1, 175 fF        inv_4                                0.58 ns
+                    total                0.55 ns needed                       0.75 ns
+==================  ===================  ===================================  ==========
+
+The layout's repair makes such changes once the constraints ask for the new
+periods. No RTL changes and no register is added, so no cycle count
+changes anywhere, and the stream rate and gapless chaining stay as on the
+chip. The bank mux and the gain multiply need nothing.
+
+12.5 Forwarded clocks and data windows
+--------------------------------------
+
+The forwarded clocks keep the chip's structure (section 4.2). At a period
+T, the DAC window is centred (T + 3.0)/2 after the data change and the
+pattern window (T + 3.5)/2, while the inverted sample clock leaf gives T/2
+plus the delay behind it. The delays of 1.50 ns (DAC) and 1.75 ns
+(pattern) therefore centre the windows at any period. Each margin loses
+(10.0 - 9.0909)/2 = 0.4545 ns on both sides.
+
+Each forwarded edge comes from the falling edge of ``clk_sample``, so every
+margin moves one for one with the high time of ``clk_sample`` at its pin.
+The chip's least margin, pattern setup at the fast corner (+0.70 ns,
+section 5.5), tolerates about 7% of duty error at 10 ns. At 110 MHz the
+same margin is about +0.27 ns, which tolerates about 3%. The interface
+specification bounds the duty cycle of ``clk_sample`` at the pin to 48 to
+52% for the speed grade, and constraints/func_fast.sdc adds 2% of the
+period (0.1818 ns) to the setup and hold uncertainty from ``clk_sample``
+into each forwarded clock, so both windows are timed at the bound. The
+following table gives the setup margins of run F0 with that term.
+
+==========  ============  ============
+Bus         Slow corner   Fast corner
+==========  ============  ============
+Pattern     +0.274 ns     +0.088 ns
+DAC A       +0.610 ns     +0.508 ns
+DAC B       +0.792 ns     +0.595 ns
+==========  ============  ============
+
+The high time of the forwarded clocks at the pins, at least 3.57 ns at the
+slow corner on the chip (run R4), shrinks by the same 0.4545 ns to about
+3.1 ns, and to about 2.9 ns at the duty bound (estimate). No requirement
+bounds it.
+
+12.6 Trigger to output
+----------------------
+
+The trigger path keeps its six registers in the sample domain and gains
+none. The chip's latency runs with SDF measured a worst case of 67.86 ns
+(run R4) and 68.13 ns (run C2, the layout that run F0 re-timed), each from
+a falling trigger at the slow corner and found to within the 0.25 ns step
+of the trigger phase. Six sample periods of 10 ns leave 7.86 to 8.13 ns,
+and up to 8.38 ns within the step, for the input pad (1.34 ns for a falling
+trigger), the clock tree, the flip-flops and the output pad (4.4 ns into
+10 pF). These do not scale with the period. The following table gives the
+worst case at 110 MHz.
+
+==============================================  ==================
+Part                                            Time
+==============================================  ==================
+Capture phase (edge arrives just after)         9.09 ns
+Five register stages                            45.45 ns
+Pads, clock tree and flip-flops (measured)      7.86 to 8.38 ns
+Total, against 63.64 ns (7 sample clocks)       62.41 to 62.93 ns
+==============================================  ==================
+
+The margin is 0.7 to 1.2 ns. Neither the locked testbench nor the chip's
+latency bench with SDF runs the sample clock at other than 10 ns, so the
+speed grade gets a latency run with SDF at 7.7369 and 9.0909 ns, at the
+slow and the fast corner.
+
+12.7 Floorplan, power and test
+------------------------------
+
+The floorplan is that of the chip (sections 5 and 6): pads, strips, spine,
+bands, power grid, scan chains and bus plan. Utilization is counted as on
+the chip against 56%. Revision 1 stands at 55.24% (run C2), which leaves
+about 0.032 mm2 for the resized drivers and the SRAM clock buffers.
+
+The sign-off's power run takes the testbench's sustained workload with
+``clk_core`` at 7.7369 ns, while the testbench holds ``clk_sample`` at
+10 ns. The core domain thus runs at the speed grade's clock, and the sample
+domain and the 51 output pads at 100 MHz. The power, the IR drop and the
+DC current check of the speed grade carry the pads at 100 MHz, and their
+figures stand in the run records. The share of the pads and of the sample
+domain at 110 MHz is estimated by scaling with frequency. Both clocks are
+1.1 times the chip's, so the following table scales the figures of
+revision 1 by 1.1.
+
+===============================  ======================  ========================
+Figure, sustained workload       Chip (run C2)           110 MHz, estimate
+===============================  ======================  ========================
+Power                            203.3 mW                224 mW
+Power in the pads                171.7 mW                189 mW
+Core supply (VDD)                26.3 mA, 31.6 mW        28.9 mA, 34.8 mW
+IOVDD, 51 output pads            52.12 mA                57.3 mA
+===============================  ======================  ========================
+
+Leakage is scaled too, so the estimate is slightly high. The static IR
+drop of the core (0.72%, run E3-S) and the DC currents of the pad ring
+(at most 24.7% of the limit, run C2) grow to about 0.8% and 27%, within
+their limits.
+
+Test is that of the chip: the six scan chains, the scan swap and
+stitching, and scan shift at 25 MHz under constraints/shift.sdc.
