@@ -19,7 +19,8 @@ revision of the chip. Revision 2 adds the register ``SEQ_PC`` (section 5.1).
 Revision 3 has the function of revision 2 and adds only spare cells to the
 layout. Revision 4 adds the error bit ``ERRORS.MISSED_TRIGGER`` (section
 5.2). Each revision that changes the function has its own ``ID``. Everything
-else is the same in all of them.
+else is the same in all of them. The speed grade ``angelica_seq_fast`` is
+revision 1 rated for faster clocks (section 2.5).
 
 1. Pins
 =======
@@ -188,6 +189,31 @@ sample clocks at 100 MHz.
 ``run`` falling stops all three streams on the same sample clock edge: from
 that edge plus a fixed delay, every output shows its idle value.
 
+2.5 Speed grade
+---------------
+
+The speed grade ``angelica_seq_fast`` has the function, pins, registers and
+timing at the pins of revision 1 and takes the faster clocks of the
+following table.
+
+==============  ===========  ===========  ============
+Clock           Frequency    Period       Scan shift
+==============  ===========  ===========  ============
+``clk_core``    129.25 MHz   7.7369 ns    25 MHz
+``clk_sample``  110 MHz      9.0909 ns    25 MHz
+``spi_sclk``    20 MHz       50 ns        25 MHz
+==============  ===========  ===========  ============
+
+The high time of ``clk_sample`` at its pin must lie between 48% and 52% of
+its period (4.364 ns to 4.727 ns at 110 MHz), because the forwarded clocks
+are built from its falling edge (section 7.4). ``clk_core`` and
+``spi_sclk`` have no such bound, and all three clocks otherwise follow the
+rules of section 2.1, as on the chip.
+
+The speed grade reads the ``ID`` of revision 1 (0x41535131). Software
+cannot tell it from revision 1, and only the part marking tells the two
+grades apart.
+
 3. SPI interface
 ================
 
@@ -330,8 +356,8 @@ new event leaves the bit set. ``MISSED`` is cleared only by the chip reset.
 ``ID`` reads 0x41535131 in revision 1, 0x41535132 in revisions 2 and 3, and
 0x41535134 in revision 4, so one read of ``ID`` tells the functions apart.
 Revision 3 differs from revision 2 only in its layout and reads the same
-``ID``. A write to a read-only register
-is ignored and sets no error bit.
+``ID``, and the speed grade reads that of revision 1 (section 2.5). A
+write to a read-only register is ignored and sets no error bit.
 
 The ``STATUS`` bits have the following meaning. ``RUNNING``: ``run`` is high,
 the stream reset is released and the sequencer has not halted. ``HALTED``:
