@@ -21,8 +21,13 @@ ten 512x64 sample and vector SRAMs, on a 2,670 um die. Its pins, pad order,
 package, registers and timing are those of revision 1, and it reads
 revision 1's ``ID`` (0x41535131), so software cannot tell the two apart.
 Its bond pads stand closer together and its bond wires are longer, as its
-own pad list gives. Pins, registers and timing limits are defined in the
-Angelica-SEQ interface specification, which is cited here by section.
+own pad list gives. The speed grade ``angelica_seq_fast`` is revision 1
+laid out again for a 129.25 MHz core clock and a 110 MHz sample clock, on
+the same die, pad ring, package and SRAMs. It reads revision 1's ``ID`` as
+well, so only the part marking tells the grades apart, and the duty cycle
+of its ``clk_sample`` is bounded (interface specification, section 2.5).
+Pins, registers and timing limits are defined in the Angelica-SEQ
+interface specification, which is cited here by section.
 
 1. Hand-off views
 =================
@@ -41,7 +46,12 @@ handoff`` too, and by ``make compact-handoff-views`` alone. Its files are
 named ``angelica_seq_compact`` in place of ``angelica_seq`` below, while
 the top cell of its GDS, LEF, netlist and timing model stays
 ``angelica_seq``, and its supply reports follow its own sign-off run
-(``build/signoff/angelica_seq_compact``).
+(``build/signoff/angelica_seq_compact``). The speed grade's views are built
+in the same way, by ``make handoff`` and by ``make fast-handoff-views``
+alone, into ``build/angelica_seq_fast/handoff``, with its files named
+``angelica_seq_fast``, the same top cell and supply reports from its
+sign-off run (``build/signoff/angelica_seq_fast``). They are the same kinds
+of file as the chip's, and section 1.4 gives how they differ.
 
 =================  ===========  ============================================  ==========================================
 Revision           ``ID``       GDS                                           Views
@@ -51,6 +61,7 @@ Revision           ``ID``       GDS                                           Vi
 3 (release 1.3)    0x41535132   ``build/angelica_seq_eco2/6_final.gds``       ``build/angelica_seq_eco2/handoff``
 4 (release 1.3)    0x41535134   ``build/angelica_seq_eco3/6_final.gds``       ``build/angelica_seq_eco3/handoff``
 Compact (1.4)      0x41535131   ``build/angelica_seq_compact/6_final.gds``    ``build/angelica_seq_compact/handoff``
+Speed grade        0x41535131   ``build/angelica_seq_fast/6_final.gds``       ``build/angelica_seq_fast/handoff``
 =================  ===========  ============================================  ==========================================
 
 Each timing session loads one corner alone
@@ -138,6 +149,41 @@ to ``pat_data[2]``) the register output carries 0.222 pF against 0.200 pF at
 the slow corner, which accounts for most of the 57 ps. The hand-off views
 are therefore slightly pessimistic in setup.
 
+1.4 Speed grade
+---------------
+
+The speed grade has the pins, pads, outline, power grid, macros, scan
+chains and shift constraints of revision 1. Its views differ from those of
+revision 1 in the following items.
+
+===============================  ==============================  ==============================================
+Item                             Revision 1                      Speed grade
+===============================  ==============================  ==============================================
+Functional constraints           ``angelica_seq_func.sdc``       ``angelica_seq_fast_func.sdc``
+``clk_core``                     8.5106 ns, setup uncertainty    7.7369 ns, setup uncertainty 0.2321 ns
+                                 0.2553 ns
+``clk_sample`` and the           10 ns, setup uncertainty        9.0909 ns, setup uncertainty 0.2727 ns
+forwarded clocks                 0.30 ns
+``clk_sample`` into each         as within ``clk_sample``        0.1818 ns more setup and hold uncertainty,
+forwarded clock                                                  for the duty cycle of ``clk_sample``
+Crossings, asynchronous pins     8.5106 ns                       7.7369 ns
+and ``error``, bound
+SRAM clock pins                  on leaves of the ``clk_core``   on a ``clk_core`` tree net above the clock
+                                 tree, balanced with the DOUT    gate of the SRAM's DOUT registers, leading
+                                 registers                       them by 0.3 to 0.6 ns at the slow corner,
+                                                                 where needed through one cell whose name
+                                                                 starts with ``sram_clock``
+Timing model and reports         at the chip's clocks            at the speed grade's clocks
+===============================  ==============================  ==============================================
+
+The layout's report ``reports/4_cts_sram_clocks.rpt`` in
+``build/angelica_seq_fast`` gives the tree net, the cell and the lead of
+each SRAM. The layout's repair also resizes drivers where the shorter
+periods need it (implementation specification, section 12.4), so the
+netlist is not that of revision 1, although the function is. The supply
+reports carry the output pads at 100 MHz, because the sign-off's workload
+runs ``clk_sample`` at 10 ns.
+
 2. Supplies
 ===========
 
@@ -169,6 +215,8 @@ about 11 mA from IOVDD whenever ``clk_sample`` runs. The busiest supply pad
 (``iovss`` on the west edge) carried 10.0 mA while the streams play in run R4. All
 figures are means, and the output edges into 10 pF draw far higher peaks,
 which the board's decoupling at each ``iovdd``/``iovss`` pair must supply.
+The speed grade at 110 MHz draws about 1.1 times these currents
+(estimate, implementation specification, section 12.7).
 
 3. Clocks
 =========
@@ -204,6 +252,14 @@ dac_a_clk     8.33 to      5.31 to      3.75 to
 ``dac_b_clk`` and ``pat_clk`` lie within 35 ps of ``dac_a_clk``. The
 ``clocks_func_CORNER.rpt`` reports give the early and late spread and the
 skew of each clock.
+
+The speed grade needs a ``clk_sample`` whose high time at the pin lies
+between 48% and 52% of its period (interface specification, section 2.5),
+because every data window moves with it. Its forwarded clocks stay high for
+less time than the chip's, about 2.9 ns at the slow corner at that bound
+(estimate, implementation specification, section 12.5), which the DACs and
+the pattern receiver must accept. The speed grade's hand-off gives its
+insertion delays.
 
 4. Reset and start-up
 =====================
