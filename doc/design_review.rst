@@ -323,3 +323,71 @@ against an engine read on the same and on another bank, the pad pitch, the
 trigger budget, scan and the resets at the SRAMs. It noted that the
 derivative reads the ``ID`` of revision 1, which the locked testbench
 requires.
+
+7. Review of the speed grade
+============================
+
+The plan of the speed grade (implementation specification, section 12) was
+reviewed by reading, against the requirements, the interface specification
+and the chip's sign-off figures. The following table gives each finding,
+what was done, and the test or run that covers it.
+
+=====  ==================================================  ========  ====================================================  ==============================
+No.    Failing case                                        Severity  Fix                                                   Covered by
+=====  ==================================================  ========  ====================================================  ==============================
+F1     The sign-off adds the first clock's ``period_ns``   medium    The workload run of the ``[power]`` table gets        the speed grade's sign-off
+       (8.5106 ns) to the workload run, 10% off the                  ``+period_ns=7.7369``. The power, IR drop and pad     ``power``; the DC current
+       constrained 7.7369 ns, so its power check would               current figures are marked as carrying the pads at    check
+       fail. The locked testbench keeps the sample clock             100 MHz, and their share at 110 MHz is a scaled
+       at 10 ns.                                                     estimate (section 12.7).
+F2     The forwarded edge comes from the falling edge of   medium    The interface specification bounds the duty cycle     the sign-off's ``slack`` and
+       ``clk_sample``, so every window margin moves with             of ``clk_sample`` to 48 to 52%, and the constraints   ``sdc`` (port budgets) with
+       its high time. A 45/55 source at 110 MHz takes                time both windows at that bound, with 0.1818 ns of    those constraints
+       pattern setup at the fast corner from about                   uncertainty from ``clk_sample`` into each forwarded
+       +0.27 ns to -0.18 ns. The chip tolerates about 7%             clock.
+       of duty error, the speed grade about 3%.
+F3     Six periods of 9.09 ns and the pads, clock tree     medium    The budget takes the measured figures, 7.86 ns (run   the speed grade's latency
+       and flip-flops measured by the chip's SDF runs                R4) to 8.13 ns (run C2) and the 0.25 ns phase step    check with SDF at 7.7369 and
+       leave about 1 ns against 63.6 ns. The locked                  (section 12.6). The speed grade gets its own latency  9.0909 ns, slow and fast
+       testbench and the chip's latency bench with SDF               run with SDF at 7.7369 and 9.0909 ns.                 corners
+       both fix the sample clock at 10 ns, so nothing
+       measured the path at 110 MHz.
+F4     Revision 1, the compact derivative and the speed    medium    A distinct ``ID`` would fail the locked testbench,    none, a documentation item
+       grade all read the ``ID`` of revision 1. Revision             so none is given. The interface specification and
+       1 on a 110 MHz board fails timing by about                    the integration notes say that the part marking
+       0.55 ns, and software cannot detect it.                       tells the grades apart, and the README lists it as
+                                                                     a weakness.
+=====  ==================================================  ========  ====================================================  ==============================
+
+The review recomputed the budgets from the chip's sign-off figures, and run
+F0 re-timed the chip's final layout at the speed grade's clocks
+(implementation specification, section 12.2). The following table compares
+them.
+
+==============================================  ======================  ===============================
+Budget                                          Review                  Run F0
+==============================================  ======================  ===============================
+SRAM read into DOUT, chip's clock tree          about +0.11 ns          +0.107 ns (DAC A bank 3),
+                                                                        +0.165 ns (instruction)
+Worst ``clk_sample`` path                       needs about 0.55 ns     -0.551 ns (FIFO B read)
+Worst ``clk_core`` path                         --                      -0.539 ns (read-back station)
+Least output margin, without the duty term      about +0.27 ns          +0.088 ns with the 0.1818 ns
+                                                (pattern setup, fast)   term, so +0.27 ns without
+Paths that fail                                 every path below        8 endpoints below +0.8 ns on
+                                                0.75 ns                 the chip
+==============================================  ======================  ===============================
+
+F0 agrees on the SRAM read, the worst sample path and the least output
+margin. It adds the read-back station in the core domain, which needs
+0.54 ns as well. The review's rule that every path below 0.75 ns fails
+touches only the 8 endpoints that F0 found below +0.8 ns at the chip's
+clocks, and it holds for ``clk_core`` only. A ``clk_sample`` path loses
+0.88 ns, so the bound there is 0.88 ns.
+
+7.1 Second review
+-----------------
+
+A second reviewer reads only the requirements, the interface specification
+and section 12 of the implementation specification. The findings of that
+review are numbered from F5 and are added to this section in the form of
+the table above.
