@@ -998,30 +998,31 @@ fails at the speed grade's clocks until the layout repairs it.
 
 Run F0 timed the final layout of revision 1 (release 1.4) with its sign-off
 parasitics under the speed grade's constraints, at the slow and the fast
-corner, one corner per session. At the chip's clocks only 8 endpoints
-lie below +0.8 ns. The following table gives the worst setup slack of each
-group of interest at the slow corner, at the chip's and at the speed
-grade's clocks.
+corner, one corner per session. At the chip's clocks only 8 endpoints lie
+below +0.8 ns, and the two groups that fail below had +0.211 ns (read-back
+station) and +0.331 ns (FIFO B read). The following table gives
+the worst setup slack of each group of interest at the slow corner, at the
+speed grade's clocks.
 
-=====================  ===============================================  ==========  ============  ==============
-Group                  Worst path                                       Chip        Speed grade   Fix
-=====================  ===============================================  ==========  ============  ==============
-Read-back station      ``u_wave_a.dout_loaded`` to                      +0.211 ns   -0.539 ns     sizing (12.4)
+=====================  ===============================================  ============  ==============
+Group                  Worst path                                       Slack         Fix
+=====================  ===============================================  ============  ==============
+Read-back station      ``u_wave_a.dout_loaded`` to                      -0.539 ns     sizing (12.4)
                        ``u_mem.read_station``
-FIFO B read            ``u_fifo_b.rd_pointer`` to                       +0.331 ns   -0.551 ns     sizing (12.4)
+FIFO B read            ``u_fifo_b.rd_pointer`` to                       -0.551 ns     sizing (12.4)
                        ``u_hub.u_realign_b.head_out``
-SRAM read              DAC A bank 3 into its DOUT register              --          +0.107 ns     clock lead
-                                                                                                  (12.3)
-Instruction read       instruction SRAM into its DOUT register          --          +0.165 ns     clock lead
-Gain multiply          ``u_wave_a.mux_word`` to                         --          +0.535 ns     none
+SRAM read              DAC A bank 3 into its DOUT register              +0.107 ns     clock lead
+                                                                                      (12.3)
+Instruction read       instruction SRAM into its DOUT register          +0.165 ns     clock lead
+Gain multiply          ``u_wave_a.mux_word`` to                         +0.535 ns     none
                        ``u_lane_2.partial_high``
-Bank mux               DOUT registers to the word register              --          > +0.8 ns     none
-=====================  ===============================================  ==========  ============  ==============
+Bank mux               DOUT registers to the word register              > +0.8 ns     none
+=====================  ===============================================  ============  ==============
 
-Hold over all endpoints is +0.29 ns at the slow
-corner and +0.07 ns at the fast (the chip: +0.33 and +0.07 ns). The hold
-targets are unchanged, and the layout repairs hold with 0.1 ns of margin as
-on the chip. The output windows are given in section 12.5.
+Hold over all endpoints is +0.29 ns at the slow corner and +0.07 ns at the
+fast (the chip: +0.33 and +0.07 ns). The hold targets are unchanged, and
+the layout repairs hold with 0.1 ns of margin as on the chip. The output
+windows are given in section 12.5.
 
 12.3 SRAM read
 --------------
