@@ -25,7 +25,7 @@ $(ECO_DIR)/cones/points.txt: $(SYNTH_NETLIST) $(ECO_DIR)/1_synth.v tools/eqcheck
 	sed -e "s|@LIBERTY@|$(foreach lib,$(KIT_LIBS),'$(lib)',)|; s|,\]|]|" \
 	    -e "s|@THREADS@|$(NUM_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
 	    tools/eqcheck/compare.yaml.in > $(ECO_COMPARE)/job.yaml
-	cd "$$(realpath $(ECO_COMPARE))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	cd "$$(realpath $(ECO_COMPARE))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -3 run.log; \
 	  if [ $$status -gt 2 ]; then echo "eqcheck: exit $$status, no comparison"; exit 1; fi
 	python3 tools/eqcheck/points.py points $(ECO_COMPARE)/report.json $@

@@ -20,7 +20,7 @@ $(MT_DIR)/cones/points.txt: $(MT_BASE_NETLIST) $(MT_DIR)/1_synth.v tools/eqcheck
 	sed -e "s|@LIBERTY@|$(foreach lib,$(KIT_LIBS),'$(lib)',)|; s|,\]|]|" \
 	    -e "s|@THREADS@|$(NUM_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
 	    tools/eqcheck/compare.yaml.in > $(MT_COMPARE)/job.yaml
-	cd "$$(realpath $(MT_COMPARE))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	cd "$$(realpath $(MT_COMPARE))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -3 run.log; \
 	  if [ $$status -gt 2 ]; then echo "eqcheck: exit $$status, no comparison"; exit 1; fi
 	python3 tools/eqcheck/points.py points $(MT_COMPARE)/report.json $@

@@ -14,7 +14,7 @@ NUM_THREADS ?= 4
 SYNTH       := gatesyn
 PNR         := laypnr
 SIM         := poppy
-EQCHECK     := eqcheck
+EQUIV       := eqcheck
 
 PNR_FLAGS   := -no_splash
 SIM_FLAGS   := --threads $(NUM_THREADS) -nospecify
@@ -36,7 +36,7 @@ KIT_MODELS  := $(KIT_DIR)/verilog/sg13g2_stdcell.v \
                $(foreach macro,$(MACROS),$(KIT_DIR)/verilog/$(macro).v) \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: synth-netlist eqcheck eqcheck-broken scan-sim scan-sim-broken tools-inputs
+.PHONY: synth-netlist equivalence equivalence-broken scan-sim scan-sim-broken tools-inputs
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -76,7 +76,7 @@ tools-inputs:
 # eqcheck refuses paths through links and inputs in its working folder, so
 # it runs in the real build folder with its inputs one level below.
 EQ_NETLIST ?= $(RESULTS_DIR)/3_place.v
-EQ_NAME    ?= eqcheck
+EQ_NAME    ?= equivalence
 EQ_DIR      = $(RESULTS_DIR)/$(EQ_NAME)
 
 # The signal pads are read as the wires of tools/eqcheck/pads.v, so their
@@ -85,7 +85,7 @@ EQ_DIR      = $(RESULTS_DIR)/$(EQ_NAME)
 EQ_LIBS    := $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(KIT_LIBS))
 EQ_DRAWN   := 'bondpad_70x70|sg13g2_Corner|sg13g2_Filler[0-9]+|sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss)'
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/pads.v tools/eqcheck/strip_cells.py
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/pads.v tools/eqcheck/strip_cells.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --threads $(NUM_THREADS) \
@@ -99,18 +99,18 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/
 	sed -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" \
 	    -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(NUM_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
 	    tools/eqcheck/job.yaml.in > $(EQ_DIR)/job.yaml
-	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	cd "$$(realpath $(EQ_DIR))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
 
 # The same job must fail on a copy with one gate changed
-eqcheck-broken: $(EQ_NETLIST) tests/cases/break_gate.py
+equivalence-broken: $(EQ_NETLIST) tests/cases/break_gate.py
 	@mkdir -p $(RESULTS_DIR)/tests
 	python3 tests/cases/break_gate.py $(EQ_NETLIST) $(RESULTS_DIR)/tests/broken_gate.v
-	@if $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(RESULTS_DIR)/tests/broken_gate.v EQ_NAME=eqcheck_broken > /dev/null 2>&1; then \
+	@if $(MAKE) --no-print-directory equivalence EQ_NETLIST=$(RESULTS_DIR)/tests/broken_gate.v EQ_NAME=equivalence_broken > /dev/null 2>&1; then \
 	  echo "FAIL the equivalence check passed a netlist with a changed gate"; exit 1; \
 	else \
-	  grep -h 'Verdict' $(RESULTS_DIR)/eqcheck_broken/run.log; \
+	  grep -h 'Verdict' $(RESULTS_DIR)/equivalence_broken/run.log; \
 	  echo "PASS the equivalence check refused the changed gate"; \
 	fi
 
