@@ -137,7 +137,8 @@ final:     $(RESULTS_DIR)/6_final.odb
 KIT_SCRIPTS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT   := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
                  $(KLAYOUT) -n sg13g2 -zz
-DIE_SIZE       = $(shell sed -n 's/^set die_size *//p' $(DESIGN_DIR)/setup.tcl)
+# A level whose settings read the chip's takes the chip's die
+DIE_SIZE       = $(shell sed -n 's/^set die_size *//p' $(DESIGN_DIR)/setup.tcl $(FLOW_DIR)/angelica_seq/setup.tcl | head -1)
 
 $(RESULTS_DIR)/6_seal_ring.gds: $(DESIGN_DIR)/setup.tcl
 	@mkdir -p $(LOG_DIR)

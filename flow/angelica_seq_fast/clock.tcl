@@ -210,3 +210,92 @@ foreach {pattern port target} $forwarded_clocks {
   }
   puts [format "clock: %s has %d delay cells, %.3f ns behind its inverter" $port $count $delay]
 }
+
+# -----------------------------------------------------------------------------
+# Output data paths
+# -----------------------------------------------------------------------------
+
+# The layout's hold repair times the forwarded clocks with several corners
+# loaded, where a generated clock's latency mixes them. At the speed grade's
+# windows it strung up to four cells into each data path to the pads (runs
+# FL1 and FL3), which the sign-off then read as a setup miss of up to
+# 0.14 ns. Each data pad therefore gets one delay cell of the forwarded
+# clocks' kind in front of it, as the chip's repair left it, and the path
+# from its pin register is kept from the repairs. Other loads on that path,
+# such as the next flop of a scan chain, go behind a buffer at the driver
+# first.
+proc sta_pin {iterm} {
+  set name [string map {\\ {}} [[$iterm getInst] getName]]
+  return [get_pins [string map {[ \\[ ] \\]} $name]/[[$iterm getMTerm] getName]]
+}
+
+proc path_input {inst} {
+  foreach name {A A0 D} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Pads behind a scan output multiplexer, whose delay already holds the
+# pins, get the shorter delay cell
+proc behind_scan_mux {pad} {
+  set load [$pad findITerm c2p]
+  for {set step 0} {$step < 8} {incr step} {
+    set driver [[[$load getNet] getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_mux2* $master]} {
+      return 1
+    }
+    if {[string match sg13g2_sdf* $master]} {
+      return 0
+    }
+    set load [path_input $driver]
+    if {$load eq ""} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set output_cells 0
+set side_buffers 0
+foreach port [get_ports -quiet $output_data_ports] {
+  set port_name [get_full_name $port]
+  set base [string map {[ _ ] {}} $port_name]
+  set pad [pad_of_port $port_name]
+  set output_cell [expr {[behind_scan_mux $pad] ? $muxed_delay_cell : $delay_cell}]
+  set cell [insert_buffer -buffer_cell $output_cell -load_pins [get_pins [$pad getName]/c2p] \
+    -buffer_name ${base}_delay -net_name ${base}_delay]
+  set_dont_touch $cell
+  incr output_cells
+
+  set load [$pad findITerm c2p]
+  for {set step 0} {$step < 8} {incr step} {
+    set net [$load getNet]
+    set side {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $load} {
+        lappend side [sta_pin $iterm]
+      }
+    }
+    if {[llength $side] > 0} {
+      lassign [[$net getFirstOutput] getAvgXY] ok driver_x driver_y
+      insert_buffer -buffer_cell $side_buffer -load_pins $side -location [list [dbu $driver_x] [dbu $driver_y]] \
+        -buffer_name ${base}_side -net_name ${base}_side
+      incr side_buffers
+    }
+    $net setDoNotTouch 1
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match sg13g2_sdf* [[$driver getMaster] getName]]} {
+      break
+    }
+    set load [path_input $driver]
+    if {$load eq ""} {
+      error "clock: no data input on [$driver getName] in the path to $port_name"
+    }
+  }
+}
+puts "clock: $output_cells output data paths with one delay cell each, $side_buffers side loads buffered"
