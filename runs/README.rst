@@ -89,6 +89,26 @@ CS2    8f21f74      sign-off,    +0.492 ns    --            0.00 ns   +0.092 ns 
                     revisions    +0.209 /                             +0.092 ns
                     and der.,    +0.208 /                             (der.)
                     release      +0.492 ns
+F0     f7af3a3      re-timing    -0.539 ns    -0.551 ns     --        +0.07 ns     --          --     55.24 %
+                    of rev. 1
+                    at 129.25
+                    / 110 MHz
+FY1    f7af3a3      synthesis,   -1.46 ns     +1.47 ns      --        --           --          --     23,915 cells
+                    speed grade  (estimate)
+FL1    f7af3a3      global       +0.563 ns    +1.259 ns     --        +0.060 ns    0           --     55.06 %
+                    route, sp.
+FS1    f7af3a3      sign-off     -0.384 ns    -0.137 ns     --        +0.078 ns    --          --     55.30 %
+                    slack, FL1                (DAC A)
+FL2-4  before       global       +0.474 to    +1.318 to     --        --           1 to 4      --     55.06 to
+       d1658df      route, sp.   +0.562 ns    +1.702 ns                                              55.15 %
+                    data pads
+FL5    before       final, sp.   +0.553 ns    +1.303 ns     --        --           2           0      55.03 %
+       d1658df      setup ECO    (global)     (global)
+FS2    before       sign-off     passed       -0.241 ns     --        +0.167 ns    --          --     --
+       d1658df      slack, FL5                (pattern)
+FL6    d1658df      final, sp.   +0.581 ns    +1.030 ns     0.00 ns   +0.161 ns    0           0      55.67 %
+FS3    d1658df      sign-off     +0.239 ns    +0.081 ns     0.00 ns   +0.149 ns    --          --     55.67 %
+                    slack, FL6                (pattern)
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -119,3 +139,5 @@ Records:
   clocks, routed layout and forwarded clock trims.
 * ``compact_signoff.rst`` with ``timing_paths_compact.rst``: runs CS1 and
   CS2, the derivative's whole sign-offs (CS2 ``SIGNOFF PASS``).
+* ``fast_layout.rst``: runs F0, FY1, FL1 to FL6 and FS1 to FS3, the speed
+  grade's timing at the new clocks, its data pads and read-back station.
