@@ -941,7 +941,9 @@ expects, as the compact derivative does. The sign-off level is
 specification's limits at the new periods. The functional constraints are
 constraints/func_fast.sdc, and the scan shift mode keeps
 constraints/shift.sdc. The layout settings in flow/angelica_seq_fast/ read
-the chip's and add the SRAM clock lead of section 12.3.
+the chip's and add the SRAM clock lead (section 12.3), a setup repair after
+routing on the sign-off's parasitics (section 12.4) and a delay cell in
+front of each data pad (section 12.5).
 
 Run FY1, the first synthesis, gave 23,915 cells against the chip's 23,692
 (run S3). Both netlists hold the same 6,602 flip-flops, so the difference
@@ -986,7 +988,8 @@ things:
 
 The project's simulations of the netlist and of the netlist with SDF
 (scan shift, four-state and trigger latency) run at the speed grade's
-periods, the scan shift at 25 MHz.
+periods, the scan shift at 25 MHz. The sign-off's power run is the one run
+of the testbench at other clocks (section 12.7).
 
 12.2 Timing at the new periods
 ------------------------------
@@ -998,31 +1001,37 @@ fails at the speed grade's clocks until the layout repairs it.
 
 Run F0 timed the final layout of revision 1 (release 1.4) with its sign-off
 parasitics under the speed grade's constraints, at the slow and the fast
-corner, one corner per session. At the chip's clocks only 8 endpoints lie
-below +0.8 ns, and the two groups that fail below had +0.211 ns (read-back
-station) and +0.331 ns (FIFO B read). The following table gives
-the worst setup slack of each group of interest at the slow corner, at the
-speed grade's clocks.
+corner, one corner per session. F0 counted the failing endpoints directly.
+At the speed grade's clocks six endpoints fail at the slow corner, four at
+the read-back station and two at the FIFO B read, and none fails at the
+fast corner. At the chip's clocks these two groups had +0.211 ns and
++0.331 ns. The following table gives the worst setup slack of each group of
+interest at the slow corner, at the speed grade's clocks.
 
-=====================  ===============================================  ============  ==============
+=====================  ===============================================  ============  ===================
 Group                  Worst path                                       Slack         Fix
-=====================  ===============================================  ============  ==============
-Read-back station      ``u_wave_a.dout_loaded`` to                      -0.539 ns     sizing (12.4)
-                       ``u_mem.read_station``
+=====================  ===============================================  ============  ===================
+Read-back station      ``u_wave_a.dout_loaded`` to                      -0.539 ns     setup repair after
+                       ``u_mem.read_station``                                         routing (12.4)
 FIFO B read            ``u_fifo_b.rd_pointer`` to                       -0.551 ns     sizing (12.4)
                        ``u_hub.u_realign_b.head_out``
-SRAM read              DAC A bank 3 into its DOUT register              +0.107 ns     clock lead
-                                                                                      (12.3)
+SRAM read              DAC A bank 3 into its DOUT register              +0.107 ns     clock lead (12.3)
 Instruction read       instruction SRAM into its DOUT register          +0.165 ns     clock lead
 Gain multiply          ``u_wave_a.mux_word`` to                         +0.535 ns     none
                        ``u_lane_2.partial_high``
 Bank mux               DOUT registers to the word register              > +0.8 ns     none
-=====================  ===============================================  ============  ==============
+=====================  ===============================================  ============  ===================
 
 Hold over all endpoints is +0.29 ns at the slow corner and +0.07 ns at the
 fast (the chip: +0.33 and +0.07 ns). The hold targets are unchanged, and
-the layout repairs hold with 0.1 ns of margin as on the chip. The output
-windows are given in section 12.5.
+the layout repairs hold with the chip's margins, 0.1 ns at placement and
+0.15 ns after routing. The output windows are given in section 12.5.
+
+The final layout (run FL6) was taken through the sign-off's slack and
+electrical checks alone (run FS3). Its worst setup slack is +0.081 ns
+(pattern window, fast corner), its worst core path has +0.239 ns
+(read-back station), and hold is +0.149 ns. The figures of the whole
+sign-off stand in the run records.
 
 12.3 SRAM read
 --------------
@@ -1056,9 +1065,13 @@ macro pins, and the read keeps one cycle with no multicycle path.
 
 The SRAM input setup paths lose the lead. The chip's least, +4.57 ns into
 ``A_REN`` of DAC B bank 0, becomes about +3.2 ns. The hold of the SRAM
-inputs gains it, and hold into the DOUT registers is not at risk, since
-``A_DOUT`` changes at least 2.64 ns after ``A_CLK`` at the fast corner
-(kit's model).
+inputs gains it. At the fast corner ``A_DOUT`` changes 2.316 to 2.477 ns
+after ``A_CLK`` in the kit's table, 2.20 ns with the 5% early derate, so
+hold into the DOUT registers keeps about +1.6 ns with a lead of 0.6 ns.
+
+The layout runs FL1 to FL6 read a lead of 0.406 to 0.516 ns over the DOUT
+registers of each of the eleven SRAMs, and no SRAM read is among the worst
+paths of run FS3.
 
 12.4 Read-back station and FIFO B read path
 -------------------------------------------
@@ -1085,10 +1098,23 @@ FIFO B read         sdfrbpq_1, 108 fF    sdfrbpq_2                            0.
                     total                0.55 ns needed                       0.75 ns
 ==================  ===================  ===================================  ==========
 
-The layout's repair makes such changes once the constraints ask for the new
-periods. No RTL changes and no register is added, so no cycle count
-changes anywhere, and the stream rate and gapless chaining stay as on the
-chip. The bank mux and the gain multiply need nothing.
+The placement's repair makes such changes once the constraints ask for the
+new periods, and the FIFO B read path met from run FL1 on. The read-back
+station did not. In run FS1 it missed by 0.384 ns at the sign-off, while
+the flow's own extraction read the core at +0.225 ns, so no repair reached
+it. From run FL5 on, the repair stage after routing extracts the layout as
+the sign-off does, with the LEF's cut resistances and the capacitance
+scaled by corner (1.12 slow, 0.88 fast), and repairs setup on those
+parasitics to a margin of 0.05 ns before its hold repair. Run FS3 reads the
+station at +0.239 ns.
+
+The hold repair of that stage keeps the chip's margin of 0.15 ns. On the
+same parasitics it added 3,231 hold buffers, which took utilization from
+55.02% to 55.67%, under the target of 56%.
+
+No RTL changes and no register is added, so no cycle count changes
+anywhere, and the stream rate and gapless chaining stay as on the chip. The
+bank mux and the gain multiply need nothing.
 
 12.5 Forwarded clocks and data windows
 --------------------------------------
@@ -1100,6 +1126,18 @@ plus the delay behind it. The delays of 1.50 ns (DAC) and 1.75 ns
 (pattern) therefore centre the windows at any period. Each margin loses
 (10.0 - 9.0909)/2 = 0.4545 ns on both sides.
 
+The layout's hold repair times the forwarded clocks with both corners
+loaded, and in run FL1 it strung extra cells into the data paths to the pads
+(run FS1, DAC A setup -0.137 ns at the sign-off). From run FL2 on, the clock
+stage puts one ``sg13g2_dlygate4sd3_1``, the delay cell of the forwarded
+clocks, in front of each of the 46 data pads and keeps the path from the pin
+register to the pad from every repair. The scan load of the pin register
+goes behind an ``sg13g2_buf_2`` placed at the register. The six pads behind
+the scan output multiplexers (``pat_data[5:0]``) take the shorter
+``sg13g2_dlygate4sd1_1`` (run FL6). With the long cell they missed setup by
+0.241 ns at the slow corner and 0.111 ns at the fast (run FS2), while their
+hold at the slow corner stood at +0.69 to +1.06 ns.
+
 Each forwarded edge comes from the falling edge of ``clk_sample``, so every
 margin moves one for one with the high time of ``clk_sample`` at its pin.
 The chip's least margin, pattern setup at the fast corner (+0.70 ns,
@@ -1108,16 +1146,47 @@ same margin is about +0.27 ns, which tolerates about 3%. The interface
 specification bounds the duty cycle of ``clk_sample`` at the pin to 48 to
 52% for the speed grade, and constraints/func_fast.sdc adds 2% of the
 period (0.1818 ns) to the setup and hold uncertainty from ``clk_sample``
-into each forwarded clock, so both windows are timed at the bound. The
-following table gives the setup margins of run F0 with that term.
+into each forwarded clock, so both windows are timed at the bound.
 
-==========  ============  ============
-Bus         Slow corner   Fast corner
-==========  ============  ============
-Pattern     +0.274 ns     +0.088 ns
-DAC A       +0.610 ns     +0.508 ns
-DAC B       +0.792 ns     +0.595 ns
-==========  ============  ============
+The forwarded edges also move with the edge rate of ``clk_sample``. The
+falling delay of the input pad ``sg13g2_IOPadIn`` grows by about 0.5 ns per
+ns of input transition, while its rising delay, which launches the data,
+does not change. The following table gives the falling delay from the
+kit's tables.
+
+=================  ============  ============  ============
+Input transition   0.12 ns       0.5 ns        1.5 ns
+=================  ============  ============  ============
+Fast corner        0.300 ns      0.486 ns      1.016 ns
+Slow corner        0.678 ns      0.817 ns      1.341 ns
+=================  ============  ============  ============
+
+With 0.12 ns edges in place of 0.5 ns the forwarded edges come 0.186 ns
+earlier, and pattern setup at the fast corner goes negative. The
+constraints time every input at a transition of 0.5 ns (early) and 1.0 ns
+(late), and the interface specification bounds every input pin of the
+speed grade to that range, so the timed range and the board's agree.
+
+The following table gives the margins of each bus at the pins in run FS3,
+on the sign-off's parasitics of the final layout and with the duty-cycle
+term.
+
+=======  ============  ============  ============  ============
+Bus      Setup, slow   Hold, slow    Setup, fast   Hold, fast
+=======  ============  ============  ============  ============
+DAC A    +0.765 ns     +0.296 ns     +0.559 ns     +1.387 ns
+DAC B    +0.799 ns     +0.288 ns     +0.582 ns     +1.388 ns
+Pattern  +0.156 ns     +0.362 ns     +0.081 ns     +1.394 ns
+=======  ============  ============  ============  ============
+
+The least margin is pattern setup at the fast corner, +0.081 ns (run F0:
++0.088 ns). It is smaller than the 0.10 ns by which the flow's parasitics
+and the sign-off's differ on the SRAM read (section 11.2), but it is read
+on the sign-off's own parasitics, on which the target is judged. A later
+pattern clock was not tried. Its delay is built of whole
+``sg13g2_dlygate4sd3_1`` cells of about 0.55 ns each at the slow corner,
+and one more would take the slow-corner hold margin of +0.362 ns below
+zero. This margin is a known weakness of the speed grade.
 
 The high time of the forwarded clocks at the pins, at least 3.57 ns at the
 slow corner on the chip (run R4), shrinks by the same 0.4545 ns to about
@@ -1146,10 +1215,16 @@ Pads, clock tree and flip-flops (measured)      7.86 to 8.38 ns
 Total, against 63.64 ns (7 sample clocks)       62.41 to 62.93 ns
 ==============================================  ==================
 
-The margin is 0.7 to 1.2 ns. Neither the locked testbench nor the chip's
-latency bench with SDF runs the sample clock at other than 10 ns, so the
-speed grade gets a latency run with SDF at 7.7369 and 9.0909 ns, at the
-slow and the fast corner.
+The margin is 0.7 to 1.2 ns. The input pad's share grows with the fall
+time of the trigger. At a fall time of 3.0 ns it would take 2.13 ns and
+leave a total of 63.72 ns against 63.64 ns. The interface specification
+therefore bounds the transition at every input pin to 1.0 ns at most, and
+the SDF of the latency run is written from the sign-off's constraints,
+which time that transition.
+
+Neither the locked testbench nor the chip's latency bench with SDF runs
+the sample clock at other than 10 ns, so the speed grade gets a latency run
+with SDF at 7.7369 and 9.0909 ns, at the slow and the fast corner.
 
 12.7 Floorplan, power and test
 ------------------------------
@@ -1157,17 +1232,20 @@ slow and the fast corner.
 The floorplan is that of the chip (sections 5 and 6): pads, strips, spine,
 bands, power grid, scan chains and bus plan. Utilization is counted as on
 the chip against 56%. Revision 1 stands at 55.24% (run C2), which leaves
-about 0.032 mm2 for the resized drivers and the SRAM clock buffers.
+about 0.032 mm2 for the resized drivers and the SRAM clock buffers. The
+final layout of the speed grade stands at 55.67% (run FS3).
 
-The sign-off's power run takes the testbench's sustained workload with
-``clk_core`` at 7.7369 ns, while the testbench holds ``clk_sample`` at
-10 ns. The core domain thus runs at the speed grade's clock, and the sample
-domain and the 51 output pads at 100 MHz. The power, the IR drop and the
-DC current check of the speed grade carry the pads at 100 MHz, and their
-figures stand in the run records. The share of the pads and of the sample
-domain at 110 MHz is estimated by scaling with frequency. Both clocks are
-1.1 times the chip's, so the following table scales the figures of
-revision 1 by 1.1.
+The sign-off's power run plays the testbench's sustained workload with
+``clk_core`` at 7.7369 ns and ``clk_sample`` at 10 ns, a ratio of 1.29 that
+no other run of the testbench uses. The run must still pass the
+testbench's own checks at that ratio, and the sign-off's power step shows
+whether it does. The core clock runs at the speed grade's rate, but all
+work that follows the sample rate runs at 100 MHz: the 51 output pads, the
+sample domain, and the stream work of the core (SRAM reads, gain lanes,
+FIFO writes). The power, IR drop and DC current figures of that run stand
+in the run records. At 110 MHz that share is estimated by scaling it by
+1.1. Both clocks are 1.1 times the chip's, so the following table scales
+the figures of revision 1 by 1.1 as a whole.
 
 ===============================  ======================  ========================
 Figure, sustained workload       Chip (run C2)           110 MHz, estimate
