@@ -204,11 +204,29 @@ Clock           Frequency    Period       Scan shift
 ``spi_sclk``    20 MHz       50 ns        25 MHz
 ==============  ===========  ===========  ============
 
-The high time of ``clk_sample`` at its pin must lie between 48% and 52% of
-its period (4.364 ns to 4.727 ns at 110 MHz), because the forwarded clocks
-are built from its falling edge (section 7.4). ``clk_core`` and
-``spi_sclk`` have no such bound, and all three clocks otherwise follow the
-rules of section 2.1, as on the chip.
+The speed grade adds the following bounds at the pins to those of
+section 2.1.
+
+================================  ========================  ==================================
+Bound                             Pins                      Value
+================================  ========================  ==================================
+High time                         ``clk_sample``            48% to 52% of the period
+                                                            (4.364 ns to 4.727 ns at 110 MHz)
+Rise and fall time, 10% to 90%    every input pin,          0.5 ns to 1.0 ns
+                                  ``clk_sample`` and
+                                  ``trig[3:0]`` included
+================================  ========================  ==================================
+
+The forwarded clocks are built from the falling edge of ``clk_sample``
+(section 7.4), while the data are launched on its rising edge. Their
+alignment therefore moves with the high time of ``clk_sample``, and with its
+fall time, since the falling delay of the input pad grows by about 0.5 ns
+per ns of input transition while its rising delay does not change. A slower
+falling edge of ``trig[n]`` lengthens the trigger latency (section 7.2) in
+the same way. The chip's timing constraints assume the same transition of
+0.5 ns to 1.0 ns at every input pin. ``clk_core`` and ``spi_sclk`` have no
+bound on their high time, and all three clocks otherwise follow the rules of
+section 2.1, as on the chip.
 
 The speed grade reads the ``ID`` of revision 1 (0x41535131). Software
 cannot tell it from revision 1, and only the part marking tells the two
@@ -532,7 +550,9 @@ The first sample of a triggered segment appears at every output pin at most
 7 sample clocks after the trigger edge at its pin, on the same sample clock
 at all three edges. Counted in sample clocks, the trigger is captured on the
 next rising edge of ``clk_sample`` after it arrives (edge 0), and the first
-sample is launched from the output registers on edge 5.
+sample is launched from the output registers on edge 5. On the speed grade
+this bound holds for trigger edges within the transition bound of section
+2.5.
 
 An event on the awaited source (a pin ``trig[n]`` or the software trigger)
 while at least one stream holds the head of a segment that waits for it, but
