@@ -373,21 +373,74 @@ Worst ``clk_sample`` path                       needs about 0.55 ns     -0.551 n
 Worst ``clk_core`` path                         --                      -0.539 ns (read-back station)
 Least output margin, without the duty term      about +0.27 ns          +0.088 ns with the 0.1818 ns
                                                 (pattern setup, fast)   term, so +0.27 ns without
-Paths that fail                                 every path below        8 endpoints below +0.8 ns on
-                                                0.75 ns                 the chip
+Paths that fail                                 every path below        six endpoints, slow corner only
+                                                0.75 ns
 ==============================================  ======================  ===============================
 
 F0 agrees on the SRAM read, the worst sample path and the least output
 margin. It adds the read-back station in the core domain, which needs
 0.54 ns as well. The review's rule that every path below 0.75 ns fails
-touches only the 8 endpoints that F0 found below +0.8 ns at the chip's
-clocks, and it holds for ``clk_core`` only. A ``clk_sample`` path loses
-0.88 ns, so the bound there is 0.88 ns.
+holds for ``clk_core`` only. A ``clk_sample`` path loses 0.88 ns, so the
+bound there is 0.88 ns. F0 counted the failing endpoints directly at the
+speed grade's clocks (F10).
 
 7.1 Second review
 -----------------
 
-A second reviewer reads only the requirements, the interface specification
-and section 12 of the implementation specification. The findings of that
-review are numbered from F5 and are added to this section in the form of
-the table above.
+The second review read only the requirements, the interface specification
+and section 12 of the implementation specification. The following table
+gives its findings, what was done, and the test or run that covers each.
+
+=====  ==================================================  ========  ====================================================  ==============================
+No.    Failing case                                        Severity  Fix                                                   Covered by
+=====  ==================================================  ========  ====================================================  ==============================
+F5     Nothing bounds the edge rate of ``clk_sample`` at   high      The interface specification (section 2.5) bounds the  the sign-off's port budgets,
+       the pin. Data launch on its rising edge and the               rise and fall time (10% to 90%) of every input pin    which time the early (0.5 ns)
+       forwarded clocks come from its falling edge. The              of the speed grade, ``clk_sample`` and ``trig[3:0]``  and the late (1.0 ns)
+       falling delay of ``sg13g2_IOPadIn`` grows about               included, to 0.5 to 1.0 ns. The chip's constraints    transition
+       0.5 ns per ns of input transition (0.300, 0.486               already time every input at that range, 0.5 ns early
+       and 1.016 ns at 0.12, 0.5 and 1.5 ns at the fast              and 1.0 ns late, so the timed bound and the board's
+       corner, 0.678, 0.817 and 1.341 ns at the slow),               agree.
+       while its rising delay does not change. With
+       0.12 ns edges in place of 0.5 ns the forwarded
+       edges come 0.186 ns earlier, and pattern setup at
+       the fast corner goes negative.
+F6     The trigger latency depends on the fall time of     medium    The same bound of 1.0 ns at most at the pins. The     the speed grade's latency
+       the trigger. A falling trigger takes 1.34 ns                  SDF of the latency run is written from the            check with SDF at the slow and
+       through its input pad in the chip's SDF run, and              sign-off's constraints, which time that transition    fast corners
+       would take 2.13 ns at a fall time of 3.0 ns, which            (section 12.6).
+       leaves 63.72 ns against 63.64 ns.
+F7     Pattern setup at the fast corner (+0.088 ns in run  medium    Section 12.5 gives all four margins of each bus at    the sign-off's port budgets
+       F0) is below the 0.10 ns by which the flow's                  both corners from the sign-off's parasitics of the    (run FS3 and the whole
+       parasitics and the sign-off's differ on the SRAM              final layout (run FS3). The least is +0.081 ns,       sign-off)
+       read, and the valid-after margins were not given.             pattern setup at the fast corner, on the sign-off's
+                                                                     own parasitics, on which the target is judged. A
+                                                                     later pattern clock was not tried, since its delay
+                                                                     is built of whole ``sg13g2_dlygate4sd3_1`` cells
+                                                                     (about 0.55 ns each at the slow corner) and one more
+                                                                     would take slow hold (+0.362 ns) below zero. The
+                                                                     margin is stated as a known weakness.
+F8     At the fast corner ``A_DOUT`` changes 2.316 to      low       The figure is corrected in section 12.3. Hold into    the sign-off's hold check
+       2.477 ns after ``A_CLK`` in the kit's table                   the DOUT registers keeps about +1.6 ns with the lead
+       (2.20 ns with the 5% early derate), not at least              of 0.6 ns.
+       2.64 ns as section 12.3 said.
+F9     Section 12.1 says that the testbench runs           low       Section 12.7 states the clocks of the power run       the sign-off's power check and
+       ``clk_core`` at 8.5106 ns, but the power run takes            (7.7369 ns and 10 ns, ratio 1.29). The workload run   the DC current check
+       it at 7.7369 ns with ``clk_sample`` at 10 ns. No              must still pass the testbench's own checks at that
+       other run of the testbench uses that ratio of                 ratio, and the sign-off's power step shows whether
+       1.29, and the SRAM reads and multiplies that                  it does. The power that follows the sample rate (the
+       follow the sample rate then run at 100 MHz.                   pads, the sample domain, and the core's reads, gain
+                                                                     lanes and FIFO writes) is scaled by 1.1 as an
+                                                                     estimate.
+F10    Run F0's screen of 8 endpoints below +0.8 ns at     low       Run F0 counted the failing endpoints directly. Six    run F0
+       the chip's clocks lies below the 0.88 ns that a               fail at the speed grade's clocks at the slow corner
+       ``clk_sample`` path loses, so it does not bound               (four at the read-back station, two at the FIFO B
+       the paths that fail.                                          read) and none at the fast corner, as section 12.2
+                                                                     now says.
+=====  ==================================================  ========  ====================================================  ==============================
+
+The review found the following sound: the clocks and uncertainties, the
+period losses (0.7505 ns in the core, 0.8818 ns in the sample domain)
+against run F0, the SRAM read budget and input setup, the window and latency
+arithmetic, SPI, hold, the resets, scan shift, the FIFO depth and chaining,
+the stream rate, the crossing bound, and the scaling of power and IR drop.
