@@ -121,9 +121,10 @@ load, the next flop of its scan chain, goes behind an ``sg13g2_buf_2``
 (FL4), placed at the register (FL5), since in FL4 the buffer stood beside
 the far load and the register still drove 145 fF.
 
-FS2 then passed every DAC bit and pattern bits 6 to 15, but the six
-pattern bits behind the scan output multiplexers missed setup at every
-corner, while their hold at the slow corner stood at +0.69 to +1.06 ns.
+FS2 then passed every DAC bit and pattern bits 6 to 15, but five of the
+six pattern bits behind the scan output multiplexers missed setup at every
+corner (the sixth, ``pat_data[3]``, met by +0.015 ns at the fast corner),
+while their hold at the slow corner stood at +0.69 to +1.06 ns.
 The multiplexer already delays them 0.45 ns, so these six pads take the
 shorter ``sg13g2_dlygate4sd1_1`` (FL6). The following table gives the
 windows of FS3 at both corners, from the sign-off's parasitics.
