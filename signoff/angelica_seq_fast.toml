@@ -190,7 +190,7 @@ extra_rules = false
 # The testbench's sample clock stays at 10 ns, so the workload run takes the
 # core clock at its constrained period and plays the streams at 100 MHz.
 [power]
-workload = "test=workload +seed=1 +period_ns=7.7369"
+workload = "test=workload,seed=1 +period_ns=7.7369"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
