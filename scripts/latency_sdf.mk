@@ -41,6 +41,12 @@ SDF_PORT_LOADS   = $(shell python3 -c 'import tomllib; \
 SDF_MODELS      := tests/models/pad_ring.v $(KIT_MODELS)
 SDF_BENCH       := tests/latency_sdf_tb.sv tb/spi_master.sv
 
+# The testbench runs at the chip's clocks. A level at other clocks adds
+# +core_ns and +sample_ns to SDF_BENCH, since the simulation's argument file
+# is written from it, and only its files are prerequisites.
+SDF_SAMPLE_NS   ?= 10.0
+SDF_SOURCES      = $(filter-out +%,$(SDF_BENCH))
+
 .PHONY: latency-sdf latency-sdf-broken
 .PRECIOUS: $(SDF_DIR)/%.sdf
 
@@ -76,7 +82,7 @@ $(foreach corner,$(SDF_CORNERS),$(eval $(SDF_DIR)/$(corner).sdf: $(SDF_SPEF_$(co
 # include with the simulator's options.
 
 # The stamp is the target, so that the log of a failed run is kept
-$(SDF_DIR)/%.passed: $(SDF_DIR)/%.sdf $(SDF_BENCH) $(SDF_NETLIST)
+$(SDF_DIR)/%.passed: $(SDF_DIR)/%.sdf $(SDF_SOURCES) $(SDF_NETLIST)
 	$(call run_latency,$*,$*,$<)
 	@touch $@
 
@@ -121,9 +127,9 @@ latency-sdf: $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(corner).passed)
 SDF_BROKEN_CORNER ?= fast
 
 $(SDF_DIR)/broken.sdf: $(SDF_DIR)/$(SDF_BROKEN_CORNER).sdf tests/cases/slow_dac_b_bit.py
-	python3 tests/cases/slow_dac_b_bit.py $< $@ 10.0
+	python3 tests/cases/slow_dac_b_bit.py $< $@ $(SDF_SAMPLE_NS)
 
-latency-sdf-broken: $(SDF_DIR)/broken.sdf $(SDF_BENCH) $(SDF_NETLIST)
+latency-sdf-broken: $(SDF_DIR)/broken.sdf $(SDF_SOURCES) $(SDF_NETLIST)
 	@if $(MAKE) --no-print-directory latency-sdf-run-broken > /dev/null 2>&1; then \
 	  echo "FAIL the latency simulation passed a DAC B bit one sample clock late"; exit 1; \
 	else \

@@ -66,8 +66,6 @@ module latency_sdf_tb;
   // Settings
   // ==========================================================================
 
-  localparam real CORE_NS      = 8.5106;
-  localparam real SAMPLE_NS    = 10.0;
   localparam real LIMIT_CLOCKS = 7.0;
   localparam int  PHASES       = 40;
   localparam int  MAX_EDGES    = 32;
@@ -84,6 +82,20 @@ module latency_sdf_tb;
   localparam logic [63:0] PATTERN_WORD = 64'h0000_FFFF_0000_FFFF;
   localparam logic [15:0] ALL_SET [0:2] = '{16'h7FFF, 16'h7FFF, 16'hFFFF};
 
+  // Clock periods in ns, the chip's unless a level gives its own as
+  // +core_ns and +sample_ns. They are set where they are declared, so
+  // that every clock starts at the given period.
+  function automatic real period_ns(string name, real chip_ns);
+    string text;
+    if (!$value$plusargs({name, "=%s"}, text))
+      return chip_ns;
+    if (text.atoreal() <= 0.0)
+      $fatal(1, "+%s=%s gives no period", name, text);
+    return text.atoreal();
+  endfunction
+
+  real   core_ns    = period_ns("core_ns", 8.5106);
+  real   sample_ns  = period_ns("sample_ns", 10.0);
   string corner     = "unnamed";
   int    gap_clocks = 60;
   real   limit_us   = 700.0;
@@ -125,9 +137,9 @@ module latency_sdf_tb;
     #0.7ns;
     forever begin
       clk_core = 1'b1;
-      #(CORE_NS / 2.0 * 1ns);
+      #(core_ns / 2.0 * 1ns);
       clk_core = 1'b0;
-      #(CORE_NS / 2.0 * 1ns);
+      #(core_ns / 2.0 * 1ns);
     end
   end
 
@@ -135,9 +147,9 @@ module latency_sdf_tb;
     #(real'(SAMPLE_START_PS) / 1000.0 * 1ns);
     forever begin
       clk_sample = 1'b1;
-      #(SAMPLE_NS / 2.0 * 1ns);
+      #(sample_ns / 2.0 * 1ns);
       clk_sample = 1'b0;
-      #(SAMPLE_NS / 2.0 * 1ns);
+      #(sample_ns / 2.0 * 1ns);
     end
   end
 
@@ -199,7 +211,7 @@ module latency_sdf_tb;
   function automatic void window_rise(int s);
     longint valid_ps;
     valid_ps = now_ps() - last_change_ps[s];
-    if (watching && valid_ps < longint'(SAMPLE_NS * 1000.0)) begin
+    if (watching && valid_ps < longint'(sample_ns * 1000.0)) begin
       if (valid_ps - BEFORE_PS[s] < setup_margin[s])
         setup_margin[s] = valid_ps - BEFORE_PS[s];
       if (valid_ps < BEFORE_PS[s]) begin
@@ -214,7 +226,7 @@ module latency_sdf_tb;
   function automatic void window_change(int s);
     longint held_ps;
     held_ps = now_ps() - last_rise_ps[s];
-    if (watching && held_ps < longint'(SAMPLE_NS * 1000.0)) begin
+    if (watching && held_ps < longint'(sample_ns * 1000.0)) begin
       if (held_ps - AFTER_PS < hold_margin[s])
         hold_margin[s] = held_ps - AFTER_PS;
       if (held_ps < AFTER_PS) begin
@@ -437,7 +449,7 @@ module latency_sdf_tb;
     for (int round = 0; round < PHASES; round++)
       for (int pin = 0; pin < 4; pin++) begin
         phase_index = (round + 3 * pin) % PHASES;
-        phase_ns    = (real'(phase_index) + 0.5) * SAMPLE_NS / real'(PHASES);
+        phase_ns    = (real'(phase_index) + 0.5) * sample_ns / real'(PHASES);
         for (int s = 0; s < 3; s++) begin
           rises[s] = 0;
           for (int b = 0; b < 16; b++)
@@ -451,7 +463,7 @@ module latency_sdf_tb;
         trig[pin]  = !falling;
         #40ns;
         trig[pin]  = falling;
-        #((LIMIT_CLOCKS + 8.0) * SAMPLE_NS * 1ns - 40ns);
+        #((LIMIT_CLOCKS + 8.0) * sample_ns * 1ns - 40ns);
         tracking = 1'b0;
         judge(pin, phase_index, phase_ns);
         repeat (gap_clocks) @(posedge clk_sample);
@@ -531,13 +543,13 @@ module latency_sdf_tb;
       fail($sformatf("%0d of %0d triggers measured", triggers_done, 8 * PHASES));
     else begin
       $display("LATENCY corner %s: worst %0.2f clocks (%s ns), best %0.2f clocks (%s ns)", corner,
-               real'(worst_ps) / (SAMPLE_NS * 1000.0), ns_text(worst_ps),
-               real'(best_ps) / (SAMPLE_NS * 1000.0), ns_text(best_ps));
+               real'(worst_ps) / (sample_ns * 1000.0), ns_text(worst_ps),
+               real'(best_ps) / (sample_ns * 1000.0), ns_text(best_ps));
       $display("SPREAD corner %s: %s ns between the three edges at worst", corner,
                ns_text(worst_spread));
       $display("CAPTURE corner %s: forwarded clock edge %0d to %0d after the trigger", corner,
                capture_low, capture_high);
-      if (real'(worst_ps) > LIMIT_CLOCKS * SAMPLE_NS * 1000.0)
+      if (real'(worst_ps) > LIMIT_CLOCKS * sample_ns * 1000.0)
         fail($sformatf("worst latency %s ns exceeds %0.0f sample clocks", ns_text(worst_ps),
                        LIMIT_CLOCKS));
     end

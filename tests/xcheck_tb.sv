@@ -32,9 +32,23 @@ module xcheck_tb;
 
   angelica_seq dut (.*);
 
-  // Clocks at their functional periods
-  always #4.2553 clk_core = ~clk_core;
-  always #5.0 clk_sample = ~clk_sample;
+  // Clocks at their functional periods in ns, the chip's unless a level
+  // gives its own as +core_ns and +sample_ns. They are set where they are
+  // declared, so that the first half period is already the given one.
+  function automatic real period_ns(string name, real chip_ns);
+    string text;
+    if (!$value$plusargs({name, "=%s"}, text))
+      return chip_ns;
+    if (text.atoreal() <= 0.0)
+      $fatal(1, "+%s=%s gives no period", name, text);
+    return text.atoreal();
+  endfunction
+
+  real core_ns   = period_ns("core_ns", 8.5106);
+  real sample_ns = period_ns("sample_ns", 10.0);
+
+  always #(core_ns / 2.0) clk_core = ~clk_core;
+  always #(sample_ns / 2.0) clk_sample = ~clk_sample;
 
   // Every output pin, as one vector
   wire [50:0] outputs = {spi_miso, error, dac_a_data, dac_a_marker, dac_a_clk,
