@@ -28,7 +28,15 @@ PAD_LIST     += --subject "The $(LEVEL_NAME) derivative" --figure $(patsubst doc
                 --make "$(LEVEL_MAKE)" --target pad-list-level
 endif
 
-.PHONY: bonding-diagram bonding-diagram-broken pad-list-level
+# A level on the chip's pad ring writes its list into its build folder,
+# and it must equal the chip's committed list but for the generated header.
+# The list names the chip's make command for the chip's bonding diagram.
+PAD_LIST_CHIP  := doc/pad_list.rst
+PAD_LIST_DEF   ?= $(RESULTS_DIR)/6_final.def
+PAD_LIST_BUILT ?= $(BOND_DIR)/pad_list.rst
+PAD_LIST_BODY   = awk 'body || (NF && !/^\.\./) { body = 1; print }'
+
+.PHONY: bonding-diagram bonding-diagram-broken pad-list-level check-pad-list check-pad-list-broken
 
 # -----------------------------------------------------------------------------
 # Diagram
@@ -45,6 +53,29 @@ bonding-diagram: $(BOND_DEF) $(BOND_INPUTS)
 # The pad list of the level, as the Makefile's pad-list writes the chip's
 pad-list-level: $(RESULTS_DIR)/6_final.def scripts/pad_list.py
 	$(PAD_LIST)
+
+# -----------------------------------------------------------------------------
+# Pad list against the chip's
+# -----------------------------------------------------------------------------
+
+# $(1) DEF, $(2) pad list written from it
+define compare_pad_list
+@mkdir -p $(dir $(2))
+python3 scripts/pad_list.py $(1) $(2) --target "DESIGN=$(DESIGN) check-pad-list"
+@$(PAD_LIST_BODY) $(PAD_LIST_CHIP) > $(2).chip; \
+$(PAD_LIST_BODY) $(2) > $(2).level; \
+if [ ! -s $(2).chip ] || [ ! -s $(2).level ]; then \
+  echo "FAIL pad list: no table in $(PAD_LIST_CHIP) or $(2)"; exit 1; \
+elif diff $(2).chip $(2).level > $(2).diff; then \
+  echo "PASS pad list: the bond pads of $(1) give the pads of $(PAD_LIST_CHIP), pin for pin"; \
+else \
+  sed -n 's|^< |FAIL pad list: $(PAD_LIST_CHIP) has  |p; s|^> |FAIL pad list: this level has |p' $(2).diff | head -20; \
+  exit 1; \
+fi
+endef
+
+check-pad-list: $(PAD_LIST_DEF) scripts/pad_list.py $(PAD_LIST_CHIP)
+	$(call compare_pad_list,$(PAD_LIST_DEF),$(PAD_LIST_BUILT))
 
 # -----------------------------------------------------------------------------
 # Bad inputs
@@ -73,3 +104,16 @@ bonding-diagram-broken: $(BOND_TESTS)/bonding_swapped.def $(BOND_TESTS)/bonding_
 	grep -q '^FAIL pads: bond pad IO_BOND_u_pad_run_spare has no package pin' $(BOND_TESTS)/bonding_renamed.log || status=1; \
 	if [ $$status -eq 0 ]; then echo "PASS bonding_diagram refused the swapped and the renamed bond pads"; \
 	else echo "FAIL bonding_diagram did not refuse both bad DEFs for the planted reasons"; exit 1; fi
+
+# The pad list of the DEF with pins 10 and 11 swapped must differ from the
+# chip's at those two pins
+check-pad-list-broken: $(BOND_TESTS)/bonding_swapped.def scripts/pad_list.py $(PAD_LIST_CHIP)
+	@if $(MAKE) --no-print-directory check-pad-list PAD_LIST_DEF=$< PAD_LIST_BUILT=$(BOND_TESTS)/pad_list_swapped.rst \
+	    > $(BOND_TESTS)/pad_list_swapped.log 2>&1; then \
+	  echo "FAIL the pad list check passed a DEF with pins 10 and 11 swapped"; exit 1; \
+	fi; \
+	grep '^FAIL' $(BOND_TESTS)/pad_list_swapped.log; \
+	if [ "$$(grep -c '^FAIL' $(BOND_TESTS)/pad_list_swapped.log)" -eq 4 ] && \
+	   [ "$$(grep -cE '^FAIL pad list: .*has +1[01] +south' $(BOND_TESTS)/pad_list_swapped.log)" -eq 4 ]; then \
+	  echo "PASS the pad list check refused the DEF with pins 10 and 11 swapped"; \
+	else echo "FAIL the pad list check failed, but not on pins 10 and 11 alone"; exit 1; fi

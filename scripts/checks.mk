@@ -138,6 +138,7 @@ TIMING_RECORD := runs/timing_paths$(LEVEL_SUFFIX).rst
 .PHONY: timing-excerpts-level timing-excerpts-level-record timing-excerpts-level-broken
 
 timing-excerpts-level: scripts/timing_excerpts.py
+	$(if $(wildcard $(TIMING_RECORD)),,@echo "FAIL no record $(TIMING_RECORD) to compare with; $(LEVEL_MAKE) timing-excerpts-level-record RUN=NAME writes it from a whole sign-off run"; exit 1)
 	@mkdir -p $(REPORTS_DIR)
 	python3 scripts/timing_excerpts.py $(SIGNOFF_DIR) $(REPORTS_DIR)/timing_paths.rst \
 	  "this sign-off run" --compare $(TIMING_RECORD)
