@@ -377,9 +377,11 @@ OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check-top
               xcheck-broken netlist-latency netlist-latency-broken bonding-diagram bonding-diagram-broken \
               latency-sdf latency-sdf-broken pad-list timing-excerpts timing-excerpts-broken \
               handoff handoff-broken
-# Another level writes its pad list and timing record beside the chip's
+# Another level writes its pad list and timing record beside the chip's. A
+# level on the chip's pad ring checks its pad list against the chip's instead.
+LEVEL_PAD_LIST   ?= pad-list-level
 LEVEL_OWN_CHECKS ?= $(filter-out pad-list timing-excerpts timing-excerpts-broken,$(OWN_CHECKS)) \
-                    pad-list-level timing-excerpts-level timing-excerpts-level-broken
+                    $(LEVEL_PAD_LIST) timing-excerpts-level timing-excerpts-level-broken
 REVISION_DIRS := $(RESULTS_DIR) $(ECO_DIR) $(SPARE_DIR) $(MT_DIR) $(COMPACT_DIR) $(FAST_DIR)
 
 .PHONY: signoff signoff-rev1 signoff-rev1-run

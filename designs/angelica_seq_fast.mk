@@ -37,3 +37,34 @@ handoff: fast-handoff-views
 endif
 
 endif
+
+# -----------------------------------------------------------------------------
+# Own checks at the speed grade's clocks
+# -----------------------------------------------------------------------------
+
+ifeq ($(DESIGN),angelica_seq_fast)
+
+FAST_PERIOD     = $(shell sed -n 's/^create_clock -name $(1) -period \([0-9.]*\) .*/\1/p' $(FUNC_SDC))
+FAST_CORE_NS   := $(call FAST_PERIOD,clk_core)
+FAST_SAMPLE_NS := $(call FAST_PERIOD,clk_sample)
+FAST_CLOCKS    := +core_ns=$(FAST_CORE_NS) +sample_ns=$(FAST_SAMPLE_NS)
+ifneq ($(words $(FAST_CORE_NS) $(FAST_SAMPLE_NS)),2)
+$(error $(FUNC_SDC) gives no single period of clk_core and clk_sample)
+endif
+
+# The four-state and SDF latency testbenches take the periods as plusargs,
+# which their argument files list beside the sources. The locked testbench
+# of the netlist latency check keeps its own clocks and their ratio.
+SDF_BENCH       += $(FAST_CLOCKS)
+SDF_SAMPLE_NS   := $(FAST_SAMPLE_NS)
+XCHECK_MODELS   += $(FAST_CLOCKS)
+
+# The flow check reads constraints/MODE.sdc for each mode
+CI_MODES        := func_fast shift
+
+# The speed grade has the chip's pad ring and package, so its pad list must
+# equal the chip's, and its bonding diagram stays in its build folder.
+LEVEL_PAD_LIST  := check-pad-list check-pad-list-broken
+BOND_IMAGE      := $(BOND_DIR)/bonding_2000px.png
+
+endif
