@@ -5,9 +5,12 @@
 FAST_NAME     := angelica_seq_fast
 FAST_DIR      := build/$(FAST_NAME)
 # The chip's Makefile exports its netlist and constraints, which the speed
-# grade's make would otherwise take from the environment.
+# grade's make would otherwise take from the environment. Its synthesis and
+# layout were closed at 8 threads, and a stage repeats exactly only at the
+# same count, so the count is fixed here.
+FAST_THREADS  := 8
 FAST_MAKE      = $(MAKE) --no-print-directory DESIGN=$(FAST_NAME) RESULTS_DIR=$(FAST_DIR) \
-                 NETLIST=$(FAST_DIR)/1_synth.v SDC_FILE=$(FAST_DIR)/1_synth.sdc
+                 NETLIST=$(FAST_DIR)/1_synth.v SDC_FILE=$(FAST_DIR)/1_synth.sdc NUM_THREADS=$(FAST_THREADS)
 
 .PHONY: fast-layout fast-signoff fast-handoff-views
 
