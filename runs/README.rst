@@ -109,6 +109,12 @@ FS2    before       sign-off     passed       -0.241 ns     --        +0.167 ns 
 FL6    d1658df      final, sp.   +0.581 ns    +1.030 ns     0.00 ns   +0.161 ns    0           0      55.67 %
 FS3    d1658df      sign-off     +0.239 ns    +0.081 ns     0.00 ns   +0.149 ns    --          --     55.67 %
                     slack, FL6                (pattern)
+FS4    d1658df      sign-off,    +0.239 ns    +0.081 ns     0.00 ns   +0.149 ns    0           0      55.67 %
+                    speed grade  (core)       (pattern)
+                    (power form)
+FS5    66c01b8      sign-off,    +0.239 ns    +0.081 ns     0.00 ns   +0.149 ns    0           0      55.67 %
+                    speed grade,
+                    record
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -141,3 +147,6 @@ Records:
   CS2, the derivative's whole sign-offs (CS2 ``SIGNOFF PASS``).
 * ``fast_layout.rst``: runs F0, FY1, FL1 to FL6 and FS1 to FS3, the speed
   grade's timing at the new clocks, its data pads and read-back station.
+* ``fast_signoff.rst`` with ``timing_paths_fast.rst``: runs FS4 and FS5,
+  the speed grade's whole sign-offs (FS5 ``SIGNOFF PASS``), and its own
+  checks.
