@@ -170,6 +170,20 @@ The margin was set for the flow's own extraction, which reads hold
 optimistically, and is higher than this extraction needs. It was kept,
 since the result stays under 56 % and the sign-off's hold is +0.149 ns.
 
+3.4 Trigger latency with SDF
+----------------------------
+
+The latency run with SDF at the speed grade's clocks, on FL1's layout and
+FS1's parasitics, failed at the fast corner at one trigger phase of 40
+(8.523 ns): DAC B's first sample was captured one forwarded edge after DAC
+A's and the pattern's, because DAC B's forwarded clock reached its pin
+34 ps after theirs. On FL6, whose data pad cells and side buffers changed
+the placement near the edges, the pins lie 45 ps apart at the slow corner
+and 15 ps at the fast, and the run passed at both corners (6.87 and 6.34
+sample clocks, run record FS5). A sweep of 200 phases in a copy of the
+testbench, not committed, passed on FL6 and failed on FL1 at the same
+phase alone.
+
 4. Not done
 ===========
 
