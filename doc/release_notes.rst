@@ -17,13 +17,56 @@ Revision 3 adds 76 groups of spare cells to revision 2 without moving a
 cell. Its function is revision 2's, and it reads the same ``ID``,
 0x41535132. Revision 4 adds the error bit ``ERRORS.MISSED_TRIGGER`` and
 reads ``ID`` 0x41535134. It is made on the spares of revision 3 in metal
-and vias alone (section 2).
+and vias alone (section 3).
+
+The compact derivative (release 1.4) and the speed grade (release 1.5)
+are levels of their own beside the four revisions, each with its own
+configuration under its own locked limits.
 
 Every run named here is listed in the run table, whose records give its
 cause, fix and figures. The release runs are recorded in the sign-off
 record ("Sign-off of the final layout"), in the section of each release.
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 adds the speed grade ``angelica_seq_fast`` beside the four
+revisions of the chip and the compact derivative, whose files and
+synthesized netlists are unchanged. The speed grade is revision 1's RTL at
+a 129.25 MHz core clock and a 110 MHz sample clock on the chip's die
+(implementation specification, section 12; review findings F1 to F10 in
+the design review, section 7). CI now compares the synthesized netlists of
+revisions 1, 2 and 4 and of the derivative with those of release 1.4
+(``tests/cases/release_1.4_digests.txt``), and the equivalence targets are
+``make equivalence`` and ``make equivalence-broken``.
+
+Release 1.5 is commit 8998903 (tag ``1.5``). Its steps:
+
+* The speed grade's constraints (``constraints/func_fast.sdc``) time the
+  output windows with 2 % of duty-cycle error, and the interface
+  specification, section 2.5, bounds ``clk_sample``'s duty cycle to 48 to
+  52 % and every input edge to 0.5 to 1.0 ns at the pins.
+* Run F0 timed revision 1's released layout at the new clocks: six
+  endpoints missed, at the read-back station and the FIFO B read. Synthesis
+  FY1 and layouts FL1 to FL6 closed them without a change of RTL: an SRAM
+  clock lead, one delay cell in front of each data pad, and a setup repair
+  after routing on parasitics extracted as the sign-off extracts them
+  (runs/fast_layout.rst).
+* Run FS5, the speed grade's whole sign-off with ``--record``, gave
+  ``SIGNOFF PASS`` (30 checks), and its own checks passed (run record FS5).
+* CI, with the speed grade's function, flow, equivalence and early steps
+  and without the layouts of revisions 2 to 4, gave 30 passed and 0 failed
+  in 19 min 57 s from a clean checkout of 24672d7.
+* Run 1.5-M, one ``make -j6 signoff SIGNOFF_ARGS=--release
+  SIGNOFF_THREADS=3 NUM_THREADS=4`` from a clean checkout of 8998903
+  with an empty build folder, gave ``SIGNOFF PASS`` on all six
+  configurations, record passing on each, and every own check passed (22,
+  19, 19, 19, 22 and 23), in 162 min 45 s. The final DEFs of revisions 1 to
+  4 and of the derivative equal release 1.4's byte for byte, and the speed
+  grade's equals run FS5's (sign-off record, release 1.5). CI on commit
+  1ba0f1c gave 30 passed, 0 failed.
+
+2. Release 1.4
 ==============
 
 Release 1.4 adds the compact derivative ``angelica_seq_compact`` beside the
@@ -65,7 +108,7 @@ Release 1.4 is commit bcd14d5 (tag ``1.4``). Its steps:
   release 1.3's byte for byte, and the derivative's equals run CS2's (sign-off
   record, release 1.4).
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 adds revisions 3 and 4. The files that build revisions 1 and 2
@@ -116,9 +159,9 @@ of the release commit with an empty build folder (sign-off record, section
   5c42009, the release commit with its records, gave 21 passed, 0 failed,
   in 1,051 s.
 
-The ``tool:`` row of the I/O rails stays open (section 8).
+The ``tool:`` row of the I/O rails stays open (section 9).
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is commit 92f87e1 (tag ``1.2``). It adds revision 2, made as a
@@ -165,7 +208,7 @@ clean checkout of the release commit (sign-off record, section
   gave ``SIGNOFF PASS`` (31 and 32 passed).
 * CI on the release commit gave 19 passed, 0 failed, in 1,221 s.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is commit 3fbc486 (tag ``1.1``). Two runs were made from a clean
@@ -204,10 +247,10 @@ constraints, the flow or the layout:
   them with ``runs/timing_paths.rst``. Only ``make timing-excerpts-record
   RUN=NAME`` rewrites the record.
 
-The figures of revision 1 (section 6.1) are those of run C2, which both
+The figures of revision 1 (section 7.1) are those of run C2, which both
 runs of 1.1 repeated.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is commit bad895c (tag ``1.0``), the closing state of runs C2
@@ -230,7 +273,7 @@ latency with delays, the bonding diagram and the hand-off views and
 reports. The mutant bar stayed open, 25 of 30 caught against 26, and
 release 1.1 closed it.
 
-6. Revisions
+7. Revisions
 ============
 
 The RTL is frozen at commit 30a134e, on the outline of 2,780 um (core
@@ -253,7 +296,7 @@ Every revision is held to the same targets under the same locked limits.
 Each is built in the folder of ``build/`` that bears its configuration's
 name, for example ``build/angelica_seq_eco3`` for revision 4.
 
-6.1 Revision 1
+7.1 Revision 1
 --------------
 
 The table of targets in the README, section 1, gives revision 4's figures
@@ -294,7 +337,7 @@ The SRAM's timing views are the kit's, at the slow, typical and fast
 corners. The fast corner uses the SRAM's -55 C view, since the kit has no
 -40 C one.
 
-6.2 Revision 2
+7.2 Revision 2
 --------------
 
 Revision 2 has the same targets under the same locked limits. The following
@@ -316,7 +359,7 @@ Cells added by the ECO                synthesis of the        213 (208 from synt
                                       buffers, <= 223         resized or removed
 ====================================  ======================  ==========================  ================
 
-6.3 Revisions 3 and 4
+7.3 Revisions 3 and 4
 ---------------------
 
 Revisions 3 and 4 have the same targets under the same locked limits. The
@@ -344,11 +387,11 @@ Layers changed by revision 4          metal and vias only     Metal1 to TopMetal
                                                               layers and TopMetal2 kept
 ====================================  ======================  ==========================  ================
 
-7. Build and sign-off of the revisions
+8. Build and sign-off of the revisions
 ======================================
 
 ``make`` rebuilds all four revisions from the committed files, and ``make
-signoff`` signs off all four, each with its own configuration (section 6)
+signoff`` signs off all four, each with its own configuration (section 7)
 and the same locked limits. For revision 1 it rebuilds every stage and runs
 the sign-off command and the project's own checks: DC current and IR drop
 of all four rails, signal layers, the bus plan placed and routed, scan
@@ -393,7 +436,7 @@ signoff`` only.
 The chip is one flat level, so the sign-off's own timing is the flat timing
 of the whole chip.
 
-8. Open items and known weaknesses
+9. Open items and known weaknesses
 ==================================
 
 ``signoff/pending`` lists every miss with its figure and cause. One row
@@ -479,7 +522,30 @@ The following weaknesses are known and not mended:
   that the bench sees a broken flag.
 * ``eco_extract`` reads the worst copied path of revision 2 0.14 ns worse
   than the sign-off (record of runs X1 to X9). It was used for reports, not
-  for repair.
+  for repair, until the speed grade's repair stage took it for its setup
+  repair after routing (runs FL5 and FL6).
+* The speed grade reads revision 1's ``ID``, as the derivative does, since
+  the locked testbench expects it. Revision 1 fails timing at 110 MHz, and
+  only the part marking tells the three parts apart (finding F4).
+* The speed grade's pattern window keeps +0.081 ns of setup at the fast
+  corner (run FS5). The forwarded clocks' delay is built of whole
+  ``sg13g2_dlygate4sd3_1`` cells of about 0.55 ns at the slow corner, and one
+  more would take the window's slow-corner hold of +0.362 ns below zero
+  (finding F7). The windows hold only within the duty-cycle and edge-rate
+  bounds of the interface specification, section 2.5.
+* The speed grade's SDF latency check at the fast corner fails when the
+  forwarded clock pins lie some 30 ps apart and a trigger phase falls
+  between them, as on layout FL1 (34 ps, one phase of 40). FL6 has 15 ps,
+  and nothing in the flow bounds the spread but the clock stage's
+  structure (runs/fast_layout.rst, section 3.4).
+* The speed grade's repair stage keeps the chip's hold margin of 0.15 ns,
+  set for the flow's optimistic extraction, on parasitics extracted as the
+  sign-off extracts them, and added 3,231 hold buffers (utilization 55.02 to
+  55.67 %).
+* The speed grade's power run drives ``clk_sample`` at the testbench's
+  10 ns, so its power, IR and pad current figures carry the pads and the
+  sample domain at 100 MHz. The 110 MHz figure (about 224 mW) is an
+  estimate (implementation specification, section 12.7).
 * Four mutants of the 30 and three of the 20 in control logic survive,
   within the bars: lost resets of registers that are always written before
   they are read, the scan mux input that a tie cell holds low, a FIFO guard

@@ -100,7 +100,7 @@ FL1    f7af3a3      global       +0.563 ns    +1.259 ns     --        +0.060 ns 
 FS1    f7af3a3      sign-off     -0.384 ns    -0.137 ns     --        +0.078 ns    --          --     55.30 %
                     slack, FL1                (DAC A)
 FL2-4  before       global       +0.474 to    +1.318 to     --        --           1 to 4      --     55.06 to
-       d1658df      route, sp.   +0.562 ns    +1.702 ns                                              55.15 %
+       d1658df      route, sp.   +0.562 ns    +1.702 ns                                               55.15 %
                     data pads
 FL5    before       final, sp.   +0.553 ns    +1.303 ns     --        --           2           0      55.03 %
        d1658df      setup ECO    (global)     (global)
@@ -111,10 +111,19 @@ FS3    d1658df      sign-off     +0.239 ns    +0.081 ns     0.00 ns   +0.149 ns 
                     slack, FL6                (pattern)
 FS4    d1658df      sign-off,    +0.239 ns    +0.081 ns     0.00 ns   +0.149 ns    0           0      55.67 %
                     speed grade  (core)       (pattern)
-                    (power form)
+                    (power
+                    form)
 FS5    66c01b8      sign-off,    +0.239 ns    +0.081 ns     0.00 ns   +0.149 ns    0           0      55.67 %
-                    speed grade,
+                    speed
+                    grade,
                     record
+1.5-M  8998903      sign-off,    +0.211 /     --            0.00 ns   +0.069 ns    0           0      55.24 to
+                    clean, four  +0.209 /                             (chip),                         55.76 %
+                    revisions,   +0.209 /                             +0.092 ns
+                    der. and     +0.208 /                             (der.),
+                    speed        +0.492 /                             +0.149 ns
+                    grade,       +0.239 ns                            (sp.)
+                    release
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -134,7 +143,8 @@ Records:
 * ``signoff.rst``: the whole sign-off run of the final layout of R4, and
   the clean-checkout runs C1, C2 and those of releases 1.0 to 1.4 (1.1-M,
   ``make signoff``, and 1.1-R, the release run on its results, both
-  ``SIGNOFF PASS``; 1.4-M, all five configurations with the release bars).
+  ``SIGNOFF PASS``; 1.4-M, all five configurations with the release bars;
+  1.5-M, all six).
 * ``stations.rst``: run R5, the bus stations placed in floorplan regions.
 * ``latency_sdf.rst``: the trigger latency of the routed netlist with slow
   and fast SDF.

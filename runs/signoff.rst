@@ -464,3 +464,66 @@ folder) gave 27 passed, 0 failed, in 21 min 43 s, while run CS2 shared the
 machine. Commit bcd14d5 changed only records, docs and the pending list
 after it. After the release run, CI on commit f6f4280 gave 27 passed, 0
 failed, in 18 min 22 s, alone on the machine.
+
+Release 1.5
+===========
+
+Release 1.5 adds the speed grade ``angelica_seq_fast`` (runs F0, FY1, FL1
+to FL6 and FS1 to FS5) beside revisions 1 to 4 and the derivative, whose
+files and synthesized netlists are those of release 1.4. ``make signoff``
+now runs the speed grade's sign-off once revision 1's has ended, so that
+five sign-offs run at once at most.
+
+Run 1.5-M, ``make -j6 signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=3
+NUM_THREADS=4`` in a clean checkout of the release commit 8998903 (tag
+``1.5``) with an empty build folder and 16 GB of swap space (00:14 to 02:57
+UTC on 2026-12-25, 162 min 45 s), rebuilt the four revisions, the
+derivative and the speed grade from the committed files and ran the six
+sign-offs with the release bars. For its first 50 minutes a CI run of
+commit 1ba0f1c shared the machine at low priority. It ended with these
+lines:
+
+::
+
+    === sign-off of revisions 1 to 4, the compact derivative and the speed grade
+    angelica_seq           PASS
+    angelica_seq_eco1      PASS
+    angelica_seq_eco2      PASS
+    angelica_seq_eco3      PASS
+    angelica_seq_compact   PASS
+    angelica_seq_fast      PASS
+    build/angelica_seq/reports/own_checks.txt 22 passed, 0 failed
+    build/angelica_seq_eco1/reports/own_checks.txt 19 passed, 0 failed
+    build/angelica_seq_eco2/reports/own_checks.txt 19 passed, 0 failed
+    build/angelica_seq_eco3/reports/own_checks.txt 19 passed, 0 failed
+    build/angelica_seq_compact/reports/own_checks.txt 22 passed, 0 failed
+    build/angelica_seq_fast/reports/own_checks.txt 23 passed, 0 failed
+
+The following table gives each sign-off's last line and figures. Record
+passed on all six, so every figure lies within 2 % of the recorded runs
+C2, E1-S, E2-S, E3-S, CS2 and FS5.
+
+===========================  =========================================================  ===========  ===========  =========
+Configuration                Verdict                                                    Setup (ns)   Hold (ns)    Power
+===========================  =========================================================  ===========  ===========  =========
+``angelica_seq``             SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.211045    +0.068796    203.34 mW
+``angelica_seq_eco1``        SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.208786    +0.068796    203.42 mW
+``angelica_seq_eco2``        SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.208658    +0.068786    203.43 mW
+``angelica_seq_eco3``        SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.207510    +0.068786    203.46 mW
+``angelica_seq_compact``     SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.491823    +0.092298    203.50 mW
+``angelica_seq_fast``        SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.081206    +0.148604    204.72 mW
+===========================  =========================================================  ===========  ===========  =========
+
+The final DEF of each revision and of the derivative in this run equals,
+byte for byte, that of run 1.4-M, and the speed grade's equals that of runs
+FL6 and FS5 (sha256 de499a73...), so the figures of the released levels
+are those of release 1.4. The speed grade's trigger latency with SDF at its
+own clocks was 6.87 sample clocks at the slow corner and 6.34 at the fast,
+on one edge at all three outputs. The ``io_supply`` row stays in
+``signoff/pending`` under ``tool:``; no check of the sign-off fails under
+it.
+
+CI (``bash .ci/run`` in a fresh clone with an empty home folder) gave 30
+passed, 0 failed, in 19 min 57 s on commit 24672d7, and 30 passed, 0
+failed, in 51 min 11 s on commit 1ba0f1c, at low priority beside run 1.5-M.
+The commits after 8998903 change only records and documents.
