@@ -17,6 +17,12 @@ SIM         := poppy
 EQUIV       := eqcheck
 
 PNR_FLAGS   := -no_splash
+
+# Stage hooks of the router's own options. The speed grade's repair stage
+# pads hold only at endpoints under its margin.
+ifeq ($(DESIGN),angelica_seq_fast)
+export FLOW_HOOKS_DIR := tools/hooks/angelica_seq_fast
+endif
 SIM_FLAGS   := --threads $(NUM_THREADS) -nospecify
 EQ_BUDGET_S ?= 3600
 
