@@ -40,7 +40,7 @@ FLOW_LIB      := $(wildcard $(FLOW_DIR)/lib/*.tcl)
 SETUP         := $(DESIGN_DIR)/setup.tcl $(FLOW_LIB)
 # The speed grade's settings and stage scripts read the chip's
 ifeq ($(DESIGN),angelica_seq_fast)
-SETUP         += $(wildcard $(FLOW_DIR)/angelica_seq/*.tcl)
+SETUP         += $(wildcard $(FLOW_DIR)/angelica_seq/*.tcl) $(wildcard $(FLOW_HOOKS_DIR)/*.tcl)
 endif
 
 FLOORPLAN_IN  := $(NETLIST) $(SDC_FILE) $(SETUP) $(DESIGN_DIR)/floorplan.tcl \

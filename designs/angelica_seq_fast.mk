@@ -71,3 +71,23 @@ LEVEL_PAD_LIST  := check-pad-list check-pad-list-broken
 BOND_IMAGE      := $(BOND_DIR)/bonding_2000px.png
 
 endif
+
+# -----------------------------------------------------------------------------
+# Hold slack of the repair stage's extraction against the sign-off's
+# -----------------------------------------------------------------------------
+
+# Each endpoint's hold slack at the fast corner on the final layout, as the
+# repair stage extracts it and as the sign-off's timing facts give it for
+# both modes. The difference sets the repair stage's hold margin.
+HOLD_SIGNOFF_DIR ?= build/signoff/$(DESIGN)/timing
+
+.PHONY: hold-correlation
+hold-correlation: $(RESULTS_DIR)/6_final.odb eco/hold_slacks.tcl eco/extract.tcl eco/hold_compare.py
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$(CHECK_ENV) HOLD_CORNERS=fast HOLD_SLACKS=$(REPORTS_DIR)/hold_slacks_fast.tsv \
+	  $(PNR) $(PNR_FLAGS) -threads 4 -exit eco/hold_slacks.tcl > $(LOG_DIR)/hold_slacks.log 2>&1 || \
+	  { tail -20 $(LOG_DIR)/hold_slacks.log; exit 1; }
+	python3 eco/hold_compare.py $(REPORTS_DIR)/hold_slacks_fast.tsv fast \
+	  $(HOLD_SIGNOFF_DIR)/func/fast_1p32V_m40C/sta.tsv $(HOLD_SIGNOFF_DIR)/shift/fast_1p32V_m40C/sta.tsv \
+	  > $(REPORTS_DIR)/hold_correlation.txt
+	@cat $(REPORTS_DIR)/hold_correlation.txt

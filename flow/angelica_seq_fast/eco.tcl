@@ -13,6 +13,12 @@ source [file join [file dirname [info script]] .. .. eco extract.tcl]
 # for setup to this margin, in ns.
 set eco_setup_margin  0.05
 
+# The repair's extraction reads each endpoint's hold slack at the fast corner
+# at most 0.044 ns above the sign-off's (run FH1, 20,342 endpoints on the
+# final layout of run FS5). The margin adds 0.016 ns for the wires of the
+# repairs, which are routed after the repair has timed them, in ns.
+set eco_hold_margin   0.06
+
 proc design_eco {} {
   set block [ord::get_db_block]
   eco_extract [result_path 5_2_eco_extracted.spef]

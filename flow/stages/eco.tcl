@@ -44,7 +44,11 @@ if {[info procs design_eco] ne ""} {
 }
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+# A stage hook may add options of the router's own
+if {![info exists eco_hold_options]} {
+  set eco_hold_options {}
+}
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 
 # Cells that were there stay where they are, so only new and resized cells
 # move in legalization. Repair may have removed some of them.
