@@ -429,9 +429,27 @@ signoff-level-run: gds handoff-views
 signoff-level: signoff-level-run
 	$(call run_own_checks,$(LEVEL_OWN_CHECKS))
 
+# Four sign-offs at once took up to 41 of the machine's 47 GB, so three
+# slots run two sign-offs each, one after the other. A slot goes on to its
+# second sign-off when the first has failed, too. The memory in use is
+# logged every 10 s and its peak printed at the end.
+SIGNOFF_SLOTS := signoff-slot-1 signoff-slot-2 signoff-slot-3
+MEMORY_LOG    := build/signoff_memory.tsv
+
+.PHONY: $(SIGNOFF_SLOTS)
+signoff-slot-1: signoff-rev1 .WAIT eco-signoff
+signoff-slot-2: compact-signoff .WAIT spares-signoff
+signoff-slot-3: fast-signoff .WAIT mt-signoff
+
 signoff:
+	@mkdir -p $(dir $(MEMORY_LOG)); : > $(MEMORY_LOG)
 	@status=0; \
-	$(MAKE) --no-print-directory -k signoff-rev1 eco-signoff spares-signoff mt-signoff compact-signoff fast-signoff || status=1; \
+	scripts/memory_log.sh $(MEMORY_LOG) & logger=$$!; trap 'kill $$logger 2>/dev/null' EXIT; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_SLOTS) || status=1; \
+	kill $$logger; \
+	awk -F'\t' '$$2 > peak { peak = $$2; total = $$3 } END { if (!peak) { print "FAIL no memory log"; exit 1 } \
+	  printf "memory in use at most %.1f of %.1f GB over %d samples\n", peak / 1024, total / 1024, NR }' \
+	  $(MEMORY_LOG) || status=1; \
 	echo "=== sign-off of revisions 1 to 4, the compact derivative and the speed grade"; \
 	for name in $(DESIGN) $(ECO_NAME) $(SPARE_NAME) $(MT_NAME) $(COMPACT_NAME) $(FAST_NAME); do \
 	  printf '%-22s ' $$name; \

@@ -23,9 +23,7 @@ fast-%:
 fast-layout:
 	$(FAST_MAKE) gds handoff-views
 
-# Six sign-offs at once do not fit the machine's memory, so the speed
-# grade's starts once revision 1's has ended.
-fast-signoff: fast-layout | signoff-rev1-run
+fast-signoff: fast-layout
 	$(FAST_MAKE) signoff-level
 
 # make handoff writes the speed grade's views too, as it does the
