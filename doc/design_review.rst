@@ -355,8 +355,8 @@ F3     Six periods of 9.09 ns and the pads, clock tree     medium    The budget 
 F4     Revision 1, the compact derivative and the speed    medium    A distinct ``ID`` would fail the locked testbench,    none, a documentation item
        grade all read the ``ID`` of revision 1. Revision             so none is given. The interface specification and
        1 on a 110 MHz board fails timing by about                    the integration notes say that the part marking
-       0.55 ns, and software cannot detect it.                       tells the grades apart, and the README lists it as
-                                                                     a weakness.
+       0.55 ns, and software cannot detect it.                       tells the grades apart, and the release notes list
+                                                                     it as a weakness.
 =====  ==================================================  ========  ====================================================  ==============================
 
 The review recomputed the budgets from the chip's sign-off figures, and run
@@ -444,3 +444,41 @@ period losses (0.7505 ns in the core, 0.8818 ns in the sample domain)
 against run F0, the SRAM read budget and input setup, the window and latency
 arithmetic, SPI, hold, the resets, scan shift, the FIFO depth and chaining,
 the stream rate, the crossing bound, and the scaling of power and IR drop.
+
+7.2 Review of release 1.5
+-------------------------
+
+The following table gives the findings of the review of release 1.5, what
+was done, and the test or run that covers each.
+
+=====  ==================================================  ========  ====================================================  ==============================
+No.    Failing case                                        Severity  Fix                                                   Covered by
+=====  ==================================================  ========  ====================================================  ==============================
+F11    The SDF latency testbench numbered each bus's       medium    The testbench labels each forwarded edge by the       the latency check of all six
+       forwarded clock edges from the trigger. A trigger             ``clk_sample`` edge that launched it, its time less   configurations at the slow and
+       between two buses' forwarded clock pins, a window             that bus's measured clock delay, counted from one     the fast corner in the release
+       as wide as their spread (15 to 45 ps), gave one               reference edge ahead of the trigger. It adds trigger  1.6 run;
+       bus a higher edge index for the same                          phases placed inside the pins' spread at both         ``latency-sdf-late-bus`` (must
+       ``clk_sample`` edge, although all three buses                 trigger polarities.                                   fail) and
+       changed on one sample clock. The misses of runs                                                                     ``latency-sdf-skewed-clocks``
+       CS1 and FL1 came from this.                                                                                         (must pass)
+F12    The speed grade's repair stage held every endpoint  medium    The margin is derived from a comparison of the two    the speed grade's sign-off
+       to the chip's hold margin of 0.15 ns on parasitics            extractions endpoint by endpoint (implementation      (runs FH1 to FH4, FL7, FS6)
+       that it already extracts as the sign-off does. It             specification, section 12.8), 0.06 ns, and the
+       added 3,231 hold buffers on 1,448 endpoints (about            repair pads only the endpoints under it.
+       14% of its logic cells) and took utilization from
+       55.02% to 55.67%, and the sign-off's worst hold
+       equalled the margin (+0.149 ns).
+F13    Runs 1.4-M and 1.5-M ran with 16 GB of swap added   medium    ``make signoff`` runs the six sign-offs in three      the release 1.6 run, without
+       by hand as a guard, since four sign-offs at once              slots of two, one after the other in each slot, and   swap
+       took up to 41 of the machine's 47 GB.                         a slot goes on after a failure too. It logs the
+                                                                     memory in use every 10 s (``scripts/memory_log.sh``,
+                                                                     ``build/signoff_memory.tsv``) and prints its peak.
+F14    The README and the release notes named tags 1.0 to  low       Each release is named by its commit.                  none, a documentation item
+       1.5, which the repository does not carry.
+F15    The documents gave the spread of the forwarded      low       The documents give the testbench's fault (F11) as     none, a documentation item
+       clock pins as the cause of the misses of runs CS1             the cause, and the spread as the skew between the
+       and FL1, and the README said that only the clock              buses at the board (45 and 15 ps on the speed grade,
+       stage's structure kept the speed grade's pins                 run FS5).
+       within 15 ps.
+=====  ==================================================  ========  ====================================================  ==============================

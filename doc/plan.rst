@@ -907,16 +907,23 @@ planned 0.3 to 0.6 ns, and the worst read has +0.49 ns.
 The forwarded clocks keep the chip's plan (section 4.2), with one
 addition. Their inverters hang on different leaves of the tree, and on the
 sign-off's parasitics of the routed layout DAC B's leaf came 57 ps (slow)
-and 32 ps (fast) after the others, enough for the trigger latency check
-with SDF to count one trigger phase of 40 at different forwarded edges. The
-repair stage therefore puts one buffer (``sg13g2_buf_1``) in front of the
-DAC A and pattern clock pads into the routed database, so that the tree and
-every other wire stay as routed. The three pins then lie within 35 ps at
-the slow corner and 8 ps at the fast (chip: 22 and 7 ps). No single cell
-brings them closer at both corners, since a cell adds about 2.4 times as
-much delay at the slow corner as at the fast and the leaves differ by about
-twice as much. The trims are set from the sign-off's parasitics of one
-layout and must be chosen again after any change ahead of the repair stage.
+and 32 ps (fast) after the others. The repair stage puts one buffer
+(``sg13g2_buf_1``) in front of the DAC A and pattern clock pads into the
+routed database, so that the tree and every other wire stay as routed. The
+three pins then lie within 35 ps at the slow corner and 8 ps at the fast
+(chip: 22 and 7 ps). No single cell brings them closer at both corners,
+since a cell adds about 2.4 times as much delay at the slow corner as at
+the fast and the leaves differ by about twice as much. The trims are set
+from the sign-off's parasitics of one layout and must be chosen again after
+any change ahead of the repair stage.
+
+The trims narrow the skew between the buses' forwarded clocks at the
+board, a figure for the board designer. The latency check with SDF does not
+depend on them. Its miss in run CS1, at one trigger phase of 40 that fell
+between the pins, came from its testbench, which numbered each bus's
+forwarded edges from the trigger (design review, finding F11). The
+testbench now labels each forwarded edge by the ``clk_sample`` edge that
+launched it.
 
 12. Speed grade
 ===============
@@ -942,8 +949,9 @@ specification's limits at the new periods. The functional constraints are
 constraints/func_fast.sdc, and the scan shift mode keeps
 constraints/shift.sdc. The layout settings in flow/angelica_seq_fast/ read
 the chip's and add the SRAM clock lead (section 12.3), a setup repair after
-routing on the sign-off's parasitics (section 12.4) and a delay cell in
-front of each data pad (section 12.5).
+routing on the sign-off's parasitics (section 12.4), a delay cell in front
+of each data pad (section 12.5) and a hold margin after routing derived
+from those parasitics (section 12.8).
 
 Run FY1, the first synthesis, gave 23,915 cells against the chip's 23,692
 (run S3). Both netlists hold the same 6,602 flip-flops, so the difference
@@ -1023,15 +1031,17 @@ Bank mux               DOUT registers to the word register              > +0.8 n
 =====================  ===============================================  ============  ===================
 
 Hold over all endpoints is +0.29 ns at the slow corner and +0.07 ns at the
-fast (the chip: +0.33 and +0.07 ns). The hold targets are unchanged, and
-the layout repairs hold with the chip's margins, 0.1 ns at placement and
-0.15 ns after routing. The output windows are given in section 12.5.
+fast (the chip: +0.33 and +0.07 ns). The hold targets are unchanged. The
+layout repairs hold with the chip's margin of 0.1 ns at placement and with
+0.06 ns after routing, on the sign-off's parasitics (section 12.8). The
+output windows are given in section 12.5.
 
-The final layout (run FL6) was taken through the sign-off's slack and
-electrical checks alone (run FS3). Its worst setup slack is +0.081 ns
-(pattern window, fast corner), its worst core path has +0.239 ns
-(read-back station), and hold is +0.149 ns. The figures of the whole
-sign-off stand in the run records.
+The layout of run FL6 was taken through the sign-off's slack and electrical
+checks alone (run FS3). Its worst setup slack is +0.081 ns (pattern window,
+fast corner), its worst core path has +0.239 ns (read-back station), and
+hold is +0.149 ns. Layout FL7 is FL6's routed database with the hold repair
+of section 12.8. The figures of the whole sign-offs stand in the run
+records.
 
 12.3 SRAM read
 --------------
@@ -1108,9 +1118,11 @@ scaled by corner (1.12 slow, 0.88 fast), and repairs setup on those
 parasitics to a margin of 0.05 ns before its hold repair. Run FS3 reads the
 station at +0.239 ns.
 
-The hold repair of that stage keeps the chip's margin of 0.15 ns. On the
-same parasitics it added 3,231 hold buffers, which took utilization from
-55.02% to 55.67%, under the target of 56%.
+The hold repair of that stage then works on the same parasitics. With the
+chip's margin of 0.15 ns it added 3,231 hold buffers to layout FL6, which
+took utilization from 55.02% to 55.67%. With the margin of 0.06 ns that
+section 12.8 derives, and padding only the endpoints under it, it adds 2,
+and layout FL7 stands at 55.03%.
 
 No RTL changes and no register is added, so no cycle count changes
 anywhere, and the stream rate and gapless chaining stay as on the chip. The
@@ -1168,8 +1180,7 @@ constraints time every input at a transition of 0.5 ns (early) and 1.0 ns
 speed grade to that range, so the timed range and the board's agree.
 
 The following table gives the margins of each bus at the pins in run FS3,
-on the sign-off's parasitics of the final layout and with the duty-cycle
-term.
+on the sign-off's parasitics of layout FL6 and with the duty-cycle term.
 
 =======  ============  ============  ============  ============
 Bus      Setup, slow   Hold, slow    Setup, fast   Hold, fast
@@ -1232,8 +1243,9 @@ with SDF at 7.7369 and 9.0909 ns, at the slow and the fast corner.
 The floorplan is that of the chip (sections 5 and 6): pads, strips, spine,
 bands, power grid, scan chains and bus plan. Utilization is counted as on
 the chip against 56%. Revision 1 stands at 55.24% (run C2), which leaves
-about 0.032 mm2 for the resized drivers and the SRAM clock buffers. The
-final layout of the speed grade stands at 55.67% (run FS3).
+about 0.032 mm2 for the resized drivers and the SRAM clock buffers. Layout
+FL6 stood at 55.67% (run FS3), and layout FL7, with the hold margin of
+section 12.8, stands at 55.03% (run FH4).
 
 The sign-off's power run plays the testbench's sustained workload with
 ``clk_core`` at 7.7369 ns and ``clk_sample`` at 10 ns, a ratio of 1.29 that
@@ -1263,3 +1275,97 @@ their limits.
 
 Test is that of the chip: the six scan chains, the scan swap and
 stitching, and scan shift at 25 MHz under constraints/shift.sdc.
+
+12.8 Hold repair margin
+-----------------------
+
+The repair stage after routing (section 12.4) repairs hold on parasitics
+extracted as the sign-off extracts them, with the LEF's cut resistances and
+the capacitance scaled by 0.88 at the fast corner. The chip's margin of
+0.15 ns was set for the flow's own extraction, which reads hold
+optimistically. Held to that margin, the stage added 3,231 hold buffers on
+1,448 endpoints of layout FL6, about 14% of the speed grade's logic cells,
+and the sign-off's worst hold equalled the margin (+0.149 ns, run FS5). The
+margin is therefore derived from the difference between the two
+extractions.
+
+Run FH1 timed the final layout of run FS5 at the fast corner and compared,
+for each of its 20,342 endpoints, the hold slack in the repair's view (the
+stage's timing on its own extraction) with the sign-off's. ``make
+fast-hold-correlation`` repeats the comparison. The following table gives
+the stage's slack less the sign-off's.
+
+===============================================  ======================
+Endpoints                                        Stage less sign-off
+===============================================  ======================
+All 20,342, range                                -0.038 to +0.044 ns
+All 20,342, 1st percentile                       -0.010 ns
+All 20,342, median                               +0.002 ns
+All 20,342, 99th percentile                      +0.027 ns
+8,717 with sign-off hold slack under 0.3 ns      at most +0.021 ns
+===============================================  ======================
+
+The figures were the same with one corner loaded and with both, so the
+corners do not mix in the repair's view. At the scan inputs (SCD) the fast
+hold slack of the shift mode equals that of the functional mode within
+0.1 ps.
+
+The hold uncertainty of 50 ps and the OCV derates are already in the
+constraints, so the margin covers only the difference between the two
+extractions and the stage's own error. The following table gives its
+terms.
+
+=================================================================  ==========
+Term                                                               Margin
+=================================================================  ==========
+Largest difference of the two extractions, all endpoints (FH1)     0.044 ns
+Wires of the repairs, routed after the repair has timed them       0.016 ns
+Hold repair margin                                                 0.060 ns
+=================================================================  ==========
+
+On FS5's routed database ahead of the repair stage, the repair's view gave
+a worst hold slack of +0.051 ns. The following table counts the endpoints
+below each slack.
+
+==========  ==========
+Slack       Endpoints
+==========  ==========
+0.15 ns     1,448
+0.10 ns     41
+0.06 ns     1
+0.05 ns     0
+==========  ==========
+
+No endpoint failed hold in the repair's view before the repair, so the
+3,231 buffers of FS5 were all margin.
+
+Runs FH2 to FH4 repaired FS5's routed database with the new margin. The
+following table gives their results, with the worst hold slack in the
+repair's view on the final layout.
+
+=====  ================================================  ============  ===========  ==========
+Run    Hold repair                                       Hold buffers  Utilization  Worst hold
+=====  ================================================  ============  ===========  ==========
+FL6    0.15 ns, default padding                          3,231         55.67%       --
+FH2    0.06 ns, default padding                          247           55.07%       +0.109 ns
+FH3    as FH2, with the router's power recovery after    as FH2        as FH2       as FH2
+       the setup repair
+FH4    0.06 ns, only the endpoints under the margin      2             55.03%       +0.065 ns
+=====  ================================================  ============  ===========  ==========
+
+By default the repair also pads endpoints that already meet the margin, and
+in FH2 it added 247 buffers for the one endpoint under 0.06 ns. FH3 ran the
+router's power recovery after the setup repair, at setup margins of 0.25
+and 0.05 ns. No cell changed, and the layout was FH2's byte for byte. The
+drivers that the earlier stages upsized stay. In FH4 a stage hook,
+which sets an option of the router's own and is kept with the tools, makes
+the repair pad only the endpoints under the margin. Utilization is 55.03%,
+against at most 55.30% wanted. The worst hold of +0.065 ns in the repair's
+view, less the largest difference of 0.044 ns, leaves at least about
++0.02 ns expected at the sign-off.
+
+Layout FL7 is FH4 built through make at 8 threads, with the same DEF. Up
+to routing it is FS5's layout byte for byte (``5_route.def`` identical),
+and the setup slacks at the repair stage equal FS5's (0.114 ns on the
+pattern clock, 0.582 ns on ``clk_core``). The sign-off of FL7 is run FS6,
+whose figures stand in the run record of the speed grade's sign-off.

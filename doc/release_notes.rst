@@ -40,7 +40,7 @@ revisions 1, 2 and 4 and of the derivative with those of release 1.4
 (``tests/cases/release_1.4_digests.txt``), and the equivalence targets are
 ``make equivalence`` and ``make equivalence-broken``.
 
-Release 1.5 is commit 8998903 (tag ``1.5``). Its steps:
+Release 1.5 is commit 8998903. Its steps:
 
 * The speed grade's constraints (``constraints/func_fast.sdc``) time the
   output windows with 2 % of duty-cycle error, and the interface
@@ -77,7 +77,7 @@ unchanged. CI compares the digests of the synthesized netlists of revisions
 ``scripts/netlist_digests.py`` (make target ``netlist-digests``, with its
 bad-input case ``netlist-digests-broken``).
 
-Release 1.4 is commit bcd14d5 (tag ``1.4``). Its steps:
+Release 1.4 is commit bcd14d5. Its steps:
 
 * The chip's synthesized netlists of revisions 1, 2 and 4 equal release
   1.3's (``make netlist-digests``), and revision 1's final DEF and netlist,
@@ -88,15 +88,21 @@ Release 1.4 is commit bcd14d5 (tag ``1.4``). Its steps:
   findings C1 to C4 in the design review) was synthesized (run SC1), laid
   out at 2,670 um (runs L1 to L4) and signed off in run CS1: 30 checks
   passed and ``record`` failed for want of its rows, which were then
-  written. 21 of its 22 own checks and bad-input cases passed; the trigger
+  written. 21 of its 22 own checks and bad-input cases passed. The trigger
   latency with SDF failed at the fast corner at one trigger phase of 40,
-  because DAC B's forwarded clock reached its pin 27 ps after DAC A's.
-* Runs L5 to L8 trimmed the forwarded clocks: from commit 8f21f74 the
+  which fell between DAC A's and DAC B's forwarded clock pins, 27 ps apart.
+  The testbench numbered each bus's forwarded clock edges from the trigger
+  and so gave DAC B the next edge, although all three buses changed on one
+  ``clk_sample`` edge. This fault of the testbench was found in the review
+  of release 1.5 (design review, finding F11).
+* Runs L5 to L8 trimmed the forwarded clocks. From commit 8f21f74 the
   repair stage puts a buffer in front of the DAC A and pattern clock pads
   into the routed database. The pins lie 35 ps apart at the slow corner and
   8 ps at the fast (``make forwarded-clocks``). Run CS2 on that layout gave
   ``SIGNOFF PASS`` with ``--record``, and all 22 own checks and bad-input
-  cases passed, the SDF latency check at both corners among them.
+  cases passed, the SDF latency check at both corners among them. The trims
+  stay and narrow the skew between the buses' forwarded clocks at the
+  board. The corrected latency check does not depend on them.
 * CI runs the sign-off's function steps beside the flow steps. From a clean
   checkout of commit 65af91e it gave 27 passed and 0 failed in 21 min 43 s,
   while run CS2 shared the machine, and from one of commit f6f4280, alone
@@ -137,12 +143,11 @@ are unchanged, so ``make`` rebuilds them with the figures of C2 and E1-S.
   worst paths of revision 4 are reported with it and on the sign-off's own
   parasitics (record of runs X1 to X9, record of runs E3 and E3-S).
 
-Release 1.3 is commit 947b04b (tag ``1.3``). Runs E2-S and E3-S, the whole
-sign-offs of revisions 3 and 4 before the release commit, recorded their
-figures in ``runs/signoff.csv``, and E3-S gave ``SIGNOFF PASS
-angelica_seq_eco3``. The following runs were made from one clean checkout
-of the release commit with an empty build folder (sign-off record, section
-"Release 1.3"):
+Release 1.3 is commit 947b04b. Runs E2-S and E3-S, the whole sign-offs of
+revisions 3 and 4 before the release commit, recorded their figures in
+``runs/signoff.csv``, and E3-S gave ``SIGNOFF PASS angelica_seq_eco3``. The
+following runs were made from one clean checkout of the release commit with
+an empty build folder (sign-off record, section "Release 1.3"):
 
 * Run 1.3-M, one uninterrupted ``make -j4 signoff SIGNOFF_ARGS=--release``,
   so that each sign-off in it is a ``signoff run --release``, gave
@@ -164,10 +169,10 @@ The ``tool:`` row of the I/O rails stays open (section 9).
 4. Release 1.2
 ==============
 
-Release 1.2 is commit 92f87e1 (tag ``1.2``). It adds revision 2, made as a
-functional ECO on the routed database of release 1.1, whose RTL, testbench,
-constraints and layout scripts stay as they were, so that ``make`` rebuilds
-revision 1 with the figures of C2.
+Release 1.2 is commit 92f87e1. It adds revision 2, made as a functional ECO
+on the routed database of release 1.1, whose RTL, testbench, constraints and
+layout scripts stay as they were, so that ``make`` rebuilds revision 1 with
+the figures of C2.
 
 * Register 0xF, ``SEQ_PC``, gives the address of the instruction that the
   sequencer executed last, held through a stream reset and cleared at every
@@ -211,9 +216,9 @@ clean checkout of the release commit (sign-off record, section
 5. Release 1.1
 ==============
 
-Release 1.1 is commit 3fbc486 (tag ``1.1``). Two runs were made from a clean
-checkout of that commit with an empty build folder (sign-off record,
-section "Release 1.1"):
+Release 1.1 is commit 3fbc486. Two runs were made from a clean checkout of
+that commit with an empty build folder (sign-off record, section "Release
+1.1"):
 
 * Run 1.1-M, ``make signoff``, gave ``SIGNOFF PASS angelica_seq: 31 passed;
   not applicable: frozen, rebuilt, levels``, record and faults among the
@@ -253,9 +258,9 @@ runs of 1.1 repeated.
 6. Release 1.0
 ==============
 
-Release 1.0 is commit bad895c (tag ``1.0``), the closing state of runs C2
-and R5 with the final DEF's make rule added. Two runs were made from a
-clean checkout of that commit with an empty build folder:
+Release 1.0 is commit bad895c, the closing state of runs C2 and R5 with the
+final DEF's make rule added. Two runs were made from a clean checkout of
+that commit with an empty build folder:
 
 * ``make signoff`` gave ``SIGNOFF OPEN``: 29 checks passed, record among
   them (the figures equal those of C2 in ``runs/signoff.csv``), and the
@@ -412,14 +417,18 @@ and revision 4 by ``mt-sources``, ``mt-compare``, ``mt-layout`` and
 ``mt-gds``, with the layer comparison and its bad-input case. The target
 runs the sign-off on each revision's configuration and the own checks that
 apply to it (scan shift, four-state, trigger latency with and without SDF,
-DC current, signal layers, bus plan, bonding and the hand-off, each with
-its bad-input case), listed in ``reports/own_checks.txt`` of each
-revision's build folder, and ends with one line per revision. Each
-revision's part starts once its layout exists, so ``make -j4 signoff`` runs
-them side by side (in run 1.3-M the four sign-offs at once took up to 41 of
-the machine's 47 GB). The target fails if any revision fails. ``make
-handoff`` writes the views of revisions 1, 2 and 4, each in its own build
-folder, and ``make spares-handoff-views`` those of revision 3.
+DC current, signal layers, bus plan, bonding and the hand-off, each with its
+bad-input case), listed in ``reports/own_checks.txt`` of each revision's
+build folder, and ends with one line per revision. Four sign-offs at once
+took up to 41 of the machine's 47 GB in run 1.3-M, and runs 1.4-M and 1.5-M
+had 16 GB of swap added by hand as a guard. ``make signoff`` therefore runs
+its six sign-offs (the four revisions, the derivative and the speed grade)
+in three slots of two, one after the other in each slot. A slot goes on to
+its second sign-off after a failure of the first. The memory in use is
+logged every 10 s (``scripts/memory_log.sh``, ``build/signoff_memory.tsv``)
+and its peak printed at the end. The target fails if any sign-off fails.
+``make handoff`` writes the views of revisions 1, 2 and 4, each in its own
+build folder, and ``make spares-handoff-views`` those of revision 3.
 
 CI runs revision 1's checks (the function checks, the flow through global
 placement with its checks, the equivalence check of the placed netlist
@@ -443,10 +452,11 @@ of the whole chip.
 stands, a project row under which no check of the sign-off fails:
 
 * The I/O rails, which the sign-off's IR check leaves out (``tool:``). In
-  runs E2-S and E3-S of release 1.3, with version 1.6d of the sign-off, it
-  still noted IOVDD and IOVSS as not analysed. ``make check-dc-current``
-  stands in, with the output pads' current at the sustained workload
-  carried through the pad ring (I/O supply, sections 2 and 3).
+  runs E2-S and E3-S of release 1.3 and in runs CS2 and FS5, with version
+  1.6d of the sign-off, it still noted IOVDD and IOVSS as not analysed.
+  ``make check-dc-current`` stands in, with the output pads' current at the
+  sustained workload carried through the pad ring (I/O supply, sections 2
+  and 3).
 
 The following weaknesses are known and not mended:
 
@@ -523,7 +533,7 @@ The following weaknesses are known and not mended:
 * ``eco_extract`` reads the worst copied path of revision 2 0.14 ns worse
   than the sign-off (record of runs X1 to X9). It was used for reports, not
   for repair, until the speed grade's repair stage took it for its setup
-  repair after routing (runs FL5 and FL6).
+  repair after routing (runs FL5 and FL6) and its hold repair (run FH1).
 * The speed grade reads revision 1's ``ID``, as the derivative does, since
   the locked testbench expects it. Revision 1 fails timing at 110 MHz, and
   only the part marking tells the three parts apart (finding F4).
@@ -533,15 +543,46 @@ The following weaknesses are known and not mended:
   more would take the window's slow-corner hold of +0.362 ns below zero
   (finding F7). The windows hold only within the duty-cycle and edge-rate
   bounds of the interface specification, section 2.5.
-* The speed grade's SDF latency check at the fast corner fails when the
-  forwarded clock pins lie some 30 ps apart and a trigger phase falls
-  between them, as on layout FL1 (34 ps, one phase of 40). FL6 has 15 ps,
-  and nothing in the flow bounds the spread but the clock stage's
-  structure (runs/fast_layout.rst, section 3.4).
-* The speed grade's repair stage keeps the chip's hold margin of 0.15 ns,
-  set for the flow's optimistic extraction, on parasitics extracted as the
-  sign-off extracts them, and added 3,231 hold buffers (utilization 55.02 to
-  55.67 %).
+* Up to release 1.5 the SDF latency testbench numbered each bus's forwarded
+  clock edges from the trigger. A trigger that fell between two buses'
+  forwarded clock pins, a window as wide as their spread, gave one bus a
+  higher edge number for the same ``clk_sample`` edge, although all three
+  buses changed on one sample clock. That is why the check failed at the
+  fast corner on run CS1 (pins 27 ps apart) and on layout FL1 (34 ps), each
+  at one trigger phase of 40. The testbench now labels each forwarded edge
+  by the ``clk_sample`` edge that launched it, its time less that bus's
+  measured clock delay, counted from one reference edge ahead of the
+  trigger. It adds triggers placed inside the pins' spread at both trigger
+  polarities and two cases: ``make latency-sdf-late-bus`` (one bus's data
+  one sample clock late) must fail, and ``make latency-sdf-skewed-clocks``
+  (one bus's forwarded clock and data pins 100 ps later than the others)
+  must pass (design review, finding F11). The corrected check has not run on
+  a release yet. It runs on all six configurations at the slow and the fast
+  corner in the release 1.6 run.
+* The spread of the forwarded clock pins that ``make forwarded-clocks``
+  reports is the skew between the buses' forwarded clocks at the board, a
+  figure for the board designer and not a pass condition of the latency
+  check. It is 22 and 7 ps on the chip (release 1.3), 35 and 8 ps on the
+  derivative (run CS2) and 45 and 15 ps on the speed grade (run FS5), at
+  the slow and the fast corner.
+* The derivative's forwarded clock trims narrow that skew. They were
+  chosen on the sign-off's parasitics of one layout and must be chosen
+  again after any change ahead of the repair stage. No single cell brings
+  the pins together at both corners, since a cell adds about 2.4 times as
+  much delay at the slow corner as at the fast while the leaves differ by
+  about twice as much.
+* On the derivative the mutant check stands exactly at its bar (26 of 30),
+  and the north band west of the spine is mostly empty.
+* The netlist latency check's bad-input case passes on any failure of the
+  simulation, not only on the planted one.
+* In release 1.5 the speed grade's repair stage kept the chip's hold margin
+  of 0.15 ns, set for the flow's optimistic extraction, on parasitics
+  extracted as the sign-off extracts them. It added 3,231 hold buffers on
+  1,448 endpoints (utilization 55.02 to 55.67 %), and the sign-off's worst
+  hold equalled the margin (+0.149 ns, run FS5). The flow now repairs to
+  0.06 ns, derived from the two extractions, and pads only the endpoints
+  under it (implementation specification, section 12.8, and design review,
+  finding F12). The sign-off of that layout, FL7, is run FS6.
 * The speed grade's power run drives ``clk_sample`` at the testbench's
   10 ns, so its power, IR and pad current figures carry the pads and the
   sample domain at 100 MHz. The 110 MHz figure (about 224 mW) is an

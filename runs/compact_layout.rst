@@ -136,9 +136,13 @@ check passes on the placed and the routed design.
 ===========================================
 
 The SDF latency check of run CS1 failed at the fast corner for one trigger
-phase of 40: it counts each forwarded clock's edges from the trigger pin's
-edge, and DAC B's clock reached its pin 27 ps after DAC A's, so that the
-phase fell between the two edges. The flow had set the same delay behind
+phase of 40. The cause was a fault of that release's testbench, which
+counted each forwarded clock's edges from the trigger pin's edge: DAC B's
+clock reached its pin 27 ps after DAC A's, the phase fell between the two
+edges, and DAC B's edge of the same ``clk_sample`` edge got a higher index.
+The testbench of release 1.6 labels each edge by the ``clk_sample`` edge
+that launched it. The trims below stay in the layout and narrow the skew
+between the buses at the board. The flow had set the same delay behind
 each clock's inverter (1.781 ns at the slow corner), but the three inverters
 hang on different leaves of the tree, and on the sign-off's parasitics DAC
 B's leaf came 57 ps (slow) and 32 ps (fast) after DAC A's inverter input and

@@ -62,11 +62,15 @@ of 40:
     CLOCK DAC B forwarded clock pin 3.002 ns after the first clk_sample edge, high for 4.114 ns at least
     SPREAD corner fast: 0.021 ns between the three edges at worst
 
-The three buses change within 21 ps, but DAC B's forwarded clock reaches
-its pin 27 ps after DAC A's, and the check counts forwarded clock edges from
-the trigger pin's edge, so at that phase one DAC B edge falls after the
-trigger that the DAC A edge precedes. With DAC B's clock made 27 ps earlier
-in a copy of the SDF, the fast corner passed. The flow sets the delay behind
+The three buses change within 21 ps, on one sample clock. The miss is a
+fault of the testbench of that release: it counted each bus's forwarded
+clock edges from the trigger pin's edge, and DAC B's forwarded clock reaches
+its pin 27 ps after DAC A's, so at that phase one DAC B edge fell after the
+trigger that the DAC A edge preceded and got a higher index for the same
+``clk_sample`` edge. With DAC B's clock made 27 ps earlier in a copy of the
+SDF, the fast corner passed. The testbench of release 1.6 labels each
+forwarded edge by the ``clk_sample`` edge that launched it, so the verdict
+no longer depends on where the trigger falls within the pins' spread. The flow sets the delay behind
 each clock inverter (1.781 ns on all three at the slow corner), not the
 arrival at the pins; on the chip the three arrivals differ by at most 3 ps.
 The miss stood in ``signoff/pending`` until run CS2, on a layout that

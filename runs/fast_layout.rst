@@ -175,21 +175,26 @@ since the result stays under 56 % and the sign-off's hold is +0.149 ns.
 
 The latency run with SDF at the speed grade's clocks, on FL1's layout and
 FS1's parasitics, failed at the fast corner at one trigger phase of 40
-(8.523 ns): DAC B's first sample was captured one forwarded edge after DAC
-A's and the pattern's, because DAC B's forwarded clock reached its pin
-34 ps after theirs. On FL6, whose data pad cells and side buffers changed
-the placement near the edges, the pins lie 45 ps apart at the slow corner
-and 15 ps at the fast, and the run passed at both corners (6.87 and 6.34
-sample clocks, run record FS5). A sweep of 200 phases in a copy of the
-testbench, not committed, passed on FL6 and failed on FL1 at the same
-phase alone.
+(8.523 ns). DAC B's first sample was counted one forwarded edge after DAC
+A's and the pattern's. DAC B's forwarded clock reached its pin 34 ps after
+theirs, and the trigger fell between the pins. The testbench numbered each
+bus's forwarded edges from the trigger, so DAC B's edge of the same
+``clk_sample`` edge got the next number, although all three buses changed
+on one sample clock. The miss was a fault of the testbench, not of the
+layout (design review, finding F11). On FL6, whose data pad cells and side
+buffers changed the placement near the edges, the pins lie 45 ps apart at
+the slow corner and 15 ps at the fast, and the run passed at both corners
+(6.87 and 6.34 sample clocks, run record FS5). A sweep of 200 phases in a
+copy of the testbench, not committed, passed on FL6 and failed on FL1 at
+the same phase alone.
 
 4. Not done
 ===========
 
 The speed grade has no trim of its forwarded clocks after routing. The
 inverter and delay cells of each forwarded clock and the one delay cell of
-each data pad are placed by the clock stage, so that the alignment holds
-through any change ahead of routing. The pattern window at the fast corner
-(+0.081 ns) is the least margin of the design, and its pads are the six
-behind the scan multiplexers.
+each data pad are placed by the clock stage. The pins' spread (45 and 15 ps
+in run FS5) is the skew between the buses at the board, a figure for the
+board designer, and not a pass condition of the corrected latency check. The
+pattern window at the fast corner (+0.081 ns) is the least margin of the
+design, and its pads are the six behind the scan multiplexers.

@@ -89,8 +89,14 @@ Bonding diagram                          longest wire 4.61 mm, as the chip's
 
 The latency runs were made at 7.7369 and 9.0909 ns with the SDF of FS5's
 parasitics, so the capture edges of the forwarded clocks lie one cycle
-earlier at the fast corner than at the slow, as on the chip. The
-forwarded clock pins stand 45 ps apart at the slow corner with no trim after
-routing, because their delay cells and inverters are placed by the clock
-stage. No timing check fired outside the synchronizers' first stages and
-the reset windows.
+earlier at the fast corner than at the slow, as on the chip. No timing
+check fired outside the synchronizers' first stages and the reset windows.
+
+The forwarded clock pins stand 45 ps apart at the slow corner and 15 ps at
+the fast, with no trim after routing. That spread is the skew between the
+buses' forwarded clocks at the board, a figure for the board designer, and
+not a pass condition of the latency check. The testbench of these runs
+still numbered each bus's forwarded edges from the trigger, which made the
+check fail wrongly on layout FL1 when a trigger fell between the pins
+(design review, finding F11). The corrected testbench runs on this level in
+the release 1.6 run.

@@ -59,6 +59,14 @@ and wires were applied or where a timing check failed outside a
 synchronizer first stage, the chip reset and the first 200 ns after ``run``
 falls.
 
+Counting the forwarded edges from the trigger was later found to be a fault
+of the testbench. A trigger that falls between two buses' forwarded clock
+pins gives one bus a higher count for the same ``clk_sample`` edge, and
+that alone made the check fail on runs CS1 and FL1 (design review, finding
+F11). The testbench now labels each forwarded edge by the ``clk_sample``
+edge that launched it. The figures below come from the testbench as it was
+when this run was made.
+
 2. Latency by phase
 ===================
 

@@ -166,14 +166,14 @@ row.
 Release 1.1
 ===========
 
-Release 1.1 is commit 3fbc486 (tag ``1.1``). It adds the SRAM access rule to
-the implementation specification (section 2.1) with its check in the
-testbench's model of the SRAM macro, a sign-off fault that plants a breach,
-the survivor table of the design review and the timing excerpts compared
-with their record; the RTL, the constraints, the flow and the layout are
-those of release 1.0. Two runs were made from a clean checkout of the
-release commit with an empty build folder, at 4 threads for the flow and 8
-for the sign-off.
+Release 1.1 is commit 3fbc486. It adds the SRAM access rule to the
+implementation specification (section 2.1) with its check in the testbench's
+model of the SRAM macro, a sign-off fault that plants a breach, the survivor
+table of the design review and the timing excerpts compared with their
+record; the RTL, the constraints, the flow and the layout are those of
+release 1.0. Two runs were made from a clean checkout of the release commit
+with an empty build folder, at 4 threads for the flow and 8 for the
+sign-off.
 
 Run 1.1-M, ``make signoff`` (18:29 to 19:05 UTC on 2026-12-23), rebuilt
 every stage from the committed files and ended its sign-off report with
@@ -252,14 +252,14 @@ as the note above shows, so the ``io_supply`` row stands with
 Release 1.2
 ===========
 
-Release 1.2 is commit 92f87e1 (tag ``1.2``). It adds revision 2, a
-functional ECO on the routed database of release 1.1 (runs/eco1.rst), and
-leaves every file that builds revision 1 as it was. The runs below were made
-in one clean checkout of that commit with an empty build folder, at 4
-threads for the flow. To save time, ``make eco-gds`` was started in the same
-checkout while ``make signoff`` was still in the sign-off of revision 1; the
-later steps of ``make signoff`` found the revision 2 layout and GDS up to
-date and used them, as the content stamps allow.
+Release 1.2 is commit 92f87e1. It adds revision 2, a functional ECO on the
+routed database of release 1.1 (runs/eco1.rst), and leaves every file that
+builds revision 1 as it was. The runs below were made in one clean checkout
+of that commit with an empty build folder, at 4 threads for the flow. To
+save time, ``make eco-gds`` was started in the same checkout while ``make
+signoff`` was still in the sign-off of revision 1; the later steps of ``make
+signoff`` found the revision 2 layout and GDS up to date and used them, as
+the content stamps allow.
 
 Run 1.2-M, ``make signoff`` (from 23:48 UTC on 2026-12-23), rebuilt revision
 1 from the committed files and ended its sign-off of revision 1 with these
@@ -305,9 +305,10 @@ stopped because the ECO's folder holds no placed database to move a station
 in (``No rule to make target 'build/angelica_seq_eco1/3_place.odb'``). The
 check itself, ``check-bus-plan``, passed on revision 2. So ``make signoff``
 exited 2 although both sign-off verdicts were ``SIGNOFF PASS``. Commit
-c5325fa, after the tag, gives that bad-input case the ECO's final database;
-run alone in the same checkout it then refused the moved station and the
-lowered bus. The whole ``make signoff`` was not repeated after that commit.
+c5325fa, after the release commit, gives that bad-input case the ECO's final
+database; run alone in the same checkout it then refused the moved station
+and the lowered bus. The whole ``make signoff`` was not repeated after that
+commit.
 
 Run 1.2-R2, ``signoff run signoff/angelica_seq_eco1.toml --release -j 5`` on
 the revision 2 results of 1.2-M (01:18 to 02:13 UTC), ended with these
@@ -362,10 +363,10 @@ folder) gave 21 passed, 0 failed, in about 1,400 s, while runs E2-S and
 E3-S shared the machine.
 
 Run 1.3-M, ``make -j4 signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=5``
-in a clean checkout of the release commit 947b04b (tag ``1.3``) with an
-empty build folder, at 4 threads for the flow (05:54 to 07:32 UTC on
-2026-12-24), rebuilt the four revisions from the committed files and ran
-the four sign-offs side by side, each with the release bars. It ended with
+in a clean checkout of the release commit 947b04b with an empty build
+folder, at 4 threads for the flow (05:54 to 07:32 UTC on 2026-12-24),
+rebuilt the four revisions from the committed files and ran the four
+sign-offs side by side, each with the release bars. It ended with
 these lines:
 
 ::
@@ -419,9 +420,9 @@ synthesized netlists are those of release 1.3. ``make signoff`` now runs
 the derivative's sign-off and own checks beside the four of the chip.
 
 Run 1.4-M, ``make -j5 signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=3
-NUM_THREADS=4`` in a clean checkout of the release commit bcd14d5 (tag
-``1.4``) with an empty build folder and 16 GB of swap space (17:32 to 19:19
-UTC on 2026-12-24), rebuilt the four revisions and the derivative from the
+NUM_THREADS=4`` in a clean checkout of the release commit bcd14d5 with an
+empty build folder and 16 GB of swap space (17:32 to 19:19 UTC on
+2026-12-24), rebuilt the four revisions and the derivative from the
 committed files and ran the five sign-offs side by side, each with the
 release bars. It ended with these lines:
 
@@ -475,13 +476,12 @@ now runs the speed grade's sign-off once revision 1's has ended, so that
 five sign-offs run at once at most.
 
 Run 1.5-M, ``make -j6 signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=3
-NUM_THREADS=4`` in a clean checkout of the release commit 8998903 (tag
-``1.5``) with an empty build folder and 16 GB of swap space (00:14 to 02:57
-UTC on 2026-12-25, 162 min 45 s), rebuilt the four revisions, the
-derivative and the speed grade from the committed files and ran the six
-sign-offs with the release bars. For its first 50 minutes a CI run of
-commit 1ba0f1c shared the machine at low priority. It ended with these
-lines:
+NUM_THREADS=4`` in a clean checkout of the release commit 8998903 with an
+empty build folder and 16 GB of swap space (00:14 to 02:57 UTC on
+2026-12-25, 162 min 45 s), rebuilt the four revisions, the derivative and
+the speed grade from the committed files and ran the six sign-offs with the
+release bars. For its first 50 minutes a CI run of commit 1ba0f1c shared the
+machine at low priority. It ended with these lines:
 
 ::
 
