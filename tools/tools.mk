@@ -198,9 +198,10 @@ xcheck-broken: $(XCHECK_NETLIST) tests/cases/unreset_error.py
 # One corner of the routed netlist with its SDF, for scripts/latency_sdf.mk.
 # Arguments: corner, run name, SDF. A run passes only if nearly every entry
 # of the SDF was applied, no timing check failed outside the synchronizer
-# first stages and the reset windows that the testbench prints (in ps, as
-# the timing check report counts), and the testbench printed its PASS line
-# and nothing that failed.
+# first stages and the windows that the testbench prints (in ps, as the
+# timing check report counts; "only" and a pattern limit a window to the
+# instances that match), and the testbench printed its PASS line and nothing
+# that failed.
 define run_latency
 	@mkdir -p $(SDF_DIR)
 	printf '%s\n' $(SDF_BENCH) $(SDF_NETLIST) $(foreach model,$(SDF_MODELS),-v $(model)) > $(SDF_DIR)/$(2).f
@@ -219,10 +220,11 @@ define run_latency
 	      print "FAIL annotation: fewer than 99% of the entries applied" } \
 	  END { if (!seen) print "FAIL annotation: no SDF summary in the log" }' \
 	  $(SDF_DIR)/$(2).log > $(SDF_DIR)/$(2).found; \
-	awk -F'\t' 'FNR == NR { if ($$1 ~ /^EXEMPT /) { split($$1, w, " "); low[++windows] = w[2]; high[windows] = w[3] } next } \
+	awk -F'\t' 'FNR == NR { if ($$1 ~ /^EXEMPT /) { split($$1, w, " "); low[++windows] = w[2]; high[windows] = w[3]; \
+	    only[windows] = (w[4] == "only") ? w[5] : "" } next } \
 	  FNR == 1 { header = ($$2 == "instance" && $$4 == "check") } \
 	  FNR > 1 { all++; exempt = ($$2 ~ /sync_stage1/); \
-	    for (i = 1; i <= windows; i++) if ($$1 >= low[i] && $$1 <= high[i]) exempt = 1; \
+	    for (i = 1; i <= windows; i++) if ($$1 >= low[i] && $$1 <= high[i] && (only[i] == "" || $$2 ~ only[i])) exempt = 1; \
 	    if (!exempt) { bad++; if (bad <= 5) print "FAIL timing check " $$4 " at " $$2 " at " $$1 " ps" } } \
 	  END { if (!header || windows < 2) print "FAIL no timing check report or reset windows"; \
 	    else print "CHECKS " all + 0 " timing check violations, " bad + 0 " outside synchronizer first stages and reset windows" }' \
