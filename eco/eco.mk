@@ -145,7 +145,7 @@ handoff: eco-handoff-views
 ECO_OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check-top-layer-broken \
                   check-bus-plan check-bus-plan-broken scan-sim scan-sim-broken xcheck xcheck-netlist \
                   xcheck-broken netlist-latency netlist-latency-broken bonding-diagram bonding-diagram-broken \
-                  latency-sdf latency-sdf-broken handoff handoff-broken
+                  latency-sdf latency-sdf-broken latency-sdf-late-bus latency-sdf-skewed-clocks handoff handoff-broken
 
 # One check alone, as eco-check-NAME
 eco-check-%: $(ECO_DIR)/unloaded.txt

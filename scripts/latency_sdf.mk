@@ -47,7 +47,7 @@ SDF_BENCH       := tests/latency_sdf_tb.sv tb/spi_master.sv
 SDF_SAMPLE_NS   ?= 10.0
 SDF_SOURCES      = $(filter-out +%,$(SDF_BENCH))
 
-.PHONY: latency-sdf latency-sdf-broken
+.PHONY: latency-sdf latency-sdf-broken latency-sdf-late-bus latency-sdf-skewed-clocks
 .PRECIOUS: $(SDF_DIR)/%.sdf
 
 # -----------------------------------------------------------------------------
@@ -93,25 +93,29 @@ $(SDF_DIR)/%.passed: $(SDF_DIR)/%.sdf $(SDF_SOURCES) $(SDF_NETLIST)
 latency-sdf: $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(corner).passed)
 	@{ echo "Trigger latency at the pins of $(SDF_NETLIST)"; \
 	   echo "Latency from the trigger pin edge to the first change of every data pin, ns, and the"; \
-	   echo "forwarded clock edge after the trigger that captures the first sample, by the trigger"; \
-	   echo "phase (ns) after the rising edge of clk_sample at the pins and the active trigger edge,"; \
-	   echo "over trig[3:0]"; \
+	   echo "forwarded clock edge that captures the first sample, counted by its launching"; \
+	   echo "clk_sample edge from the one ahead of the trigger, by the trigger phase (ns) after"; \
+	   echo "the rising edge of clk_sample at the pins and the active trigger edge, over trig[3:0]."; \
+	   echo "The window row holds the triggers placed between the forwarded clock pins."; \
 	   echo; \
 	   awk -v corners="$(SDF_CORNERS)" ' \
 	     FNR == 1 { corner = FILENAME; sub(/.*\//, "", corner); sub(/\.log$$/, "", corner) } \
-	     /^TRIGGER/ { bin = int($$5 + 0); k = corner " " $$22 SUBSEP bin; \
+	     /^TRIGGER/ { bin = ($$4 ~ /^w/) ? "window" : int($$5 + 0); k = corner " " $$22 SUBSEP bin; \
 	       if (!(k in lo) || $$8 + 0 < lo[k]) lo[k] = $$8 + 0; \
 	       if (!(k in hi) || $$10 + 0 > hi[k]) hi[k] = $$10 + 0; \
 	       if (!(k in first) || $$17 + 0 < first[k]) first[k] = $$17 + 0; \
 	       if (!(k in last) || $$17 + 0 > last[k]) last[k] = $$17 + 0; \
-	       count[bin]++; if (bin > rows) rows = bin } \
+	       count[bin]++; count[corner, bin]++; if (bin != "window" && bin > rows) rows = bin } \
 	     END { n = split(corners, name, " "); printf "%-8s", "Phase"; \
 	       for (c = 1; c <= n; c++) printf "  %-21s  %-21s", name[c] " rising", name[c] " falling"; print "  triggers"; \
-	       for (i = 0; i <= rows; i++) { printf "%-8s", i " to " i + 1; \
+	       for (i = 0; i <= rows + 1; i++) { row = (i <= rows) ? i : "window"; if (!(row in count)) continue; \
+	         printf "%-8s", (i <= rows) ? i " to " i + 1 : row; \
 	         for (c = 1; c <= n; c++) for (e = 1; e <= 2; e++) { \
-	           k = name[c] " " ((e == 1) ? "rising" : "falling") SUBSEP i; \
+	           k = name[c] " " ((e == 1) ? "rising" : "falling") SUBSEP row; \
 	           printf "  %6.2f to %6.2f %-5s", lo[k], hi[k], (first[k] == last[k]) ? first[k] : first[k] "-" last[k] } \
-	         print "  " count[i] / n } }' \
+	         triggers = count[name[1], row]; \
+	         for (c = 2; c <= n; c++) if (count[name[c], row] != count[name[1], row]) triggers = triggers "/" count[name[c], row]; \
+	         print "  " triggers } }' \
 	     $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(corner).log); \
 	   echo; grep -hE '^(SDF|CHECKS|LATENCY|SPREAD|CAPTURE|WINDOW|CLOCK|RUNTIME)' \
 	     $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(corner).log); \
@@ -143,6 +147,78 @@ latency-sdf-broken: $(SDF_DIR)/broken.sdf $(SDF_SOURCES) $(SDF_NETLIST)
 .PHONY: latency-sdf-run-broken
 latency-sdf-run-broken:
 	$(call run_latency,$(SDF_BROKEN_CORNER),broken,$(SDF_DIR)/broken.sdf)
+
+# -----------------------------------------------------------------------------
+# Late bus
+# -----------------------------------------------------------------------------
+
+# Every pattern data pad, but not the pattern clock pad, is one sample clock
+# slower in a copy of the same corner's SDF. The run must fail on the
+# pattern bus's capture edge, one edge after both DACs', and for no other
+# reason.
+$(SDF_DIR)/late_bus.sdf: $(SDF_DIR)/$(SDF_BROKEN_CORNER).sdf tests/cases/late_bus.py
+	python3 tests/cases/late_bus.py $< $@ pat $(SDF_SAMPLE_NS)
+
+latency-sdf-late-bus: $(SDF_DIR)/late_bus.sdf $(SDF_SOURCES) $(SDF_NETLIST)
+	@if $(MAKE) --no-print-directory latency-sdf-run-late-bus > /dev/null 2>&1; then \
+	  echo "FAIL the latency simulation passed the pattern bus one sample clock late"; exit 1; \
+	else \
+	  grep -m 4 '^FAIL' $(SDF_DIR)/late_bus.log; \
+	  if awk '/^FAIL annotation/ || /^FAIL .* pin [0-9]+ captured at edge/ { other++ } \
+	      /^FAIL .*first sample captured at edges/ { line = $$0; sub(/.*edges A /, "", line); \
+	        split(line, edge, /, B |, pattern /); \
+	        if (edge[1] == edge[2] && edge[3] == edge[1] + 1) late++; else other++ } \
+	      /^FAIL latency_sdf corner .*faults$$/ { finished = 1 } \
+	      END { exit !(late > 0 && finished && !other) }' $(SDF_DIR)/late_bus.log; then \
+	    echo "PASS the latency simulation refused the pattern bus one sample clock late"; \
+	  else echo "FAIL the latency simulation failed, but not on the pattern capture edge alone"; exit 1; fi; \
+	fi
+
+.PHONY: latency-sdf-run-late-bus
+latency-sdf-run-late-bus:
+	$(call run_latency,$(SDF_BROKEN_CORNER),late_bus,$(SDF_DIR)/late_bus.sdf)
+
+# -----------------------------------------------------------------------------
+# Skewed forwarded clocks
+# -----------------------------------------------------------------------------
+
+# DAC A's forwarded clock pad and all its data pads are slower by
+# SDF_SKEW_NS (ns) in a copy of the same corner's SDF. Its data still
+# leaves on the same clk_sample edge as that of the other buses, so the
+# run must pass. The forwarded clock delays are compared with those of the
+# unedited run, so that a skew which did not apply fails.
+SDF_SKEW_NS ?= 0.1
+
+$(SDF_DIR)/skewed_clocks.sdf: $(SDF_DIR)/$(SDF_BROKEN_CORNER).sdf tests/cases/skew_bus.py
+	python3 tests/cases/skew_bus.py $< $@ dac_a $(SDF_SKEW_NS)
+
+latency-sdf-skewed-clocks: $(SDF_DIR)/skewed_clocks.sdf $(SDF_DIR)/$(SDF_BROKEN_CORNER).passed \
+                           $(SDF_SOURCES) $(SDF_NETLIST)
+	@if ! $(MAKE) --no-print-directory latency-sdf-run-skewed-clocks > /dev/null 2>&1; then \
+	  grep -m 4 '^FAIL' $(SDF_DIR)/skewed_clocks.log; \
+	  echo "FAIL the latency simulation refused DAC A's forwarded clock and data $(SDF_SKEW_NS) ns late"; exit 1; \
+	fi
+	@grep -hE '^(CLOCK|CAPTURE)' $(SDF_DIR)/skewed_clocks.log
+	@awk -v skew=$(SDF_SKEW_NS) ' \
+	  /^CLOCK / { bus = ($$2 == "DAC") ? $$3 : $$2; line = $$0; \
+	    if (!sub(/.* rises /, "", line)) { print "FAIL unparsed clock line: " $$0; bad++; next } \
+	    delay[FILENAME == plain, bus] = line + 0; seen[FILENAME == plain]++ } \
+	  FILENAME != plain && /^CAPTURE / { line = $$0; sub(/.* apart, /, "", line); between = line + 0 } \
+	  END { if (seen[0] != 3 || seen[1] != 3) { print "FAIL clock lines missing"; exit 1 } \
+	    split("A B pattern", buses, " "); \
+	    for (i = 1; i <= 3; i++) { b = buses[i]; moved = delay[0, b] - delay[1, b]; \
+	      want = (b == "A") ? skew : 0; \
+	      printf "%s forwarded clock moved %.3f ns, %.3f ns intended\n", (b == "pattern") ? b : "DAC " b, moved, want; \
+	      if (moved - want > 0.002 || want - moved > 0.002) bad++ } \
+	    if (between < 1) { print "FAIL no trigger fell between the forwarded clock pins"; bad++ } \
+	    exit bad > 0 }' plain=$(SDF_DIR)/$(SDF_BROKEN_CORNER).log \
+	  $(SDF_DIR)/$(SDF_BROKEN_CORNER).log $(SDF_DIR)/skewed_clocks.log || \
+	  { echo "FAIL the skew of DAC A's forwarded clock did not apply as intended"; exit 1; }
+	@echo "PASS the latency simulation passed DAC A's forwarded clock and data $(SDF_SKEW_NS) ns late"
+
+.PHONY: latency-sdf-run-skewed-clocks
+latency-sdf-run-skewed-clocks:
+	$(call run_latency,$(SDF_BROKEN_CORNER),skewed_clocks,$(SDF_DIR)/skewed_clocks.sdf)
 
 # -----------------------------------------------------------------------------
 # Forwarded clock pins on the sign-off's parasitics (a report)

@@ -70,6 +70,11 @@ module latency_sdf_tb;
   localparam int  PHASES       = 40;
   localparam int  MAX_EDGES    = 32;
 
+  // Every forwarded edge must lie within this of its launching clk_sample
+  // edge plus the bus's measured delay. The SDF's delays repeat to the
+  // picosecond, so a larger offset means a lost or added edge.
+  localparam longint EDGE_TOLERANCE_PS = 250;
+
   // Valid before and after the forwarded rising edge, DAC A, DAC B, pattern
   localparam longint BEFORE_PS [0:2] = '{4_000, 4_000, 4_500};
   localparam longint AFTER_PS        = 1_000;
@@ -176,15 +181,33 @@ module latency_sdf_tb;
   // ==========================================================================
 
   // Without annotation each forwarded clock follows clk_sample in the same
-  // time step, so a delay under 1 ns means the delays did not apply.
-  longint clock_delay_ps [0:2];
+  // time step, so a delay under 1 ns means the delays did not apply. The
+  // forwarded clock is clk_sample inverted, and its rising edge, which
+  // captures the data, is launched by the falling edge of clk_sample.
+  longint clock_delay_ps   [0:2];
+  longint launch_delay_ps  [0:2];
+  longint sample_high_ps   = -1;
+  longint sample_period_ps = -1;
+
+  initial begin : sample_edges
+    longint first_ps;
+    @(posedge clk_sample);
+    first_ps = now_ps();
+    @(negedge clk_sample);
+    sample_high_ps = now_ps() - first_ps;
+    @(posedge clk_sample);
+    sample_period_ps = now_ps() - first_ps;
+  end
 
   for (genvar s = 0; s < 3; s++) begin : first_edge
     initial begin
-      clock_delay_ps[s] = -1;
+      clock_delay_ps[s]  = -1;
+      launch_delay_ps[s] = -1;
       #(real'(SAMPLE_START_PS - 1_000) / 1000.0 * 1ns);
       @(negedge forwarded[s]);
       clock_delay_ps[s] = now_ps() - SAMPLE_START_PS;
+      @(posedge forwarded[s]);
+      launch_delay_ps[s] = now_ps() - SAMPLE_START_PS - sample_high_ps;
     end
   end
 
@@ -242,7 +265,11 @@ module latency_sdf_tb;
   // Edges after a trigger
   // ==========================================================================
 
-  bit          tracking = 1'b0;
+  // Forwarded edges are recorded from the reference clk_sample edge ahead
+  // of the trigger, data changes from the trigger.
+  bit          recording = 1'b0;
+  bit          tracking  = 1'b0;
+  longint      reference_ps;
   longint      trigger_ps;
   longint      change_ps  [0:2][0:15];
   logic [15:0] prior      [0:2];
@@ -264,7 +291,7 @@ module latency_sdf_tb;
 
   function automatic void clock_rise(int s);
     window_rise(s);
-    if (tracking && rises[s] < MAX_EDGES) begin
+    if (recording && rises[s] < MAX_EDGES) begin
       rise_ps[s][rises[s]]    = now_ps();
       rise_value[s][rises[s]] = bus_value[s];
       rises[s] = rises[s] + 1;
@@ -292,32 +319,88 @@ module latency_sdf_tb;
   // Figures
   // ==========================================================================
 
-  longint worst_ps      = -1;
-  longint best_ps       = 1_000_000;
-  longint worst_spread  = 0;
-  int     capture_low   = MAX_EDGES;
-  int     capture_high  = 0;
-  int     triggers_done = 0;
+  longint worst_ps         = -1;
+  longint best_ps          = 1_000_000;
+  longint worst_spread     = 0;
+  int     capture_low      = MAX_EDGES;
+  int     capture_high     = -MAX_EDGES;
+  int     triggers_done    = 0;
+  int     triggers_between = 0;
+
+  // Each forwarded edge is labelled by the clk_sample falling edge that
+  // launched it, its time less the bus's launch delay, counted from the
+  // reference edge. Edge 1 is launched by the first falling edge after the
+  // reference, so the label does not depend on where the trigger falls
+  // between the forwarded clock pins.
+  int rise_label [0:2][0:MAX_EDGES-1];
+
+  function automatic bit label_edges(int pin, real phase_ns);
+    longint offset_ps;
+    longint whole;
+    longint off_ps;
+    bit     labelled;
+    labelled = 1'b1;
+    for (int s = 0; s < 3; s++)
+      for (int k = 0; k < rises[s]; k++) begin
+        offset_ps = rise_ps[s][k] - launch_delay_ps[s] - reference_ps - sample_high_ps;
+        whole     = longint'($floor(real'(offset_ps) / real'(sample_period_ps) + 0.5));
+        off_ps    = offset_ps - whole * sample_period_ps;
+        rise_label[s][k] = int'(whole) + 1;
+        if (off_ps > EDGE_TOLERANCE_PS || off_ps < -EDGE_TOLERANCE_PS) begin
+          fail($sformatf("trig[%0d] phase %0.3f ns: %s forwarded edge %s ns off its clk_sample edge",
+                         pin, phase_ns, bus_name(s), ns_text(off_ps)));
+          labelled = 1'b0;
+        end
+        else if (k > 0 && rise_label[s][k] != rise_label[s][k - 1] + 1) begin
+          fail($sformatf("trig[%0d] phase %0.3f ns: %s forwarded edges labelled %0d and then %0d",
+                         pin, phase_ns, bus_name(s), rise_label[s][k - 1], rise_label[s][k]));
+          labelled = 1'b0;
+        end
+      end
+    return labelled;
+  endfunction
 
   // Latency, capture edge and value of every data pin after one trigger
-  function automatic void judge(int pin, int phase_index, real phase_ns);
+  function automatic void judge(int pin, string phase_name, real phase_ns, bit in_window);
     longint first_ps;
     longint last_ps;
     longint bus_done [0:2];
     int     capture  [0:2];
+    int     captured [0:2];
+    int     next     [0:2];
     longint latency;
     longint spread;
     longint done_first;
     longint done_last;
     int     edge_index;
     bit     complete;
+    bit     between;
+
+    complete = label_edges(pin, phase_ns);
+
+    // A trigger between the forwarded clock pins has a different first
+    // forwarded edge on each side of it.
+    for (int s = 0; s < 3; s++) begin
+      next[s] = -MAX_EDGES;
+      for (int k = 0; k < rises[s]; k++)
+        if (rise_ps[s][k] >= trigger_ps) begin
+          next[s] = rise_label[s][k];
+          break;
+        end
+    end
+    between = (next[0] != next[1] || next[0] != next[2]);
+    if (between)
+      triggers_between = triggers_between + 1;
+    else if (in_window)
+      fail($sformatf("trig[%0d] phase %0.3f ns: trigger not between the forwarded clock pins",
+                     pin, phase_ns));
 
     first_ps = 1_000_000_000;
     last_ps  = -1;
-    complete = 1'b1;
     for (int s = 0; s < 3; s++) begin
       bus_done[s] = -1;
-      capture[s]  = -1;
+      capture[s]  = -MAX_EDGES;
+      captured[s] = -1;
       for (int b = 0; b < PIN_COUNT[s]; b++) begin
         if (change_ps[s][b] < 0) begin
           fail($sformatf("trig[%0d] phase %0.3f ns: %s pin %0d never left its idle value",
@@ -337,7 +420,7 @@ module latency_sdf_tb;
         edge_index = -1;
         for (int k = 0; k < rises[s]; k++)
           if (rise_ps[s][k] > change_ps[s][b]) begin
-            edge_index = k + 1;
+            edge_index = k;
             break;
           end
         if (edge_index < 0) begin
@@ -345,15 +428,17 @@ module latency_sdf_tb;
                          pin, phase_ns, bus_name(s), b));
           complete = 1'b0;
         end
-        else if (capture[s] < 0)
-          capture[s] = edge_index;
-        else if (capture[s] != edge_index)
+        else if (captured[s] < 0) begin
+          captured[s] = edge_index;
+          capture[s]  = rise_label[s][edge_index];
+        end
+        else if (capture[s] != rise_label[s][edge_index])
           fail($sformatf("trig[%0d] phase %0.3f ns: %s pin %0d captured at edge %0d, pin 0 at %0d",
-                         pin, phase_ns, bus_name(s), b, edge_index, capture[s]));
+                         pin, phase_ns, bus_name(s), b, rise_label[s][edge_index], capture[s]));
       end
-      if (capture[s] > 0 && rise_value[s][capture[s] - 1] !== (falling ? 16'h0 : ALL_SET[s]))
+      if (captured[s] >= 0 && rise_value[s][captured[s]] !== (falling ? 16'h0 : ALL_SET[s]))
         fail($sformatf("trig[%0d] phase %0.3f ns: %s captured 0x%04x, first sample 0x%04x",
-                       pin, phase_ns, bus_name(s), rise_value[s][capture[s] - 1],
+                       pin, phase_ns, bus_name(s), rise_value[s][captured[s]],
                        falling ? 16'h0 : ALL_SET[s]));
     end
     if (!complete)
@@ -386,8 +471,8 @@ module latency_sdf_tb;
     end
     triggers_done = triggers_done + 1;
 
-    $display("TRIGGER trig[%0d] phase %2d %6.3f ns  latency %s to %s ns  spread %s ns  edge A %0d B %0d P %0d  %s",
-             pin, phase_index, phase_ns, ns_text(first_ps), ns_text(last_ps), ns_text(spread),
+    $display("TRIGGER trig[%0d] phase %2s %6.3f ns  latency %s to %s ns  spread %s ns  edge A %0d B %0d P %0d  %s",
+             pin, phase_name, phase_ns, ns_text(first_ps), ns_text(last_ps), ns_text(spread),
              capture[0], capture[1], capture[2], falling ? "falling" : "rising");
   endfunction
 
@@ -442,32 +527,74 @@ module latency_sdf_tb;
   // Run
   // ==========================================================================
 
-  // Every pin at every phase, asynchronous to clk_sample
+  task automatic trigger_once(int pin, string phase_name, real phase_ns, bit in_window);
+    for (int s = 0; s < 3; s++) begin
+      rises[s] = 0;
+      for (int b = 0; b < 16; b++)
+        change_ps[s][b] = -1;
+    end
+
+    @(posedge clk_sample);
+    reference_ps = now_ps();
+    recording    = 1'b1;
+    #(phase_ns * 1ns);
+    trigger_ps = now_ps();
+    tracking   = 1'b1;
+    trig[pin]  = !falling;
+    #40ns;
+    trig[pin]  = falling;
+    #((LIMIT_CLOCKS + 8.0) * sample_ns * 1ns - 40ns);
+    tracking  = 1'b0;
+    recording = 1'b0;
+    judge(pin, phase_name, phase_ns, in_window);
+    repeat (gap_clocks) @(posedge clk_sample);
+  endtask
+
+  // Phases between the rising edges of the forwarded clock pins, one in
+  // each gap of 2 ps or more between neighbouring pins
+  longint window_ps [0:1];
+  int     windows       = 0;
+  longint pin_spread_ps = -1;
+
+  function automatic void place_windows();
+    longint pin_ps [0:2];
+    longint held;
+    for (int s = 0; s < 3; s++)
+      pin_ps[s] = sample_high_ps + launch_delay_ps[s];
+    for (int i = 0; i < 2; i++)
+      for (int j = 0; j < 2 - i; j++)
+        if (pin_ps[j] > pin_ps[j + 1]) begin
+          held          = pin_ps[j];
+          pin_ps[j]     = pin_ps[j + 1];
+          pin_ps[j + 1] = held;
+        end
+    pin_spread_ps = pin_ps[2] - pin_ps[0];
+    windows = 0;
+    if (sample_period_ps <= 0 || pin_ps[0] < sample_high_ps) begin
+      fail("forwarded clock edges not measured, so no trigger is placed between them");
+      return;
+    end
+    for (int g = 0; g < 2; g++)
+      if (pin_ps[g + 1] - pin_ps[g] >= 2) begin
+        window_ps[windows] = ((pin_ps[g] + pin_ps[g + 1]) / 2) % sample_period_ps;
+        windows = windows + 1;
+      end
+  endfunction
+
+  // Every pin at every phase, asynchronous to clk_sample, then at the
+  // phases between the forwarded clock pins
   task automatic sweep();
-    real phase_ns;
-    int  phase_index;
+    int phase_index;
     for (int round = 0; round < PHASES; round++)
       for (int pin = 0; pin < 4; pin++) begin
         phase_index = (round + 3 * pin) % PHASES;
-        phase_ns    = (real'(phase_index) + 0.5) * sample_ns / real'(PHASES);
-        for (int s = 0; s < 3; s++) begin
-          rises[s] = 0;
-          for (int b = 0; b < 16; b++)
-            change_ps[s][b] = -1;
-        end
-
-        @(posedge clk_sample);
-        #(phase_ns * 1ns);
-        trigger_ps = now_ps();
-        tracking   = 1'b1;
-        trig[pin]  = !falling;
-        #40ns;
-        trig[pin]  = falling;
-        #((LIMIT_CLOCKS + 8.0) * sample_ns * 1ns - 40ns);
-        tracking = 1'b0;
-        judge(pin, phase_index, phase_ns);
-        repeat (gap_clocks) @(posedge clk_sample);
+        trigger_once(pin, $sformatf("%0d", phase_index),
+                     (real'(phase_index) + 0.5) * sample_ns / real'(PHASES), 1'b0);
       end
+
+    for (int w = 0; w < windows; w++)
+      for (int pin = 0; pin < 4; pin++)
+        trigger_once(pin, $sformatf("w%0d", w + 1), real'(window_ps[w]) / 1000.0, 1'b1);
   endtask
 
   initial begin : time_limit
@@ -496,13 +623,20 @@ module latency_sdf_tb;
       spi_write(16'(n), play_word(n));
     spi_write(16'h0004, {4'h4, 60'h0});
 
+    // While a stream is not armed, its realignment head loads the FIFO's
+    // read entry on every clk_sample edge, and after run rises the first
+    // entry is written from clk_core at any phase. The edge that arms the
+    // stream loads that entry again, so timing check faults at the heads'
+    // registers in the first 400 ns after run rises are left aside.
     @(negedge clk_sample);
+    $display("EXEMPT %0d %0d only u_realign_.*head_ stream start after run rises", now_ps(), now_ps() + 400_000);
     run = 1'b1;
     for (int s = 0; s < 3; s++)
       prior[s] = bus_value[s];
     watching = 1'b1;
     repeat (gap_clocks) @(posedge clk_sample);
 
+    place_windows();
     sweep();
 
     // Second pass, inverted, from a new start
@@ -520,6 +654,7 @@ module latency_sdf_tb;
     spi_write(16'h2000, DAC_WORD << 16);
     spi_write(16'h3000, PATTERN_WORD << 16);
     @(negedge clk_sample);
+    $display("EXEMPT %0d %0d only u_realign_.*head_ stream start after run rises", now_ps(), now_ps() + 400_000);
     run      = 1'b1;
     watching = 1'b1;
     repeat (gap_clocks) @(posedge clk_sample);
@@ -531,24 +666,24 @@ module latency_sdf_tb;
 
     // Figures of the corner
     for (int s = 0; s < 3; s++) begin
-      $display("CLOCK %s forwarded clock pin %s ns after the first clk_sample edge, high for %s ns at least",
-               bus_name(s), ns_text(clock_delay_ps[s]), ns_text(high_ps[s]));
-      if (clock_delay_ps[s] < 1_000)
-        fail($sformatf("%s forwarded clock follows clk_sample by %s ns, so the delays did not apply",
-                       bus_name(s), ns_text(clock_delay_ps[s])));
+      $display("CLOCK %s forwarded clock pin %s ns after the first clk_sample edge, rises %s ns after clk_sample falls, high for %s ns at least",
+               bus_name(s), ns_text(clock_delay_ps[s]), ns_text(launch_delay_ps[s]), ns_text(high_ps[s]));
+      if (clock_delay_ps[s] < 1_000 || launch_delay_ps[s] < 1_000)
+        fail($sformatf("%s forwarded clock follows clk_sample by %s ns and %s ns, so the delays did not apply",
+                       bus_name(s), ns_text(clock_delay_ps[s]), ns_text(launch_delay_ps[s])));
       $display("WINDOW %s setup margin %s ns, hold margin %s ns, %0d faults", bus_name(s),
                ns_text(setup_margin[s]), ns_text(hold_margin[s]), window_faults[s]);
     end
-    if (triggers_done != 8 * PHASES)
-      fail($sformatf("%0d of %0d triggers measured", triggers_done, 8 * PHASES));
+    if (triggers_done != 8 * (PHASES + windows))
+      fail($sformatf("%0d of %0d triggers measured", triggers_done, 8 * (PHASES + windows)));
     else begin
       $display("LATENCY corner %s: worst %0.2f clocks (%s ns), best %0.2f clocks (%s ns)", corner,
                real'(worst_ps) / (sample_ns * 1000.0), ns_text(worst_ps),
                real'(best_ps) / (sample_ns * 1000.0), ns_text(best_ps));
       $display("SPREAD corner %s: %s ns between the three edges at worst", corner,
                ns_text(worst_spread));
-      $display("CAPTURE corner %s: forwarded clock edge %0d to %0d after the trigger", corner,
-               capture_low, capture_high);
+      $display("CAPTURE corner %s: forwarded clock edge %0d to %0d after the clk_sample edge ahead of the trigger, forwarded clock pins %s ns apart, %0d of %0d triggers between them",
+               corner, capture_low, capture_high, ns_text(pin_spread_ps), triggers_between, triggers_done);
       if (real'(worst_ps) > LIMIT_CLOCKS * sample_ns * 1000.0)
         fail($sformatf("worst latency %s ns exceeds %0.0f sample clocks", ns_text(worst_ps),
                        LIMIT_CLOCKS));
