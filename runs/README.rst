@@ -124,6 +124,26 @@ FS5    66c01b8      sign-off,    +0.239 ns    +0.081 ns     0.00 ns   +0.149 ns 
                     speed        +0.492 /                             +0.149 ns
                     grade,       +0.239 ns                            (sp.)
                     release
+FH1    cce510c      hold slack   --           --            --        +0.160 ns    --          --     55.67 %
+                    of FL6, by                                        (stage),
+                    endpoint                                          +0.149 ns
+                                                                      (sign-off)
+FH2    before       repair at    +0.582 ns    +1.032 ns     --        +0.109 ns    --          --     55.07 %
+       cce510c      0.06 ns                                           (stage)
+FH3    before       FH2 with     +0.582 ns    +1.032 ns     --        +0.109 ns    --          --     55.07 %
+       cce510c      power                                             (stage)
+                    recovery
+FH4    before       repair of    +0.582 ns    +1.032 ns     --        +0.065 ns    --          --     55.03 %
+       cce510c      missed ends                                       (stage)
+FL7    cce510c      final, sp.   +0.582 ns    +1.032 ns     0.00 ns   +0.089 ns    0           0      55.03 %
+FS6    cce510c      sign-off,    +0.238 ns    +0.081 ns     0.00 ns   +0.059 ns    0           0      55.03 %
+                    speed        (core)       (pattern)
+                    grade,
+                    record
+FH5    cce510c      hold slack   --           --            --        +0.065 ns    --          --     55.03 %
+                    of FL7, by                                        (stage),
+                    endpoint                                          +0.059 ns
+                                                                      (sign-off)
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -160,3 +180,6 @@ Records:
 * ``fast_signoff.rst`` with ``timing_paths_fast.rst``: runs FS4 and FS5,
   the speed grade's whole sign-offs (FS5 ``SIGNOFF PASS``), and its own
   checks.
+* ``fast_recovery.rst`` with ``timing_paths_fast.rst``: runs FH1 to FH5,
+  FL7 and FS6, the speed grade's hold repair margin set from its own
+  parasitics and its sign-off (FS6 ``SIGNOFF PASS``).

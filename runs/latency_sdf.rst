@@ -195,3 +195,73 @@ lines of that run follow.
 
 Every trigger's three edges were captured on one forwarded clock edge; the
 range of edge counts is over the trigger phases.
+
+Release 1.6 testbench (run LS1)
+===============================
+
+The testbench of release 1.6 measures, ahead of the first trigger, the
+``clk_sample`` period and high time and the delay from each falling edge of
+``clk_sample`` to the rising edge of each forwarded clock at its pin. Each
+forwarded rising edge after a trigger is labelled by the falling
+``clk_sample`` edge that launched it, its time less that bus's delay,
+counted from the ``clk_sample`` edge ahead of the trigger. An edge more
+than 0.25 ns from its expected time, or labels that do not follow one
+another, fail the run. After the grid of 40 phases, each pass adds one
+trigger in each gap of 2 ps or more between the three forwarded pins'
+rising edges, on every trigger pin, so that each corner takes 328 or 336
+triggers. Timing check faults at the realignment heads' registers
+(``u_realign_*`` ``head_*``) in the 400 ns after ``run`` rises are left
+aside: an unarmed head loads the FIFO's read entry on every ``clk_sample``
+edge while the first entry is written from ``clk_core``, and the edge that
+arms the stream loads it again. The derivative's slow corner showed 14 such
+faults once the added triggers moved the second start.
+
+Run LS1 ran the testbench on the final netlists of release 1.5 (run 1.5-M)
+with the SPEF of that release's sign-offs, with ``make latency-sdf`` and its
+three cases. The following table gives its summary lines.
+
+===================  ============================  ======  =======  ===========  =================
+Level, corner        Worst / best latency          Spread  Capture  Pins apart   Between / triggers
+===================  ============================  ======  =======  ===========  =================
+Chip, slow           6.81 (68.128 ns) / 5.67       0.154   6 to 8   20 ps        16 / 336
+Chip, fast           6.32 (63.155 ns) / 5.28       0.080   6 to 8   6 ps         16 / 336
+Derivative, slow     6.81 (68.083 ns) / 5.61       0.063   6 to 8   29 ps        8 / 328
+Derivative, fast     6.29 (62.868 ns) / 5.26       0.028   6 to 8   6 ps         16 / 336
+Speed grade, slow    6.87 (62.483 ns) / 5.77       0.162   6 to 8   41 ps        16 / 336
+Speed grade, fast    6.34 (57.667 ns) / 5.32       0.019   6 to 8   10 ps        8 / 328
+===================  ============================  ======  =======  ===========  =================
+
+Latency is in sample clocks, spread in ns. The capture edges now count from
+the ``clk_sample`` edge ahead of the trigger and cannot be compared with
+the earlier records. Every cell, path and wire entry of the SDF applied,
+and no timing check failed outside the windows. The chip's latencies equal
+those of closing run C2.
+
+The three cases behaved as required on all three levels:
+
+==============================  ========  ==========================================================
+Case                            Required  Result
+==============================  ========  ==========================================================
+``latency-sdf-broken``          refused   refused on the DAC B capture edge
+``latency-sdf-late-bus``        refused   refused with "A 7, B 7, pattern 8" (pattern data one
+                                          sample clock late), worst 7.29 to 7.34 clocks
+``latency-sdf-skewed-clocks``   passed    passed with DAC A's clock and data 0.100 ns late, pins
+                                          0.101 to 0.102 ns apart, 16 to 24 triggers between them
+==============================  ========  ==========================================================
+
+The count of the earlier testbench was also put back for a trial, in a
+scratch copy. On the speed grade's skewed SDF the earlier testbench failed
+8 triggers at grid phase 8.523 ns ("A 7, B 6, pattern 6"), the phase of the
+FL1 miss, and the new testbench with the old count failed every trigger
+placed between the pins on the chip and the speed grade. The earlier
+testbench passed the chip's skewed SDF, because no grid phase fell between
+its pins.
+
+The following were not covered:
+
+* The SDF check counts only fully unannotated drivers, so a SPEF of another
+  layout with the right net names would pass it.
+* Each case edits one bus at the fast corner (the pattern bus for the late
+  case, DAC A for the skew).
+* Where two forwarded pins lie under 2 ps apart, that gap gets no trigger.
+* The three ECO revisions were not run in LS1. The release run runs them.

@@ -88,16 +88,16 @@ angelica_seq_fast,bench_stream_rate_pct,100
 angelica_seq_fast,bench_trigger_latency_cycles,5.97
 angelica_seq_fast,bench_workload_end_ns,281136
 angelica_seq_fast,bench_workload_start_ns,248746
-angelica_seq_fast,cell_area_um2,706738
+angelica_seq_fast,cell_area_um2,679426
 angelica_seq_fast,core_area_um2,4.23536e+06
 angelica_seq_fast,die_area_um2,7.7284e+06
 angelica_seq_fast,excepted_endpoints,17118
 angelica_seq_fast,exceptions,26
-angelica_seq_fast,hold_slack_ns,0.148604
+angelica_seq_fast,hold_slack_ns,0.059093
 angelica_seq_fast,max_delays_ns,47.7369
 angelica_seq_fast,period_ns,7.7369
-angelica_seq_fast,power_mw,204.716
-angelica_seq_fast,setup_slack_ns,0.081206
+angelica_seq_fast,power_mw,204.665
+angelica_seq_fast,setup_slack_ns,0.081211
 angelica_seq_fast,synth_cells,23882
 angelica_seq_fast,timed_endpoints,41153
-angelica_seq_fast,wire_length_um,3.38583e+06
+angelica_seq_fast,wire_length_um,3.36324e+06
