@@ -1367,5 +1367,7 @@ view, less the largest difference of 0.044 ns, leaves at least about
 Layout FL7 is FH4 built through make at 8 threads, with the same DEF. Up
 to routing it is FS5's layout byte for byte (``5_route.def`` identical),
 and the setup slacks at the repair stage equal FS5's (0.114 ns on the
-pattern clock, 0.582 ns on ``clk_core``). The sign-off of FL7 is run FS6,
-whose figures stand in the run record of the speed grade's sign-off.
+pattern clock, 0.582 ns on ``clk_core``). The sign-off of FL7, run FS6,
+passed with a worst hold slack of +0.059 ns at the fast corner, where the
+repair's view read +0.065 ns, and every group's least setup margin within
+1 ps of FS5's (record of runs FH1 to FH5, FL7 and FS6).
