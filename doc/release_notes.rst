@@ -17,7 +17,7 @@ Revision 3 adds 76 groups of spare cells to revision 2 without moving a
 cell. Its function is revision 2's, and it reads the same ``ID``,
 0x41535132. Revision 4 adds the error bit ``ERRORS.MISSED_TRIGGER`` and
 reads ``ID`` 0x41535134. It is made on the spares of revision 3 in metal
-and vias alone (section 3).
+and vias alone (section 4).
 
 The compact derivative (release 1.4) and the speed grade (release 1.5)
 are levels of their own beside the four revisions, each with its own
@@ -27,7 +27,54 @@ Every run named here is listed in the run table, whose records give its
 cause, fix and figures. The release runs are recorded in the sign-off
 record ("Sign-off of the final layout"), in the section of each release.
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 recovers the speed grade's area and mends what the review of
+release 1.5 found (design review, section 7.2, findings F11 to F15). The
+files, synthesized netlists and final layouts of revisions 1 to 4 and of
+the derivative are unchanged.
+
+Release 1.6 is commit 15b1e93. Its steps:
+
+* Run FH1 compared each endpoint's hold slack at the fast corner on the
+  speed grade's final layout of run FS5, as its repair stage extracts it
+  and as the sign-off does. The stage read -0.038 to +0.044 ns against the
+  sign-off, so its hold repair margin is 0.06 ns in place of the chip's
+  0.15 ns (implementation specification, section 12.8), and the repair
+  pads only the endpoints under it. Layout FL7 has 2 hold buffers from the
+  repair stage in place of 3,231, 33,874 cells in place of 37,103 and
+  55.03 % utilization in place of 55.67 % (runs/fast_recovery.rst). The
+  router's power recovery changed no cell on the routed database (run
+  FH3).
+* Run FS6, the speed grade's whole sign-off with ``--record``, gave
+  ``SIGNOFF PASS`` (30 checks). Its worst hold is +0.059 ns, and every
+  group's least setup margin is within 1 ps of FS5's (read-back station
+  +0.238 ns, pattern window +0.081 ns at the fast corner). Power moved from
+  204.72 to 204.66 mW.
+* The SDF latency testbench labels each forwarded clock edge by the
+  ``clk_sample`` edge that launched it and places triggers inside the
+  forwarded pins' spread on purpose. Its earlier count from the trigger
+  caused the misses of runs CS1 and FL1. Two cases join every level's own
+  checks: ``latency-sdf-late-bus`` must fail and
+  ``latency-sdf-skewed-clocks`` must pass (run LS1).
+* ``make signoff`` runs its six sign-offs in three slots of two and logs
+  the memory in use (section 9).
+* Releases are named by commit, since the repository carries no tags.
+* Run 1.6-M, one ``make -j6 signoff SIGNOFF_ARGS=--release
+  SIGNOFF_THREADS=4 NUM_THREADS=4`` from a clean checkout of 15b1e93 with
+  an empty build folder and no swap space, gave ``SIGNOFF PASS`` on all six
+  configurations, record passing on each, and every own check passed (24,
+  21, 21, 21, 24 and 25), in 140 min 46 s. Memory in use peaked at 33.2 of
+  the machine's 47.2 GB. The final DEFs of revisions 1 to 4 and of the
+  derivative equal release 1.5's byte for byte, and the speed grade's equals
+  layout FL7's. The corrected latency check passed on all six at both
+  corners (sign-off record, release 1.6).
+* CI, with its steps unchanged, gave 30 passed and 0 failed in 17 min 40 s
+  from a clean checkout of 38e8f4c. The two new latency cases need a
+  routed layout and its sign-off parasitics, so ``make signoff`` runs them.
+
+2. Release 1.5
 ==============
 
 Release 1.5 adds the speed grade ``angelica_seq_fast`` beside the four
@@ -66,7 +113,7 @@ Release 1.5 is commit 8998903. Its steps:
   grade's equals run FS5's (sign-off record, release 1.5). CI on commit
   1ba0f1c gave 30 passed, 0 failed.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 adds the compact derivative ``angelica_seq_compact`` beside the
@@ -114,7 +161,7 @@ Release 1.4 is commit bcd14d5. Its steps:
   release 1.3's byte for byte, and the derivative's equals run CS2's (sign-off
   record, release 1.4).
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 adds revisions 3 and 4. The files that build revisions 1 and 2
@@ -164,9 +211,9 @@ an empty build folder (sign-off record, section "Release 1.3"):
   5c42009, the release commit with its records, gave 21 passed, 0 failed,
   in 1,051 s.
 
-The ``tool:`` row of the I/O rails stays open (section 9).
+The ``tool:`` row of the I/O rails stays open (section 10).
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is commit 92f87e1. It adds revision 2, made as a functional ECO
@@ -213,7 +260,7 @@ clean checkout of the release commit (sign-off record, section
   gave ``SIGNOFF PASS`` (31 and 32 passed).
 * CI on the release commit gave 19 passed, 0 failed, in 1,221 s.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is commit 3fbc486. Two runs were made from a clean checkout of
@@ -252,10 +299,10 @@ constraints, the flow or the layout:
   them with ``runs/timing_paths.rst``. Only ``make timing-excerpts-record
   RUN=NAME`` rewrites the record.
 
-The figures of revision 1 (section 7.1) are those of run C2, which both
+The figures of revision 1 (section 8.1) are those of run C2, which both
 runs of 1.1 repeated.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit bad895c, the closing state of runs C2 and R5 with the
@@ -278,7 +325,7 @@ latency with delays, the bonding diagram and the hand-off views and
 reports. The mutant bar stayed open, 25 of 30 caught against 26, and
 release 1.1 closed it.
 
-7. Revisions
+8. Revisions
 ============
 
 The RTL is frozen at commit 30a134e, on the outline of 2,780 um (core
@@ -301,7 +348,7 @@ Every revision is held to the same targets under the same locked limits.
 Each is built in the folder of ``build/`` that bears its configuration's
 name, for example ``build/angelica_seq_eco3`` for revision 4.
 
-7.1 Revision 1
+8.1 Revision 1
 --------------
 
 The table of targets in the README, section 1, gives revision 4's figures
@@ -342,7 +389,7 @@ The SRAM's timing views are the kit's, at the slow, typical and fast
 corners. The fast corner uses the SRAM's -55 C view, since the kit has no
 -40 C one.
 
-7.2 Revision 2
+8.2 Revision 2
 --------------
 
 Revision 2 has the same targets under the same locked limits. The following
@@ -364,7 +411,7 @@ Cells added by the ECO                synthesis of the        213 (208 from synt
                                       buffers, <= 223         resized or removed
 ====================================  ======================  ==========================  ================
 
-7.3 Revisions 3 and 4
+8.3 Revisions 3 and 4
 ---------------------
 
 Revisions 3 and 4 have the same targets under the same locked limits. The
@@ -392,11 +439,11 @@ Layers changed by revision 4          metal and vias only     Metal1 to TopMetal
                                                               layers and TopMetal2 kept
 ====================================  ======================  ==========================  ================
 
-8. Build and sign-off of the revisions
+9. Build and sign-off of the revisions
 ======================================
 
 ``make`` rebuilds all four revisions from the committed files, and ``make
-signoff`` signs off all four, each with its own configuration (section 7)
+signoff`` signs off all four, each with its own configuration (section 8)
 and the same locked limits. For revision 1 it rebuilds every stage and runs
 the sign-off command and the project's own checks: DC current and IR drop
 of all four rails, signal layers, the bus plan placed and routed, scan
@@ -426,7 +473,8 @@ its six sign-offs (the four revisions, the derivative and the speed grade)
 in three slots of two, one after the other in each slot. A slot goes on to
 its second sign-off after a failure of the first. The memory in use is
 logged every 10 s (``scripts/memory_log.sh``, ``build/signoff_memory.tsv``)
-and its peak printed at the end. The target fails if any sign-off fails.
+and its peak printed at the end. Run 1.6-M, without swap, peaked at 33.2
+of 47.2 GB. The target fails if any sign-off fails.
 ``make handoff`` writes the views of revisions 1, 2 and 4, each in its own
 build folder, and ``make spares-handoff-views`` those of revision 3.
 
@@ -445,15 +493,16 @@ signoff`` only.
 The chip is one flat level, so the sign-off's own timing is the flat timing
 of the whole chip.
 
-9. Open items and known weaknesses
-==================================
+10. Open items and known weaknesses
+===================================
 
 ``signoff/pending`` lists every miss with its figure and cause. One row
 stands, a project row under which no check of the sign-off fails:
 
 * The I/O rails, which the sign-off's IR check leaves out (``tool:``). In
-  runs E2-S and E3-S of release 1.3 and in runs CS2 and FS5, with version
-  1.6d of the sign-off, it still noted IOVDD and IOVSS as not analysed.
+  runs E2-S and E3-S of release 1.3 and in runs CS2, FS5 and FS6, with
+  version 1.6d of the sign-off, it still noted IOVDD and IOVSS as not
+  analysed.
   ``make check-dc-current`` stands in, with the output pads' current at the
   sustained workload carried through the pad ring (I/O supply, sections 2
   and 3).
@@ -556,9 +605,19 @@ The following weaknesses are known and not mended:
   polarities and two cases: ``make latency-sdf-late-bus`` (one bus's data
   one sample clock late) must fail, and ``make latency-sdf-skewed-clocks``
   (one bus's forwarded clock and data pins 100 ps later than the others)
-  must pass (design review, finding F11). The corrected check has not run on
-  a release yet. It runs on all six configurations at the slow and the fast
-  corner in the release 1.6 run.
+  must pass (design review, finding F11). The corrected check passed on all
+  six configurations at the slow and the fast corner in run 1.6-M.
+* The SDF latency run's annotation check counts only drivers left wholly
+  without parasitics, so a SPEF of another layout with the same net names
+  would pass it. Its two new cases each edit one bus at the fast corner
+  (the pattern bus for the late case, DAC A for the skew), and a gap under
+  2 ps between two forwarded pins gets no trigger of its own (run LS1).
+* The latency run leaves aside timing check faults at the realignment
+  heads' registers in the 400 ns after ``run`` rises. An unarmed head loads
+  the FIFO's read entry on every ``clk_sample`` edge while the first entry
+  is written from ``clk_core``, and the arming edge loads it again. The
+  window covers those registers alone, and a fault elsewhere in it fails
+  the run.
 * The spread of the forwarded clock pins that ``make forwarded-clocks``
   reports is the skew between the buses' forwarded clocks at the board, a
   figure for the board designer and not a pass condition of the latency
@@ -582,7 +641,10 @@ The following weaknesses are known and not mended:
   hold equalled the margin (+0.149 ns, run FS5). The flow now repairs to
   0.06 ns, derived from the two extractions, and pads only the endpoints
   under it (implementation specification, section 12.8, and design review,
-  finding F12). The sign-off of that layout, FL7, is run FS6.
+  finding F12). The sign-off of that layout, FL7, is run FS6, with a worst
+  hold of +0.059 ns, 2 hold buffers from the repair stage and 55.03 %
+  utilization. The speed grade's least hold margin is now the lowest of
+  the six levels, by design of the margin.
 * The speed grade's power run drives ``clk_sample`` at the testbench's
   10 ns, so its power, IR and pad current figures carry the pads and the
   sample domain at 100 MHz. The 110 MHz figure (about 224 mW) is an

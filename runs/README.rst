@@ -144,6 +144,18 @@ FH5    cce510c      hold slack   --           --            --        +0.065 ns 
                     of FL7, by                                        (stage),
                     endpoint                                          +0.059 ns
                                                                       (sign-off)
+LS1    3c2ff33      SDF latency  --           --            --        --           --          --     --
+                    bench of
+                    1.6 on 1.5
+                    netlists
+1.6-M  15b1e93      sign-off,    +0.211 /     --            0.00 ns   +0.069 ns    0           0      55.03 to
+                    clean, four  +0.209 /                             (chip),                         55.76 %
+                    revisions,   +0.209 /                             +0.092 ns
+                    der. and     +0.208 /                             (der.),
+                    speed        +0.492 /                             +0.059 ns
+                    grade,       +0.238 ns                            (sp.)
+                    release,
+                    no swap
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -164,7 +176,7 @@ Records:
   the clean-checkout runs C1, C2 and those of releases 1.0 to 1.4 (1.1-M,
   ``make signoff``, and 1.1-R, the release run on its results, both
   ``SIGNOFF PASS``; 1.4-M, all five configurations with the release bars;
-  1.5-M, all six).
+  1.5-M, all six; 1.6-M, all six without swap).
 * ``stations.rst``: run R5, the bus stations placed in floorplan regions.
 * ``latency_sdf.rst``: the trigger latency of the routed netlist with slow
   and fast SDF.

@@ -16,7 +16,7 @@ section 12, gives the budgets.
 .. image:: ../doc/images/layout_fast.png
    :width: 400
 
-The picture shows the final layout of run FL6 (``6_final.png``, written by
+The picture shows the final layout of run FL7 (``6_final.png``, written by
 the image rule of the Makefile from ``build/angelica_seq_fast/6_final.def``).
 
 1. The chip's layout at the new clocks (F0)

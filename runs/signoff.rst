@@ -527,3 +527,85 @@ CI (``bash .ci/run`` in a fresh clone with an empty home folder) gave 30
 passed, 0 failed, in 19 min 57 s on commit 24672d7, and 30 passed, 0
 failed, in 51 min 11 s on commit 1ba0f1c, at low priority beside run 1.5-M.
 The commits after 8998903 change only records and documents.
+
+Release 1.6
+===========
+
+Release 1.6 adds no level. The speed grade's layout is FL7, with its hold
+repair margin set from its own parasitics (runs FH1 to FH5 and FS6), the
+SDF latency testbench labels forwarded edges by the ``clk_sample`` edge
+that launched them and has two more cases, and ``make signoff`` runs three
+sign-offs at a time with its memory logged. The files and synthesized
+netlists of revisions 1 to 4 and of the derivative are those of release
+1.5.
+
+Run 1.6-M, ``make -j6 signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=4
+NUM_THREADS=4`` in a clean checkout of the release commit 15b1e93 with an
+empty build folder and no swap space (04:46 to 07:07 UTC on 2026-12-25,
+140 min 46 s), rebuilt the four revisions, the derivative and the speed
+grade from the committed files and ran the six sign-offs with the release
+bars, alone on the machine. It ended with these lines:
+
+::
+
+    memory in use at most 33.2 of 47.2 GB over 844 samples
+    === sign-off of revisions 1 to 4, the compact derivative and the speed grade
+    angelica_seq           PASS
+    angelica_seq_eco1      PASS
+    angelica_seq_eco2      PASS
+    angelica_seq_eco3      PASS
+    angelica_seq_compact   PASS
+    angelica_seq_fast      PASS
+    build/angelica_seq/reports/own_checks.txt 24 passed, 0 failed
+    build/angelica_seq_eco1/reports/own_checks.txt 21 passed, 0 failed
+    build/angelica_seq_eco2/reports/own_checks.txt 21 passed, 0 failed
+    build/angelica_seq_eco3/reports/own_checks.txt 21 passed, 0 failed
+    build/angelica_seq_compact/reports/own_checks.txt 24 passed, 0 failed
+    build/angelica_seq_fast/reports/own_checks.txt 25 passed, 0 failed
+
+The revision 1, derivative and speed grade sign-offs ran first, side by
+side, and those of revisions 2 to 4 once each had ended. The peak of
+33.2 GB came while revisions 2 to 4 were signed off together. The
+following table gives each sign-off's last line and figures. Record passed
+on all six, so every figure lies within 2 % of the recorded runs C2, E1-S,
+E2-S, E3-S, CS2 and FS6.
+
+===========================  =========================================================  ===========  ===========  =========
+Configuration                Verdict                                                    Setup (ns)   Hold (ns)    Power
+===========================  =========================================================  ===========  ===========  =========
+``angelica_seq``             SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.211045    +0.068796    203.34 mW
+``angelica_seq_eco1``        SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.208786    +0.068796    203.42 mW
+``angelica_seq_eco2``        SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.208658    +0.068786    203.43 mW
+``angelica_seq_eco3``        SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.207510    +0.068786    203.46 mW
+``angelica_seq_compact``     SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.491823    +0.092298    203.50 mW
+``angelica_seq_fast``        SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.081211    +0.059093    204.66 mW
+===========================  =========================================================  ===========  ===========  =========
+
+The final DEF of each revision and of the derivative in this run equals,
+byte for byte, that of run 1.5-M, and the speed grade's equals that of
+layout FL7 (sha256 047087945a7739d8...), so every figure above equals that
+of release 1.5 or of run FS6. The corrected SDF latency check ran on all
+six at both corners. The following table gives its worst latency in sample
+clocks, the distance between the forwarded clock pins (slow / fast) and the
+triggers placed between them (slow, fast). Every trigger captured its first
+sample on one ``clk_sample`` edge at all three outputs.
+
+========================  ============  ============  ============  ==================
+Configuration             Slow, worst   Fast, worst   Pins apart    Between/triggers
+========================  ============  ============  ============  ==================
+``angelica_seq``          6.81          6.32          20 / 6 ps     16/336, 16/336
+``angelica_seq_eco1``     6.81          6.32          20 / 6 ps     16/336, 16/336
+``angelica_seq_eco2``     6.82          6.32          19 / 6 ps     16/336, 16/336
+``angelica_seq_eco3``     6.82          6.32          19 / 6 ps     16/336, 16/336
+``angelica_seq_compact``  6.81          6.29          29 / 6 ps     8/328, 16/336
+``angelica_seq_fast``     6.87          6.34          41 / 10 ps    16/336, 8/328
+========================  ============  ============  ============  ==================
+
+Its two new cases, ``latency-sdf-late-bus`` and
+``latency-sdf-skewed-clocks``, passed as own checks on all six. The
+``io_supply`` row stays in ``signoff/pending`` under ``tool:``; no check of
+the sign-off fails under it.
+
+CI (``bash .ci/run`` in a fresh clone of 38e8f4c with an empty home
+folder, alone on the machine after run 1.6-M) gave 30 passed, 0 failed, in
+17 min 40 s. The commits after 15b1e93 change only records and documents.
