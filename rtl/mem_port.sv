@@ -4,7 +4,6 @@
 
 module mem_port (
   input  logic        clk_core,
-  input  logic        rst_core_n,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
@@ -17,6 +16,7 @@ module mem_port (
   input  logic [63:0] mem_write_data,
   output logic        mem_done,
   output logic [63:0] mem_read_data,
+  output logic        write_allowed,
 
   // SRAM owner side
   output logic        access_enable,
@@ -32,7 +32,11 @@ module mem_port (
 
   import seq_pkg::*;
 
+  localparam int DRAIN_CYCLES = 12;
+
   logic        reset_released;
+  logic [DRAIN_CYCLES-1:0] reset_history;
+  logic        path_enable;
   logic        station_clk;
   logic [1:0]  station_region;
   logic        request_captured;
@@ -62,10 +66,28 @@ module mem_port (
     .data_out (reset_released)
   );
 
+  // The SPI write path (bridge, register file memory path, this port) is
+  // reset only DRAIN_CYCLES cycles after the chip reset is seen, so a write
+  // that the bridge has taken still reaches its SRAM. The bridge takes none
+  // later than four cycles after the reset is seen, and each reaches the SRAM
+  // six cycles after it is taken, which leaves four cycles of margin. The
+  // history has no reset, because the chip reset must not cut the drain, and
+  // the minimum reset of 200 ns fills it with the reset value.
+  always_ff @(posedge clk_core) begin
+    reset_history <= {reset_history[DRAIN_CYCLES-2:0], reset_released};
+    path_enable   <= reset_released | (|reset_history);
+  end
+
+  // A frame that ends no later than one cycle after the reset is seen still
+  // writes, since the two synchronizers can resolve the two events a cycle
+  // apart.
+  assign write_allowed = reset_history[1];
+
+  // access_enable is also the asynchronous reset of the write path
   reset_mux u_access_select (
     .test_mode        (test_mode),
     .test_rst_n       (rst_n),
-    .functional_rst_n (reset_released),
+    .functional_rst_n (path_enable),
     .rst_out_n        (access_enable)
   );
 
@@ -93,9 +115,7 @@ module mem_port (
     region_select[station_region] = 1'b1;
   end
 
-  // A request is held two cycles before it is presented. A station loaded
-  // while rst_n falls may hold a torn word, and by the time it would be
-  // presented the synchronized reset has already disabled every access.
+  // A request is presented two cycles after the station loads
   always_ff @(posedge clk_core) begin
     if (!access_enable) begin
       request_captured <= 1'b0;
@@ -112,8 +132,8 @@ module mem_port (
   // Access tracking
   // ==========================================================================
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge access_enable) begin
+    if (!access_enable) begin
       access_issued       <= 1'b0;
       access_performed    <= 1'b0;
       read_word_ready     <= 1'b0;
@@ -148,8 +168,8 @@ module mem_port (
     .gated_clk (read_station_clk)
   );
 
-  always_ff @(posedge read_station_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge read_station_clk or negedge access_enable) begin
+    if (!access_enable) begin
       read_station <= '0;
     end else begin
       read_station <= read_word;
@@ -163,8 +183,8 @@ module mem_port (
     .gated_clk (read_back_clk)
   );
 
-  always_ff @(posedge read_back_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge read_back_clk or negedge access_enable) begin
+    if (!access_enable) begin
       mem_read_data <= '0;
     end else begin
       mem_read_data <= read_station;

@@ -7,6 +7,7 @@ module reg_file
 (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_path_n,
 
   // Bus from the SPI bridge
   input  logic        bus_request,
@@ -124,19 +125,22 @@ module reg_file
 
   logic memory_busy;
 
+  // The memory path and the bus response belong to the SPI write path, whose
+  // reset waits until a write taken before the chip reset has drained.
+
   // Write data comes from the bridge registers, which hold it for the access
   assign mem_write_data = bus_write_data;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_path_n) begin
+    if (!rst_path_n) begin
       mem_request <= 1'b0;
     end else begin
       mem_request <= bus_request & hit_memory;
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_path_n) begin
+    if (!rst_path_n) begin
       mem_write  <= 1'b0;
       mem_region <= REGION_INSTRUCTION;
       mem_index  <= '0;
@@ -147,8 +151,8 @@ module reg_file
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_path_n) begin
+    if (!rst_path_n) begin
       memory_busy <= 1'b0;
     end else if (bus_request & hit_memory) begin
       memory_busy <= 1'b1;
@@ -329,8 +333,8 @@ module reg_file
   end
 
   // Register and unmapped accesses finish one cycle after the request
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_path_n) begin
+    if (!rst_path_n) begin
       register_done <= 1'b0;
       bus_error     <= 1'b0;
     end else begin
@@ -339,8 +343,8 @@ module reg_file
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_path_n) begin
+    if (!rst_path_n) begin
       read_word <= '0;
     end else if (bus_request) begin
       read_word <= (hit_register & ~bus_write) ? read_value : 32'd0;

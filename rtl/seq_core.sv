@@ -181,7 +181,8 @@ module seq_core
   logic [15:0] spi_request_address;
   logic [63:0] spi_request_data;
   logic        spi_request_accept;
-  logic        spi_status_load;
+  logic        spi_fail_reported;
+  logic        write_allowed;
   logic        spi_response_valid;
   logic        spi_response_error;
   logic [63:0] spi_response_data;
@@ -200,13 +201,15 @@ module seq_core
     .request_address  (spi_request_address),
     .request_data     (spi_request_data),
     .request_accept   (spi_request_accept),
-    .status_load      (spi_status_load),
+    .fail_reported    (spi_fail_reported),
     .response_valid   (spi_response_valid),
     .response_error   (spi_response_error),
     .response_data    (spi_response_data),
     .write_fail       (spi_write_fail)
   );
 
+  // The bridge, the register file's memory path and the memory port are
+  // reset by access_enable, which waits for a write in flight to drain
   spi_bridge u_bridge (
     .spi_sclk         (spi_sclk),
     .spi_rst_n        (rst_n),
@@ -217,13 +220,16 @@ module seq_core
     .request_address  (spi_request_address),
     .request_data     (spi_request_data),
     .request_accept   (spi_request_accept),
-    .status_load      (spi_status_load),
+    .fail_reported    (spi_fail_reported),
     .response_valid   (spi_response_valid),
     .response_error   (spi_response_error),
     .response_data    (spi_response_data),
     .write_fail       (spi_write_fail),
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
+    .rst_path_n       (access_enable),
+    .write_allowed    (write_allowed),
+    .spi_cs_n         (spi_cs_n),
     .bus_request      (bus_request),
     .bus_write        (bus_write),
     .bus_address      (bus_address),
@@ -237,6 +243,7 @@ module seq_core
   reg_file u_regs (
     .clk_core                 (clk_core),
     .rst_core_n               (rst_core_n),
+    .rst_path_n               (access_enable),
     .bus_request              (bus_request),
     .bus_write                (bus_write),
     .bus_address              (bus_address),
@@ -331,7 +338,6 @@ module seq_core
 
   mem_port u_mem (
     .clk_core              (clk_core),
-    .rst_core_n            (rst_core_n),
     .rst_n                 (rst_n),
     .test_mode             (test_mode),
     .scan_en               (scan_en),
@@ -342,6 +348,7 @@ module seq_core
     .mem_write_data        (mem_write_data),
     .mem_done              (mem_done),
     .mem_read_data         (mem_read_data),
+    .write_allowed         (write_allowed),
     .access_enable         (access_enable),
     .spi_select            (spi_select),
     .spi_write             (spi_write),

@@ -13,7 +13,7 @@ module spi_bridge (
   input  logic [15:0] request_address,
   input  logic [63:0] request_data,
   output logic        request_accept,
-  input  logic        status_load,
+  input  logic        fail_reported,
   output logic        response_valid,
   output logic        response_error,
   output logic [63:0] response_data,
@@ -22,6 +22,9 @@ module spi_bridge (
   // Core side
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_path_n,
+  input  logic        write_allowed,
+  input  logic        spi_cs_n,
   output logic        bus_request,
   output logic        bus_write,
   output logic [15:0] bus_address,
@@ -53,12 +56,21 @@ module spi_bridge (
   logic        answered;
 
   sync_cell #(
-    .WIDTH    (2)
-  ) u_response_sync (
+    .WIDTH    (1)
+  ) u_ready_sync (
     .clk      (spi_sclk),
     .rst_n    (spi_rst_n),
-    .data_in  ({response_toggle, core_ready}),
-    .data_out ({response_toggle_spi, core_ready_spi})
+    .data_in  (core_ready),
+    .data_out (core_ready_spi)
+  );
+
+  sync_cell #(
+    .WIDTH    (1)
+  ) u_response_sync (
+    .clk      (spi_sclk),
+    .rst_n    (rst_path_n),
+    .data_in  (response_toggle),
+    .data_out (response_toggle_spi)
   );
 
   // The last request is answered once its sequence bit has come back. A new
@@ -68,7 +80,8 @@ module spi_bridge (
   assign request_accept = core_ready_spi & answered;
   assign request_load   = request & request_accept;
 
-  // Held request, cleared only by the chip reset
+  // The held request and its toggle are cleared by the write path reset, not
+  // by rst_n, so that a write issued before a chip reset is not lost
   clock_gate u_request_gate (
     .clk       (spi_sclk),
     .enable    (request_load),
@@ -76,8 +89,8 @@ module spi_bridge (
     .gated_clk (request_clk)
   );
 
-  always_ff @(posedge request_clk or negedge spi_rst_n) begin
-    if (!spi_rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_path_n) begin
+    if (!rst_path_n) begin
       held_write   <= 1'b0;
       held_bad     <= 1'b0;
       held_address <= '0;
@@ -90,8 +103,8 @@ module spi_bridge (
     end
   end
 
-  always_ff @(posedge spi_sclk or negedge spi_rst_n) begin
-    if (!spi_rst_n) begin
+  always_ff @(posedge spi_sclk or negedge rst_path_n) begin
+    if (!rst_path_n) begin
       request_toggle <= 1'b0;
     end else if (request_load) begin
       request_toggle <= ~request_toggle;
@@ -116,8 +129,8 @@ module spi_bridge (
   always_ff @(posedge spi_sclk or negedge spi_rst_n) begin
     if (!spi_rst_n) begin
       write_fail_flag <= 1'b0;
-    end else if (status_load) begin
-      write_fail_flag <= 1'b0;
+    end else if (fail_reported) begin
+      write_fail_flag <= write_fail_set;
     end else begin
       write_fail_flag <= write_fail;
     end
@@ -138,6 +151,10 @@ module spi_bridge (
 
   logic request_toggle_core;
   logic request_seen;
+  logic request_gated;
+  logic frame_ended;
+  logic frame_closed;
+  logic write_release;
   logic request_new;
   logic capture_clk;
   logic captured;
@@ -148,12 +165,12 @@ module spi_bridge (
   logic response_clk;
 
   sync_cell #(
-    .WIDTH    (1)
+    .WIDTH    (2)
   ) u_request_sync (
     .clk      (clk_core),
-    .rst_n    (rst_core_n),
-    .data_in  (request_toggle),
-    .data_out (request_toggle_core)
+    .rst_n    (rst_path_n),
+    .data_in  ({request_toggle, spi_cs_n}),
+    .data_out ({request_toggle_core, frame_ended})
   );
 
   // Core domain out of reset
@@ -165,7 +182,21 @@ module spi_bridge (
     end
   end
 
-  assign request_new = (request_toggle_core != request_seen) & ~core_busy;
+  // A write below the register space is taken only once its frame has ended,
+  // and only if the chip reset was not seen first. A frame that rst_n cuts
+  // short therefore writes no memory, while one that has ended always does.
+  always_ff @(posedge clk_core or negedge rst_path_n) begin
+    if (!rst_path_n) begin
+      frame_closed <= 1'b0;
+    end else begin
+      frame_closed <= write_release;
+    end
+  end
+
+  assign write_release = frame_ended & (frame_closed | write_allowed);
+  assign request_gated = held_write & ~held_address[15];
+  assign request_new   = (request_toggle_core != request_seen) & ~core_busy
+                       & (~request_gated | write_release);
 
   // Capture of the held request
   clock_gate u_capture_gate (
@@ -175,8 +206,8 @@ module spi_bridge (
     .gated_clk (capture_clk)
   );
 
-  always_ff @(posedge capture_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge capture_clk or negedge rst_path_n) begin
+    if (!rst_path_n) begin
       bus_write      <= 1'b0;
       captured_bad   <= 1'b0;
       bus_address    <= '0;
@@ -189,8 +220,8 @@ module spi_bridge (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_path_n) begin
+    if (!rst_path_n) begin
       request_seen <= 1'b0;
       captured     <= 1'b0;
     end else begin
@@ -207,8 +238,8 @@ module spi_bridge (
   assign respond       = core_busy & (bus_done | bus_bad_command);
   assign response_load = core_busy & bus_done;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_path_n) begin
+    if (!rst_path_n) begin
       core_busy <= 1'b0;
     end else if (request_new) begin
       core_busy <= 1'b1;
@@ -225,8 +256,8 @@ module spi_bridge (
     .gated_clk (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge response_clk or negedge rst_path_n) begin
+    if (!rst_path_n) begin
       response_fault <= 1'b0;
       response_word  <= '0;
     end else begin
@@ -235,8 +266,8 @@ module spi_bridge (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_path_n) begin
+    if (!rst_path_n) begin
       response_toggle <= 1'b0;
     end else if (respond) begin
       response_toggle <= request_seen;

@@ -19,7 +19,7 @@ module spi_slave (
   input  logic        request_accept,
 
   // Response from the bridge
-  output logic        status_load,
+  output logic        fail_reported,
   input  logic        response_valid,
   input  logic        response_error,
   input  logic [63:0] response_data,
@@ -36,6 +36,7 @@ module spi_slave (
   localparam logic [6:0] BIT_COMMAND     = 7'd7;
   localparam logic [6:0] BIT_ADDRESS     = 7'd23;
   localparam logic [6:0] BIT_STATUS      = 7'd31;
+  localparam logic [6:0] BIT_FAIL        = 7'd34;
   localparam logic [6:0] BIT_WRITE_DATA  = 7'd87;
   localparam logic [6:0] BIT_COUNT_LAST  = 7'd127;
 
@@ -114,6 +115,7 @@ module spi_slave (
   // the same register takes the status and data word at bit 31 and shifts it
   // out of [70], filling with 0.
   logic [78:0] shift;
+  logic        status_load;
   logic        shift_in;
   logic        transmit;
   logic [7:0]  command;
@@ -204,6 +206,10 @@ module spi_slave (
       transmit <= 1'b1;
     end
   end
+
+  // The master samples WR_FAIL on the edge of bit 34, and only a flag that it
+  // has seen there may be cleared
+  assign fail_reported = (bit_count == BIT_FAIL) & frame_read & spi_miso;
 
   // Each bit leaves on the edge that samples the previous one
   always_ff @(posedge spi_sclk or negedge frame_rst_n) begin
