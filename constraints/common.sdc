@@ -46,8 +46,9 @@ set_false_path -hold -from [get_clocks clk_core]   -to [get_clocks clk_sample]
 set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_core]
 
 # spi_sclk and clk_core are unrelated. Requests and responses are held words
-# behind synchronized toggles, and the SPI reset comes from the pin. One
-# clk_core period bounds them in both directions.
+# behind synchronized toggles. The SPI half's write path reset comes from a
+# clk_core register and is released only while spi_sclk is stopped or no
+# request is issued. One clk_core period bounds them in both directions.
 set spi_bound [expr {min($core_period, $spi_period)}]
 set_max_delay -ignore_clock_latency $spi_bound -from [get_clocks spi_sclk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency $spi_bound -from [get_clocks clk_core] -to [get_clocks spi_sclk]

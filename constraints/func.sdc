@@ -34,6 +34,17 @@ set sample_clocks [get_clocks {clk_sample dac_a_clk dac_b_clk pat_clk}]
 set_clock_uncertainty -setup 0.30 $sample_clocks
 set_clock_uncertainty -hold  0.05 $sample_clocks
 
+# The forwarded edges come from the falling edge of clk_sample, so each data
+# window moves with the high time at the pin. The interface specification
+# bounds it to 45 to 55 % of the period, and the windows are timed with that
+# 5 % of the period (0.5 ns) added to the clk_sample uncertainty into each
+# forwarded clock.
+set duty_error 0.5
+foreach forwarded {dac_a_clk dac_b_clk pat_clk} {
+  set_clock_uncertainty -setup [expr {0.30 + $duty_error}] -from [get_clocks clk_sample] -to [get_clocks $forwarded]
+  set_clock_uncertainty -hold  [expr {0.05 + $duty_error}] -from [get_clocks clk_sample] -to [get_clocks $forwarded]
+}
+
 # DAC buses, valid 4.0 ns before to 1.0 ns after the forwarded edge at the pins
 set dac_a_pins [get_ports {dac_a_data[*] dac_a_marker}]
 set dac_b_pins [get_ports {dac_b_data[*] dac_b_marker}]
@@ -78,6 +89,12 @@ set fastest_period 8.5106
 set asynchronous_inputs [get_ports {trig[*] run rst_n}]
 set_max_delay -ignore_clock_latency $fastest_period -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
+
+# spi_cs_n also reaches the first stage of the clk_core synchronizer that
+# tells the SPI bridge a frame has ended. Its input delay of 30 ns counts from
+# spi_sclk, so the bound is that delay plus one clk_core period.
+set_max_delay -ignore_clock_latency [expr {30.0 + $fastest_period}] -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
 
 # error is a status level that the board reads without a clock, so it gets a
 # bound of one clk_core period from its register and no hold check.

@@ -90,6 +90,12 @@ set asynchronous_inputs [get_ports {trig[*] run rst_n}]
 set_max_delay -ignore_clock_latency $fastest_period -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
+# spi_cs_n also reaches the first stage of the clk_core synchronizer that
+# tells the SPI bridge a frame has ended. Its input delay of 30 ns counts from
+# spi_sclk, so the bound is that delay plus one clk_core period.
+set_max_delay -ignore_clock_latency [expr {30.0 + $fastest_period}] -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+
 # error is a status level that the board reads without a clock, so it gets a
 # bound of one clk_core period from its register and no hold check.
 set_max_delay -ignore_clock_latency $fastest_period -to [get_ports error]
