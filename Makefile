@@ -40,8 +40,9 @@ FLOW_LIB      := $(wildcard $(FLOW_DIR)/lib/*.tcl)
 SETUP         := $(DESIGN_DIR)/setup.tcl $(FLOW_LIB)
 # The speed grade's settings and stage scripts read the chip's
 ifeq ($(DESIGN),angelica_seq_fast)
-SETUP         += $(wildcard $(FLOW_DIR)/angelica_seq/*.tcl) $(wildcard $(FLOW_HOOKS_DIR)/*.tcl)
+SETUP         += $(wildcard $(FLOW_DIR)/angelica_seq/*.tcl)
 endif
+SETUP         += $(wildcard $(FLOW_HOOKS_DIR)/*.tcl)
 
 FLOORPLAN_IN  := $(NETLIST) $(SDC_FILE) $(SETUP) $(DESIGN_DIR)/floorplan.tcl \
                  $(DESIGN_DIR)/pdn.tcl $(FLOW_DIR)/stages/floorplan.tcl \

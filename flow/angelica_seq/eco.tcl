@@ -13,3 +13,17 @@
 set eco_hold_margin   0.15
 set eco_slew_margin   10
 set eco_cap_margin    10
+
+# -----------------------------------------------------------------------------
+# Forwarded clock trims
+# -----------------------------------------------------------------------------
+
+# The data windows are timed over the high time that the interface
+# specification allows, and the clock tree stage's hold repair pads the
+# data paths for that before their wires are known. Each forwarded clock
+# then gets one delay cell behind its inverter on the routed database, which
+# moves its edge back towards the middle of its window (run D1: pattern
+# setup -0.007 ns against +0.885 ns of hold at the slow corner).
+proc design_eco {} {
+  trim_forwarded_clocks
+}

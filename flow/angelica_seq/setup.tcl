@@ -210,6 +210,14 @@ set forwarded_clocks {
 }
 set delay_cell        sg13g2_dlygate4sd3_1
 
+# Cell behind each inverter on the routed database, about 0.2 ns at the slow
+# corner (eco.tcl)
+set forwarded_trims {
+  dac_a_clk sg13g2_dlygate4sd1_1 inverter
+  dac_b_clk sg13g2_dlygate4sd1_1 inverter
+  pat_clk   sg13g2_dlygate4sd1_1 inverter
+}
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

@@ -6,6 +6,7 @@ set flow_dir $::env(FLOW_DIR)
 source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/query.tcl
 source $flow_dir/lib/report.tcl
+source $flow_dir/lib/trim.tcl
 source $flow_dir/[flow_env DESIGN]/setup.tcl
 source $flow_dir/[flow_env DESIGN]/eco.tcl
 
