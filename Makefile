@@ -375,9 +375,9 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
 OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check-top-layer-broken \
               check-bus-plan check-bus-plan-broken scan-sim scan-sim-broken xcheck xcheck-netlist \
-              xcheck-broken netlist-latency netlist-latency-broken bonding-diagram bonding-diagram-broken \
-              latency-sdf latency-sdf-broken latency-sdf-late-bus latency-sdf-skewed-clocks \
-              pad-list timing-excerpts timing-excerpts-broken \
+              xcheck-broken reset-write reset-write-broken netlist-latency netlist-latency-broken \
+              bonding-diagram bonding-diagram-broken latency-sdf latency-sdf-broken latency-sdf-late-bus \
+              latency-sdf-skewed-clocks pad-list timing-excerpts timing-excerpts-broken \
               handoff handoff-broken
 # Another level writes its pad list and timing record beside the chip's. A
 # level on the chip's pad ring checks its pad list against the chip's instead.

@@ -6,6 +6,9 @@ ECO_NAME     := $(DESIGN)_eco1
 ECO_DIR      := build/$(ECO_NAME)
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := eco/seq_pc_rtl.patch eco/seq_pc_tb.patch
+# The patched testbench's run of SPI writes across the chip reset, which the
+# design.json copies of revisions 2 to 4 add to the bench runs
+ECO_TB_RUN   := +test=reset_write +seed=13
 BASE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BASE_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 ECO_START    := $(RESULTS_DIR)/6_final.odb
@@ -22,8 +25,8 @@ ifndef ECO_SUBMAKE
 # -----------------------------------------------------------------------------
 
 # RTL, testbench and design.json are copied and patched; design.json then
-# names the copies.
-$(ECO_DIR)/src.stamp: $(ECO_PATCHES) design.json $(BASE_RTL) $(BASE_BENCH) FORCE ; $(write_stamp)
+# names the copies and takes the patched testbench's own run.
+$(ECO_DIR)/src.stamp: $(ECO_PATCHES) design.json $(BASE_RTL) $(BASE_BENCH) eco/eco.mk FORCE ; $(write_stamp)
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
 	rm -rf $(ECO_SRC)
@@ -34,7 +37,8 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
 	  design = json.load(open(sys.argv[1])); \
 	  design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
 	  design["bench"]["files"] = [sys.argv[2] + "/" + name for name in design["bench"]["files"]]; \
-	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_SRC)
+	  design["bench"]["plusargs"].append(sys.argv[3]); \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_SRC) "$(ECO_TB_RUN)"
 
 eco-sources: $(ECO_SRC)/design.json
 
@@ -140,12 +144,14 @@ eco-handoff-views: eco-gds
 handoff: eco-handoff-views
 
 # The checks of section 8.4 of the implementation specification: scan shift,
-# four-state, trigger latency with and without SDF, DC current, signal
-# layers, bus plan, bonding and the hand-off, each with its bad-input case
+# four-state, SPI writes across the chip reset, trigger latency with and
+# without SDF, DC current, signal layers, bus plan, bonding and the hand-off,
+# each with its bad-input case
 ECO_OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check-top-layer-broken \
                   check-bus-plan check-bus-plan-broken scan-sim scan-sim-broken xcheck xcheck-netlist \
-                  xcheck-broken netlist-latency netlist-latency-broken bonding-diagram bonding-diagram-broken \
-                  latency-sdf latency-sdf-broken latency-sdf-late-bus latency-sdf-skewed-clocks handoff handoff-broken
+                  xcheck-broken reset-write reset-write-broken netlist-latency netlist-latency-broken \
+                  bonding-diagram bonding-diagram-broken latency-sdf latency-sdf-broken latency-sdf-late-bus \
+                  latency-sdf-skewed-clocks handoff handoff-broken
 
 # One check alone, as eco-check-NAME
 eco-check-%: $(ECO_DIR)/unloaded.txt

@@ -20,8 +20,10 @@ ifndef ECO_SUBMAKE
 # Patched sources
 # -----------------------------------------------------------------------------
 
-# The patches of revision 2, then those of revision 4, on a copy
-$(MT_DIR)/src.stamp: $(MT_PATCHES) design.json $(BASE_RTL) $(BASE_BENCH) FORCE ; $(write_stamp)
+# The patches of revision 2, then those of revision 4, on a copy, with the
+# bench run of revision 2's testbench patch
+$(MT_DIR)/src.stamp: $(MT_PATCHES) design.json $(BASE_RTL) $(BASE_BENCH) eco/eco.mk eco/missed_trigger.mk \
+    FORCE ; $(write_stamp)
 
 $(MT_SRC)/design.json: $(MT_DIR)/src.stamp
 	rm -rf $(MT_SRC)
@@ -32,7 +34,8 @@ $(MT_SRC)/design.json: $(MT_DIR)/src.stamp
 	  design = json.load(open(sys.argv[1])); \
 	  design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
 	  design["bench"]["files"] = [sys.argv[2] + "/" + name for name in design["bench"]["files"]]; \
-	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(MT_SRC)
+	  design["bench"]["plusargs"].append(sys.argv[3]); \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(MT_SRC) "$(ECO_TB_RUN)"
 
 mt-sources: $(MT_SRC)/design.json
 

@@ -1,5 +1,5 @@
 diff --git a/tb/angelica_seq_tb.sv b/tb/angelica_seq_tb.sv
-index 73e32e1..dd5e700 100644
+index 73e32e1..7152414 100644
 --- a/tb/angelica_seq_tb.sv
 +++ b/tb/angelica_seq_tb.sv
 @@ -72,7 +72,7 @@ module angelica_seq_tb;
@@ -708,7 +708,136 @@ index 73e32e1..dd5e700 100644
    endtask
  
    // ==========================================================================
-@@ -2994,6 +3351,8 @@ module angelica_seq_tb;
+@@ -2947,6 +3304,120 @@ module angelica_seq_tb;
+     group_end();
+   endtask
+ 
++  // ==========================================================================
++  // Test: memory writes across the chip reset, WR_FAIL across short reads
++  // ==========================================================================
++
++  // A write frame with rst_n falling t_ns after the rising edge of bit 87.
++  // An ended frame raises spi_cs_n 1 ns after that edge and must write the
++  // word. An open frame holds spi_cs_n low for further bits until 2 clk_core
++  // periods plus 10 ns after rst_n falls, clear of the window where either
++  // outcome is allowed, and must write nothing.
++  task automatic write_across_reset(logic [15:0] address, real t_ns, bit open_frame);
++    logic [0:FRAME_BITS-1] miso;
++    logic [63:0]           old_value;
++    logic [63:0]           new_value;
++    int                    count;
++    real                   edge_ns;
++    real                   fall_ns;
++    int                    failures_seen;
++    string                 kind;
++
++    kind      = open_frame ? "open" : "ended";
++    old_value = random_word(address_group(address));
++    spi_write(address, old_value);
++    spi_check(address);
++    do
++      new_value = random_word(address_group(address));
++    while (new_value[31:0] == old_value[31:0] || new_value[63:32] == old_value[63:32]);
++
++    count = 88;
++    if (open_frame)
++      while (50.0 * real'(count - 88) + 30.0 < t_ns + 2.0 * core_period + 10.0)
++        count = count + 1;
++
++    @(posedge clk_core);
++    #((real'(rand_below(1000)) / 1000.0 * core_period) * 1ns);
++    fork
++      spi_frame(write_bits(address, new_value), count, !open_frame, miso);
++      begin
++        wait (spi.in_frame && spi.bit_index == 87);
++        edge_ns = $realtime;
++        if (!open_frame)
++          wait (!spi.in_frame);
++        #((edge_ns + t_ns - $realtime) * 1ns);
++        fall_ns = $realtime;
++        chip_reset_pulse();
++      end
++    join
++    if (open_frame && real'(spi.cs_rise_ps) / 1000.0 < fall_ns + 2.0 * core_period + 10.0)
++      bench_fault("spi_cs_n rose less than 2 clk_core periods plus 10 ns after rst_n fell");
++    if (!open_frame)
++      model_write_quiet(address, new_value);
++
++    #(50ns);
++    failures_seen = failures;
++    spi_check(address);
++    if (failures != failures_seen)
++      $display("NOTE %s frame, rst_n %0.1f ns after bit 87: read-back failed", kind, t_ns);
++  endtask
++
++  // A refused write, then a read frame of edges rising edges of spi_sclk.
++  // WR_FAIL is cleared only on the edge of bit 34, where the master samples
++  // it.
++  task automatic wr_fail_cut(logic [15:0] address, int edges);
++    logic [0:FRAME_BITS-1] miso;
++    spi_write(16'h4000, {rand32(), rand32()});
++    spi_frame(read_bits(address), edges, 1'b1, miso);
++    if (edges > 34) begin
++      if (miso[32:34] !== 3'b101)
++        fail($sformatf("read of %0d edges: status bits 32 to 34 %b, expected VALID and WR_FAIL",
++                       edges, miso[32:34]));
++      wr_fail = 1'b0;
++    end
++    spi_check(address);
++    spi_check(address);
++  endtask
++
++  task automatic test_reset_write();
++    logic [15:0] swept;
++    logic [15:0] watched [0:5];
++    int          cuts [0:3];
++
++    group_begin("reset write load");
++    swept      = INSTR_BASE + 16'h040;
++    watched[0] = INSTR_BASE + 16'h03F;
++    watched[1] = INSTR_BASE + 16'h041;
++    watched[2] = INSTR_BASE + 16'h140;
++    watched[3] = DAC_A_BASE + 16'h040;
++    watched[4] = DAC_B_BASE + 16'h040;
++    watched[5] = PATTERN_BASE + 16'h040;
++    foreach (watched[i])
++      spi_write(watched[i], random_word(address_group(watched[i])));
++    spi_write(INSTR_BASE + 16'h005, random_word(GROUP_INSTR));
++    group_end();
++
++    group_begin("ended write frame, rst_n after spi_cs_n");
++    for (real t_ns = 1.0; t_ns <= 60.0; t_ns += 7.3)
++      write_across_reset(swept, t_ns, 1'b0);
++    foreach (watched[i])
++      spi_check(watched[i]);
++    group_end();
++
++    group_begin("open write frame, rst_n before spi_cs_n");
++    for (real t_ns = 0.5; t_ns <= 60.0; t_ns += 7.3)
++      write_across_reset(swept, t_ns, 1'b1);
++    foreach (watched[i])
++      spi_check(watched[i]);
++    group_end();
++
++    group_begin("WR_FAIL across read frames cut short");
++    cuts = '{31, 32, 34, 35};
++    foreach (cuts[i])
++      wr_fail_cut(INSTR_BASE + 16'h005, cuts[i]);
++    group_end();
++  endtask
++
+   // ==========================================================================
+   // Run selection
+   // ==========================================================================
+@@ -2967,6 +3438,7 @@ module angelica_seq_tb;
+       "errors":    test_errors();
+       "review":    test_review();
+       "frames":    test_frames();
++      "reset_write": test_reset_write();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     report_figures();
+@@ -2994,6 +3466,8 @@ module angelica_seq_tb;
                                 forward_total[s] > sample_rises + 2))
          fail($sformatf("stream %0d: %0d forwarded clock edges against %0d sample clocks", s,
                         forward_total[s], sample_rises));
