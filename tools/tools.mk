@@ -18,10 +18,13 @@ EQUIV       := eqcheck
 
 PNR_FLAGS   := -no_splash
 
-# Stage hooks of the router's own options. The speed grade's repair stage
-# pads hold only at endpoints under its margin.
+# Stage hooks of the router's own options. The repair stages of the chip and
+# of the speed grade pad hold only at endpoints under their margins.
 ifeq ($(DESIGN),angelica_seq_fast)
 export FLOW_HOOKS_DIR := tools/hooks/angelica_seq_fast
+endif
+ifeq ($(DESIGN),angelica_seq)
+export FLOW_HOOKS_DIR := tools/hooks/angelica_seq
 endif
 SIM_FLAGS   := --threads $(NUM_THREADS) -nospecify
 EQ_BUDGET_S ?= 3600
@@ -189,6 +192,59 @@ xcheck-broken: $(XCHECK_NETLIST) tests/cases/unreset_error.py
 	else \
 	  grep -m 2 'XCHECK FAIL' $(RESULTS_DIR)/xcheck/broken.log; \
 	  echo "PASS the four-state check refused the unreset ERRORS bit"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# SPI memory writes across the chip reset
+# ----------------------------------------------------------------------------
+
+# tests/reset_write_tb.sv on the level's RTL at the clocks of its functional
+# constraints, with the testbench's SRAM models and the kit's cell and pad
+# models. A run passes only if it exits cleanly and its summary counts no
+# failed case.
+RESET_WRITE_RTL     ?= $(RTL_FILES)
+RESET_WRITE_RUN     ?= rtl
+RESET_WRITE_DIR      = $(RESULTS_DIR)/reset_write
+RESET_WRITE_PERIOD   = $(shell sed -n 's/^create_clock -name $(1) -period \([0-9.]*\) .*/\1/p' $(FUNC_SDC))
+RESET_WRITE_CORE     = $(call RESET_WRITE_PERIOD,clk_core)
+RESET_WRITE_SAMPLE   = $(call RESET_WRITE_PERIOD,clk_sample)
+RESET_WRITE_MODELS   = $(SRAM_MODELS) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                       -v $(KIT_DIR)/verilog/sg13g2_stdcell.v -v $(KIT_DIR)/verilog/sg13g2_io.v
+RESET_WRITE_RELEASE := 15b1e93
+
+.PHONY: reset-write reset-write-broken
+
+reset-write: tests/reset_write_tb.sv tb/spi_master.sv $(RESET_WRITE_RTL)
+	$(if $(SRAM_UNMODELLED),@echo "FAIL no testbench model for $(SRAM_UNMODELLED)"; exit 1)
+	$(if $(filter 2,$(words $(RESET_WRITE_CORE) $(RESET_WRITE_SAMPLE))),,@echo "FAIL $(FUNC_SDC) gives no single period of clk_core and clk_sample"; exit 1)
+	@mkdir -p $(RESET_WRITE_DIR)
+	printf '%s\n' $(RESET_WRITE_MODELS) $(RESET_WRITE_RTL) tb/spi_master.sv tests/reset_write_tb.sv \
+	  +core_ns=$(RESET_WRITE_CORE) +sample_ns=$(RESET_WRITE_SAMPLE) > $(RESET_WRITE_DIR)/$(RESET_WRITE_RUN).f
+	$(SIM) sim -nospecify -f $(RESET_WRITE_DIR)/$(RESET_WRITE_RUN).f --top reset_write_tb --seed 1 \
+	  > $(RESET_WRITE_DIR)/$(RESET_WRITE_RUN).log 2>&1; status=$$?; \
+	  grep -E '^(RUN|PASS|FAIL|SUMMARY|- )' $(RESET_WRITE_DIR)/$(RESET_WRITE_RUN).log; \
+	  grep -q '^SUMMARY' $(RESET_WRITE_DIR)/$(RESET_WRITE_RUN).log || \
+	    { tail -5 $(RESET_WRITE_DIR)/$(RESET_WRITE_RUN).log; echo "FAIL no testbench summary, simulation exit $$status"; exit 1; }; \
+	  [ $$status -eq 0 ] && grep -qE '^SUMMARY [0-9]+ cases, [0-9]+ passed, 0 failed$$' $(RESET_WRITE_DIR)/$(RESET_WRITE_RUN).log
+
+# The same testbench must fail on the RTL of release 1.6, the last before the
+# rules of writes across the chip reset and of WR_FAIL. The files of the
+# level's list that differ from the release are taken from it, with a
+# revision's own patch of each applied again.
+reset-write-broken: tests/cases/release_rtl.py tests/reset_write_tb.sv $(RESET_WRITE_RTL)
+	@rm -rf $(RESET_WRITE_DIR)/release_rtl $(RESET_WRITE_DIR)/release.log
+	@mkdir -p $(RESET_WRITE_DIR)
+	python3 tests/cases/release_rtl.py $(RESET_WRITE_RELEASE) $(RESET_WRITE_DIR)/release_rtl $(RESET_WRITE_RTL) \
+	  > $(RESET_WRITE_DIR)/release_rtl.txt
+	@if $(MAKE) --no-print-directory reset-write RESET_WRITE_RTL="$$(cat $(RESET_WRITE_DIR)/release_rtl.txt)" \
+	    RESET_WRITE_RUN=release > /dev/null 2>&1; then \
+	  echo "FAIL the testbench passed the RTL of release $(RESET_WRITE_RELEASE)"; exit 1; \
+	elif grep -qE '^SUMMARY [0-9]+ cases, [0-9]+ passed, [1-9][0-9]* failed' $(RESET_WRITE_DIR)/release.log; then \
+	  grep -E '^(FAIL|SUMMARY)' $(RESET_WRITE_DIR)/release.log; \
+	  echo "PASS the testbench refused the RTL of release $(RESET_WRITE_RELEASE)"; \
+	else \
+	  tail -5 $(RESET_WRITE_DIR)/release.log; \
+	  echo "FAIL the RTL of release $(RESET_WRITE_RELEASE) gave no testbench result"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
