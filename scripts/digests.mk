@@ -1,11 +1,12 @@
 # =============================================================================
-# digests.mk : synthesized netlists against release 1.4
+# digests.mk : synthesized netlists against release 1.7
 # =============================================================================
 
 # Revision 3 adds spare cells to revision 2's layout and has no synthesis of
 # its own, so the netlists of revisions 1, 2 and 4 and of the compact
-# derivative stand for the five configurations of release 1.4.
-DIGEST_RECORD := tests/cases/release_1.4_digests.txt
+# derivative stand for the five configurations of release 1.7. The records of
+# releases 1.3 and 1.4 stay beside it for their own RTL.
+DIGEST_RECORD := tests/cases/release_1.7_digests.txt
 DIGEST_TEST   := build/tests/digests
 
 .PHONY: netlist-digests netlist-digests-broken

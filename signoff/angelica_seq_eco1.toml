@@ -207,13 +207,13 @@ layers = ["TopMetal2", "TopVia2"]
 except = ["u_core.u_seq.seq_pc*"]
 reason = "the SEQ_PC registers of the ECO are new sinks of the core clock tree, on leaves that had fanout to spare"
 
-# The frozen figures. The patch's synthesis gives 208 cells for the copied
-# cones (199 gates and 9 registers); the ECO adds 2 buffers each to the core
+# The frozen figures. The patch's synthesis gives 199 cells for the copied
+# cones (190 gates and 9 registers); the ECO adds 2 buffers each to the core
 # reset and scan enable trees and 1 to a register output over the fanout
 # limit, and its repair on extracted parasitics may add up to 10 more.
 [[goal]]
 figure = "cells_added"
-max = 223
+max = 214
 
 [[goal]]
 figure = "cells_moved"

@@ -207,12 +207,12 @@ layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 except = ["spare_*_flop_*"]
 reason = "the spare flip-flops are added cells, which the clock tree item counts; their clocks are tied low, so no tree drives them"
 
-# The frozen figures: 76 groups of 14 spare cells and 5 tie cells
+# The frozen figures: 77 groups of 14 spare cells and 5 tie cells
 # (implementation specification, section 9), and no other change.
 [[goal]]
 figure = "cells_added"
-min = 1444
-max = 1444
+min = 1463
+max = 1463
 
 [[goal]]
 figure = "cells_moved"

@@ -205,7 +205,7 @@ to_ns   = "workload_end_ns"
 start  = "build/angelica_seq_eco2/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal2", "TopVia2"]
-except = ["spare_39_flop_0", "spare_39_flop_1", "spare_52_flop_1"]
+except = ["spare_39_flop_0", "spare_39_flop_1", "spare_53_flop_1"]
 reason = "the spare flip-flops of MISSED_TRIGGER and of the missed event flag are new sinks of the clock trees"
 
 [[goal]]

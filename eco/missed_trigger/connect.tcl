@@ -21,14 +21,16 @@ set prefix missed_trigger_
 # Each gate of the patch, the spare kind that realizes it, and the source of
 # each input: {pin INSTANCE PIN} is the net on a pin of revision 3,
 # {gate NAME} the output of another gate of the patch, {register NAME} the
-# output of a new register. The functions are those of the RTL patch.
+# output of a new register. The functions are those of the RTL patch. The
+# register file already holds the write strobe of offset 6 whole, so the
+# gate that inverts it takes that net on both inputs.
 set patch_gates {
   copy         mux2  {S  {pin u_core.u_stream.missed_toggle$_DFF_PN0_ Q}
-                      A0 {pin u_core.u_stream._1347_ Y}
+                      A0 {pin u_core.u_stream._1357_ Y}
                       A1 {pin u_core.u_stream.u_sync_missed_ack.sync_stage2$_DFF_PN0_ Q}}
   copy_n       inv   {A  {gate copy}}
-  event_n      nand2 {A  {pin u_core.u_hub.u_trigger._132_ Y}
-                      B  {pin rebuffer11632 X}}
+  event_n      nand2 {A  {pin u_core.u_hub.u_trigger._133_ Y}
+                      B  {pin u_core._4937_ Y}}
   keep_n       nand2 {A  {register pending}
                       B  {gate copy_n}}
   pending_next nand2 {A  {gate event_n}
@@ -42,27 +44,27 @@ set patch_gates {
                       A1 {gate sync_n}}
   set_n        nand2 {A  {gate arrival}
                       B  {register flag_hold}}
-  clear_n      nand2 {A  {pin u_core.u_regs._0686_ Y}
+  clear_n      nand2 {A  {pin u_core.u_regs._1200_ Y}
                       B  {pin u_core.u_bridge.bus_write_data[6]$_DFF_PN0_ Q}}
   hold_n       nand2 {A  {register missed_trigger}
                       B  {gate clear_n}}
   error_next   nand2 {A  {gate set_n}
                       B  {gate hold_n}}
-  flag_any_n   nor2  {A  {pin u_core.u_regs._1226_ Y}
+  flag_any_n   nor2  {A  {pin u_core.u_regs._1230_ Y}
                       B  {gate error_next}}
   flag_any     inv   {A  {gate flag_any_n}}
-  read_n       nand2 {A  {pin eco1_u_core.u_regs._0702_ X}
+  read_n       nand2 {A  {pin eco1_u_core.u_regs._0699_ X}
                       B  {register missed_trigger}}
-  strobe_n     nand2 {A  {pin eco1_u_core.u_regs._0695_ Y}
-                      B  {pin eco1_u_core.u_regs._0722_ X}}
+  strobe_n     nand2 {A  {pin eco1_u_core.u_regs._0641_ Y}
+                      B  {pin eco1_u_core.u_regs._0641_ Y}}
   read_6       oai21 {A1 {gate read_n}
                       A2 {gate strobe_n}
-                      B1 {pin eco1_u_core.u_regs._0822_ Y}}
-  id_n         nand2 {A  {pin eco1_u_core.u_regs._0691_ Y}
-                      B  {pin eco1_u_core.u_regs._0735_ Y}}
+                      B1 {pin eco1_u_core.u_regs._0800_ Y}}
+  id_n         nand2 {A  {pin eco1_u_core.u_regs._0692_ X}
+                      B  {pin eco1_u_core.u_regs._0643_ Y}}
   read_2       oai21 {A1 {gate id_n}
                       A2 {gate strobe_n}
-                      B1 {pin eco1_u_core.u_regs._0777_ Y}}
+                      B1 {pin eco1_u_core.u_regs._0754_ Y}}
 }
 
 # New registers: name in the patched netlist, data input, and a register of
@@ -86,7 +88,7 @@ set patch_sinks {
 # ID bit 1 turns to 0: the term of offset 0 in its read mux loses its
 # decoder input to a tie-low cell of a spare group.
 set patch_ties {
-  eco1_u_core.u_regs._0748_ A1
+  eco1_u_core.u_regs._0732_ A1
 }
 
 # -----------------------------------------------------------------------------
