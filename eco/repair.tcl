@@ -76,7 +76,10 @@ foreach net $held_nets {
   $net setDoNotTouch 1
 }
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+# Sizing alone. With the windows timed over the duty-cycle bound the pattern
+# pins stand below this margin, and buffering of the copied nets then added
+# 50 cells for total slack on endpoints that met timing (run D3).
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffering
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst $held_insts {
   $inst setDoNotTouch 0
