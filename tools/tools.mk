@@ -18,12 +18,13 @@ EQUIV       := eqcheck
 
 PNR_FLAGS   := -no_splash
 
-# Stage hooks of the router's own options. The repair stages of the chip and
-# of the speed grade pad hold only at endpoints under their margins.
+# Stage hooks of the router's own options. The repair stages of every level
+# pad hold only at endpoints under their margins; the derivative takes the
+# chip's hook. Each level sets its own, so that a level built from another's
+# make never inherits it.
 ifeq ($(DESIGN),angelica_seq_fast)
 export FLOW_HOOKS_DIR := tools/hooks/angelica_seq_fast
-endif
-ifeq ($(DESIGN),angelica_seq)
+else
 export FLOW_HOOKS_DIR := tools/hooks/angelica_seq
 endif
 SIM_FLAGS   := --threads $(NUM_THREADS) -nospecify
