@@ -151,10 +151,23 @@ reason = "the chip reset, asserted at once and released through each domain's sy
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_core.u_spi.*", "u_core.u_bridge.held_*", "u_core.u_bridge.request_toggle", "u_core.u_bridge.write_pending",
-          "u_core.u_bridge.write_fail_flag", "u_core.u_bridge.u_response_sync.*"]
+to     = ["u_core.u_spi.*", "u_core.u_bridge.write_pending", "u_core.u_bridge.write_fail_flag",
+          "u_core.u_bridge.u_ready_sync.*"]
 modes  = ["func"]
 reason = "the SPI domain leaves the chip reset at once, since spi_sclk stops between frames, and rst_n must rise while spi_cs_n is high, 50 ns before the next frame"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_mem.path_enable"]
+to     = ["u_core.u_bridge.held_*", "u_core.u_bridge.request_toggle", "u_core.u_bridge.u_response_sync.*"]
+modes  = ["func"]
+reason = "the write path reset of the SPI half, from a clk_core register: it is asserted twelve clk_core cycles after the chip reset is seen, while the frame logic is in reset and no request loads, and released while the SPI half loads no request, so each register holds its reset value across both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_bridge.u_request_sync.sync_stage1"]
+reason = "the chip select pin into the clk_core synchronizer that tells the SPI bridge a frame has ended"
 
 [[crossing]]
 scheme = "qualified"
