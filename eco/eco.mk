@@ -6,9 +6,6 @@ ECO_NAME     := $(DESIGN)_eco1
 ECO_DIR      := build/$(ECO_NAME)
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := eco/seq_pc_rtl.patch eco/seq_pc_tb.patch
-# The patched testbench's run of SPI writes across the chip reset, which the
-# design.json copies of revisions 2 to 4 add to the bench runs
-ECO_TB_RUN   := +test=reset_write +seed=13
 BASE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BASE_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 ECO_START    := $(RESULTS_DIR)/6_final.odb
@@ -25,7 +22,7 @@ ifndef ECO_SUBMAKE
 # -----------------------------------------------------------------------------
 
 # RTL, testbench and design.json are copied and patched; design.json then
-# names the copies and takes the patched testbench's own run.
+# names the copies.
 $(ECO_DIR)/src.stamp: $(ECO_PATCHES) design.json $(BASE_RTL) $(BASE_BENCH) eco/eco.mk FORCE ; $(write_stamp)
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
@@ -37,8 +34,7 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
 	  design = json.load(open(sys.argv[1])); \
 	  design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
 	  design["bench"]["files"] = [sys.argv[2] + "/" + name for name in design["bench"]["files"]]; \
-	  design["bench"]["plusargs"].append(sys.argv[3]); \
-	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_SRC) "$(ECO_TB_RUN)"
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_SRC)
 
 eco-sources: $(ECO_SRC)/design.json
 

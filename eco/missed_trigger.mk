@@ -20,8 +20,7 @@ ifndef ECO_SUBMAKE
 # Patched sources
 # -----------------------------------------------------------------------------
 
-# The patches of revision 2, then those of revision 4, on a copy, with the
-# bench run of revision 2's testbench patch
+# The patches of revision 2, then those of revision 4, on a copy
 $(MT_DIR)/src.stamp: $(MT_PATCHES) design.json $(BASE_RTL) $(BASE_BENCH) eco/eco.mk eco/missed_trigger.mk \
     FORCE ; $(write_stamp)
 
@@ -34,8 +33,7 @@ $(MT_SRC)/design.json: $(MT_DIR)/src.stamp
 	  design = json.load(open(sys.argv[1])); \
 	  design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
 	  design["bench"]["files"] = [sys.argv[2] + "/" + name for name in design["bench"]["files"]]; \
-	  design["bench"]["plusargs"].append(sys.argv[3]); \
-	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(MT_SRC) "$(ECO_TB_RUN)"
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(MT_SRC)
 
 mt-sources: $(MT_SRC)/design.json
 

@@ -1,5 +1,5 @@
 diff --git a/tb/angelica_seq_tb.sv b/tb/angelica_seq_tb.sv
-index 73e32e1..7152414 100644
+index 73e32e1..a453d94 100644
 --- a/tb/angelica_seq_tb.sv
 +++ b/tb/angelica_seq_tb.sv
 @@ -72,7 +72,7 @@ module angelica_seq_tb;
@@ -7,7 +7,7 @@ index 73e32e1..7152414 100644
    real         core_period   = 8.5106;
    real         sample_period = 10.0;
 -  real         limit_us      = 600.0;
-+  real         limit_us      = 800.0;
++  real         limit_us      = 1200.0;
    bit          settings_done = 1'b0;
  
    // xorshift32, so that every simulator draws the same sequence
@@ -829,15 +829,19 @@ index 73e32e1..7152414 100644
    // ==========================================================================
    // Run selection
    // ==========================================================================
-@@ -2967,6 +3438,7 @@ module angelica_seq_tb;
+@@ -2966,7 +3437,10 @@ module angelica_seq_tb;
+       "start_state": test_start_state();
        "errors":    test_errors();
        "review":    test_review();
-       "frames":    test_frames();
-+      "reset_write": test_reset_write();
+-      "frames":    test_frames();
++      "frames": begin
++        test_frames();
++        test_reset_write();
++      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      report_figures();
-@@ -2994,6 +3466,8 @@ module angelica_seq_tb;
+@@ -2994,6 +3468,8 @@ module angelica_seq_tb;
                                 forward_total[s] > sample_rises + 2))
          fail($sformatf("stream %0d: %0d forwarded clock edges against %0d sample clocks", s,
                         forward_total[s], sample_rises));
