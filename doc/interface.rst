@@ -107,6 +107,26 @@ including during every reset. ``spi_sclk`` runs only inside frames and idles
 low. The chip also works with ``clk_sample`` below 100 MHz, for a DAC that
 needs a lower sample rate.
 
+Every revision, the compact derivative and the speed grade share the
+following bounds at the pins.
+
+==============================  ================  ==========================================
+Bound                           Pins              Value
+==============================  ================  ==========================================
+High time                       ``clk_sample``    45% to 55% of the period
+                                                  (4.5 ns to 5.5 ns at 100 MHz)
+Rise and fall time, 10% to 90%  every input pin   0.5 ns to 1.0 ns
+==============================  ================  ==========================================
+
+The data windows of section 7.4 hold only within these bounds, and the
+chip's timing constraints assume them. The forwarded clocks are built from
+the falling edge of ``clk_sample``, while the data are launched on its
+rising edge, so their alignment moves with the high time of ``clk_sample``.
+It also moves with the fall time, because the falling delay of the input
+pad grows by about 0.5 ns per ns of input transition while its rising delay
+does not change. A slower falling edge of ``trig[n]`` lengthens the trigger
+latency (section 7.2) in the same way.
+
 2.2 Resets
 ----------
 
@@ -126,19 +146,27 @@ Frame reset    ``spi_cs_n`` high                     the SPI bit counter and com
 The chip reset is asserted asynchronously in every clock domain. The core and
 sample domains leave it on the second rising edge of their own clock after
 ``rst_n`` rises. The SPI domain leaves it at once when ``rst_n`` rises, because
-``spi_sclk`` is stopped between frames, so ``rst_n`` must rise while
-``spi_cs_n`` is high, at least 50 ns before ``spi_cs_n`` falls. The first
-frame after a chip reset is decoded in full.
+``spi_sclk`` is stopped between frames, so ``rst_n`` must rise at least 50 ns
+before the first rising edge of ``spi_sclk`` of a frame. The first frame
+after a chip reset is decoded in full and its access is accepted.
 
-Memory contents survive every reset. An SRAM write in progress when
-``rst_n`` falls is completed. A write whose SPI frame has not ended when
-``rst_n`` falls is not performed.
+``rst_n`` interrupts a frame when it is low at any time between the first
+rising edge of ``spi_sclk`` in that frame and the rise of ``spi_cs_n``. The
+rest of that frame is ignored, even when ``rst_n`` rises again before
+``spi_cs_n`` does, and the next frame is decoded normally. A reset that ends
+after ``spi_cs_n`` falls, at least 50 ns before the first rising edge, leaves
+the frame to be decoded in full.
 
-If ``rst_n`` is asserted while ``spi_cs_n`` is low, after the first rising
-edge of ``spi_sclk`` in that frame, the rest of the frame is ignored, even
-when ``rst_n`` rises again before ``spi_cs_n`` does. The next frame is
-decoded normally. A reset that ends between ``spi_cs_n`` falling and the
-first rising edge leaves the frame to be decoded in full.
+Memory contents survive every reset. A write to a memory address whose bit
+87 has been received is performed once its frame ends, even if ``rst_n``
+falls at once after ``spi_cs_n`` rises. A frame that ``rst_n`` interrupts
+writes nothing, even if its bit 87 has been received. Where ``rst_n`` falls
+less than two ``clk_core`` periods before ``spi_cs_n`` rises, either outcome
+is allowed. In every case a memory write is performed whole (all 64 bits at
+its own address) or not at all, and no other word changes. Register writes
+act at the rising edge of bit 87, and the chip reset clears every register,
+so a register write whose frame ``rst_n`` interrupts or closely follows may
+be lost.
 
 2.3 Reset of one domain alone
 -----------------------------
@@ -150,20 +178,25 @@ SPI access is never cut by it and every register keeps its value. While the
 stream reset is asserted every stream output shows its idle value, and every
 SPI memory access is performed.
 
-The frame reset clears only the SPI frame logic. A write that a frame has
-completed (all 64 data bits received) is performed even if ``spi_cs_n``
-rises at once. A read that the frame does not complete returns nothing, and
-its late response is discarded, so the next read returns its own data.
+The frame reset clears only the SPI frame logic. A write whose bit 87 has
+been received is performed even if ``spi_cs_n`` rises at once after that
+edge. A read that the frame does not complete returns nothing, and its late
+response is discarded, so the next read returns its own data.
 
-While the core domain is in chip reset and the SPI domain is not (during the
-two ``clk_core`` periods after ``rst_n`` rises, or while ``clk_core`` is
-stopped), every SPI access is refused: a read returns status ``ERROR`` and
-zero data, and a write is dropped and reported in the next read's status.
-The SPI slave learns that the core domain has left its chip reset on the
-second rising edge of ``spi_sclk`` after it has, so an access issued within
-two ``spi_sclk`` periods of the core domain's release can still be refused.
-The first frame after ``rst_n`` rises is never affected, because its access
-is issued at bit 23 at the earliest.
+While the core domain is in chip reset and the SPI domain is not (in the two
+``clk_core`` periods after ``rst_n`` rises), every SPI access is refused: a
+read returns status 0x40 and zero data, and a write is dropped and reported
+by ``WR_FAIL`` in the next read's status. The SPI slave learns that the core
+domain has left its chip reset on the second rising edge of ``spi_sclk``
+after the next rising edge of ``clk_core``, so an access issued within one
+``clk_core`` period and two ``spi_sclk`` periods of the core domain's
+release can still be refused. The first frame after ``rst_n`` rises is never
+affected, because its access is issued at bit 23 at the earliest.
+
+If ``clk_core`` is stopped against the rule of section 2.1, the core domain
+keeps its state, and from the next chip reset until ``clk_core`` runs again
+every SPI access is refused in the same way. The rules of section 2.2 for
+memory writes and the chip reset hold only with ``clk_core`` running.
 
 2.4 Start and stop
 ------------------
@@ -177,6 +210,37 @@ them while the streams run takes effect at the next start. The sequencer
 then starts at ``START_PC``. While ``run`` is low the stream reset is held,
 and every stream shows its idle value.
 
+A start needs ``run`` high for at least 4 ``clk_core`` periods plus 3
+``clk_sample`` periods (64.0 ns at the rated clocks, 58.2 ns on the speed
+grade), after ``run`` has been low for at least as long. A shorter high
+pulse may make no start, and the streams then stay idle.
+
+A ``CONTROL.STREAM_RESET`` pulse ends at most 22 ``clk_core`` periods after
+the rising edge of bit 87 of its write, or 9 ``clk_core`` periods plus 3
+``clk_sample`` periods where that is longer. The following table gives the
+latest time of each step of a start, counted from ``run`` rising or from the
+end of the pulse, in periods T\ :sub:`c` of ``clk_core`` and T\ :sub:`s` of
+``clk_sample``. Each bound is the larger of its two terms and allows for one
+SPI memory access during the start. It holds for a segment whose ``PLAY`` is
+the instruction at ``START_PC``, and each instruction that the sequencer
+executes before that ``PLAY`` adds 3 T\ :sub:`c`. A bound counted from
+``run`` rising holds when ``run`` has been low for at least 4 ``clk_core``
+periods plus 3 ``clk_sample`` periods before.
+
+=========================================  ====================================  ====================================
+Step                                       After ``run`` rises                   After the end of the pulse
+=========================================  ====================================  ====================================
+First sample of a segment without          21 T\ :sub:`c` + 10 T\ :sub:`s`, or    18 T\ :sub:`c` + 10 T\ :sub:`s`, or
+``WAIT`` launched from the output          9 T\ :sub:`c` + 14 T\ :sub:`s`          6 T\ :sub:`c` + 14 T\ :sub:`s`
+registers
+``STATUS.WAITING`` set for a segment       23 T\ :sub:`c` + 7 T\ :sub:`s`, or     20 T\ :sub:`c` + 7 T\ :sub:`s`, or
+with ``WAIT``                              11 T\ :sub:`c` + 11 T\ :sub:`s`         8 T\ :sub:`c` + 11 T\ :sub:`s`
+=========================================  ====================================  ====================================
+
+At the rated clocks the first sample is launched at most 278.7 ns after
+``run`` rises (253.4 ns on the speed grade), and ``WAITING`` is set at most
+265.7 ns after it (241.6 ns).
+
 If ``run`` is high when ``rst_n`` rises, the streams start when the chip
 reset ends, with the reset values of the configuration registers. The first
 sample of a segment without ``WAIT`` is then launched from the output
@@ -186,8 +250,29 @@ chip reset (section 2.2). The start reaches this minimum only while
 ``clk_sample`` is slow against ``clk_core`` (25 MHz or less) and takes more
 sample clocks at 100 MHz.
 
-``run`` falling stops all three streams on the same sample clock edge: from
-that edge plus a fixed delay, every output shows its idle value.
+``run`` falling stops all three streams on the same sample clock edge. Every
+data and marker pin shows its idle value from the Nth rising edge of
+``clk_sample`` after ``run`` falls at the latest, counting the first edge
+after the fall as edge 1, and no segment starts after that edge. N depends
+on the frequency of ``clk_sample`` against that of ``clk_core``, as the
+following table gives.
+
+==============================================  ===
+``clk_sample`` frequency                        N
+==============================================  ===
+Two thirds of ``clk_core`` or more (the rated   9
+clocks of the chip and the speed grade)
+One third to two thirds of ``clk_core``         8
+Less than one third of ``clk_core``             7
+==============================================  ===
+
+A ``CONTROL.STREAM_RESET`` write stops the streams in the same way. Every
+data and marker pin shows its idle value at most 6 ``clk_core`` periods plus
+6 ``clk_sample`` periods after the rising edge of bit 87 of the write
+(111.1 ns at the rated clocks, 101.0 ns on the speed grade), and no segment
+starts after that. The core domain enters the stream reset at most 9
+``clk_core`` periods plus 3 ``clk_sample`` periods after that edge, and
+``STATUS.RUNNING`` reads 0 from then until the start that follows.
 
 2.5 Speed grade
 ---------------
@@ -204,29 +289,10 @@ Clock           Frequency    Period       Scan shift
 ``spi_sclk``    20 MHz       50 ns        25 MHz
 ==============  ===========  ===========  ============
 
-The speed grade adds the following bounds at the pins to those of
-section 2.1.
-
-================================  ========================  ==================================
-Bound                             Pins                      Value
-================================  ========================  ==================================
-High time                         ``clk_sample``            48% to 52% of the period
-                                                            (4.364 ns to 4.727 ns at 110 MHz)
-Rise and fall time, 10% to 90%    every input pin,          0.5 ns to 1.0 ns
-                                  ``clk_sample`` and
-                                  ``trig[3:0]`` included
-================================  ========================  ==================================
-
-The forwarded clocks are built from the falling edge of ``clk_sample``
-(section 7.4), while the data are launched on its rising edge. Their
-alignment therefore moves with the high time of ``clk_sample``, and with its
-fall time, since the falling delay of the input pad grows by about 0.5 ns
-per ns of input transition while its rising delay does not change. A slower
-falling edge of ``trig[n]`` lengthens the trigger latency (section 7.2) in
-the same way. The chip's timing constraints assume the same transition of
-0.5 ns to 1.0 ns at every input pin. ``clk_core`` and ``spi_sclk`` have no
-bound on their high time, and all three clocks otherwise follow the rules of
-section 2.1, as on the chip.
+The speed grade narrows the high time of ``clk_sample`` at the pin to 48%
+to 52% of its period (4.364 ns to 4.727 ns at 110 MHz). ``clk_core`` and
+``spi_sclk`` have no bound on their high time, and all three clocks
+otherwise follow section 2.1, as on the chip.
 
 The speed grade reads the ``ID`` of revision 1 (0x41535131). Software
 cannot tell it from revision 1, and only the part marking tells the two
@@ -258,9 +324,13 @@ Read     0 to 7        command ``0x03`` on ``spi_mosi``
          40 to 103     64 data bits on ``spi_miso``
 =======  ============  ===========================================================
 
-A write is issued once bit 87 has been received. Further bits in the frame
-are ignored. A frame that ends before bit 87 writes nothing. A read is
-issued once bit 23 has been received. One access is issued per frame.
+A register write is issued at the rising edge of bit 87. A memory write is
+issued when its frame ends after bit 87 (``spi_cs_n`` rising) and reaches
+the memory at most 12 ``clk_core`` periods later, so a read frame that
+starts 50 ns after ``spi_cs_n`` rises returns the new word. Further bits in
+a write frame are ignored, and a frame that ends before bit 87 writes
+nothing. A read is issued once bit 23 has been received. One access is
+issued per frame.
 
 A frame with any other command is ignored, and ``ERRORS.BAD_COMMAND`` is set
 once its eighth bit has been received.
@@ -281,17 +351,23 @@ Bit    Name          Meaning
 =====  ============  =================================================================
 7      ``VALID``     the response arrived in time, data bits are valid
 6      ``ERROR``     the access was refused (core domain in reset, unmapped address)
-5      ``WR_FAIL``   a write since the previous read frame was refused
+5      ``WR_FAIL``   a write was refused and no read frame has yet reported it
 4:0    --            0
 =====  ============  =================================================================
 
 The response of a register or memory read always arrives within the eight
 turnaround bits at 20 MHz. If ``VALID`` is 0 the data bits are 0. A read of
-an unmapped address returns status 0xC0 with zero data. A read refused
-because the core domain is in chip reset returns status 0x40 with zero data.
-``WR_FAIL`` is set by a write refused for either reason and is cleared when
-a read frame sends its status byte, so a read frame that ends before bit 32
-leaves it set.
+a mapped address returns status 0x80 and the word. A read of an unmapped
+address returns status 0xC0 with zero data. A read refused because the core
+domain is in chip reset returns status 0x40 with zero data. Each of these
+has bit 5 set as well while ``WR_FAIL`` is set (0xA0 for a mapped address).
+
+``WR_FAIL`` is set by a write refused for either reason (unmapped address,
+or the core domain in chip reset). It is cleared at the rising edge of bit
+34 of a read frame whose status byte shows it set, which is the edge on
+which the master samples it. A read frame that ends before bit 34 (34 rising
+edges of ``spi_sclk`` or fewer) leaves it set, so the next read frame still
+shows it.
 
 3.3 Timing at the pins
 ----------------------
@@ -366,8 +442,9 @@ Offset   Name                 Access  Reset         Fields
 A divider field k sets the divider of its stream to 2\ :sup:`k` (1, 2, 4
 or 8). Writing 1 to ``CONTROL.STREAM_RESET`` asserts the stream reset for 16
 ``clk_core`` periods and then releases it through the handshake of section
-2.4. Writing 1 to ``CONTROL.SOFT_TRIGGER`` gives one software trigger event.
-Bits of ``ERRORS`` are set by events and cleared by writing 1 to them, and
+2.4, which also gives the delays of the stop and the start. Writing 1 to
+``CONTROL.SOFT_TRIGGER`` gives one software trigger event. Bits of
+``ERRORS`` are set by events and cleared by writing 1 to them, and
 ``error`` is high while any bit is set. A write of 1 in the same cycle as a
 new event leaves the bit set. ``MISSED`` is cleared only by the chip reset.
 
@@ -383,7 +460,8 @@ the sequencer has executed ``HALT`` or stopped on an error since the last
 start. ``WAITING``: a segment with a trigger wait has all three heads armed
 and waits for its trigger. ``PLAYING``: the streams are playing a segment.
 ``WAITING`` and ``PLAYING`` are sampled in the sample domain and may be up to
-four ``clk_core`` periods old.
+four ``clk_core`` periods old. Section 2.4 bounds the time from a start to
+``WAITING``.
 
 5.1 Sequencer address (revision 2)
 ----------------------------------
@@ -442,9 +520,12 @@ it. A read of ``MISSED`` that shows a new count is therefore never followed
 by a read of ``ERRORS`` with the bit clear, unless software cleared it in
 between. That edge comes at most 4 ``clk_sample`` periods plus 8 ``clk_core``
 periods (108 ns at the nominal clocks) after the ``clk_sample`` edge on which
-the event is counted. An event that sets the bit between a read of ``ERRORS``
-and the write that clears it is cleared with it. The following table gives
-the bit after each reset.
+the event is counted. An event on ``trig[n]`` is counted on edge 2 after its
+capture edge (edge 0, section 7.2). A software trigger event is counted at
+most 5 ``clk_core`` periods plus 4 ``clk_sample`` periods after the rising
+edge of bit 87 of its ``CONTROL`` write. An event that sets the bit between
+a read of ``ERRORS`` and the write that clears it is cleared with it. The
+following table gives the bit after each reset.
 
 ========================================  ==================================================
 Reset                                     ``ERRORS.MISSED_TRIGGER``
@@ -514,7 +595,7 @@ Loops nest up to four levels. A fifth ``LOOP`` sets ``ERRORS.LOOP_OVERFLOW``
 and an ``ENDLOOP`` with no open loop sets ``ERRORS.LOOP_UNDERFLOW``. An
 unknown opcode or an illegal field sets ``ERRORS.ILLEGAL``. In each of these
 cases and at ``HALT`` the sequencer halts. Segments already issued are still
-played.
+played. The instruction after address 0x1FF is read from address 0x000.
 
 7. Stream behaviour
 ===================
@@ -537,7 +618,10 @@ is held. A segment starts in one of two ways:
 
 Segments of 32 sample clocks or more (``LEN`` of 8 or more) that follow each
 other without ``WAIT`` chain without a gap at every divider, through loops
-and jumps, while no error is set.
+and jumps, while no error is set and the program executes at most 12
+instructions per 32 sample clocks at the rated clocks. The limit comes from
+the sequencer, which takes three ``clk_core`` periods per instruction, so a
+program of 13 instructions per 32 sample clocks leaves gaps.
 
 7.2 Triggers
 ------------
@@ -550,17 +634,18 @@ The first sample of a triggered segment appears at every output pin at most
 7 sample clocks after the trigger edge at its pin, on the same sample clock
 at all three edges. Counted in sample clocks, the trigger is captured on the
 next rising edge of ``clk_sample`` after it arrives (edge 0), and the first
-sample is launched from the output registers on edge 5. On the speed grade
-this bound holds for trigger edges within the transition bound of section
-2.5.
+sample is launched from the output registers on edge 5. This bound holds
+for trigger edges within the transition bound of section 2.1.
 
 An event on the awaited source (a pin ``trig[n]`` or the software trigger)
 while at least one stream holds the head of a segment that waits for it, but
-not all three do, is counted in ``MISSED``
-and otherwise ignored. Every other event that no segment waits for (a second
-trigger during a segment, say) is ignored and not counted. In revision 4 every
-event that is counted, or would be counted but for saturation, also sets
-``ERRORS.MISSED_TRIGGER`` (section 5.2).
+not all three do, is counted in ``MISSED`` and otherwise ignored. Every other
+event is ignored and not counted. Among them are an event that no segment
+waits for (a second trigger during a segment, say), an awaited event while
+no head is armed, and one while all three heads are armed but the previous
+segment has not ended. In revision 4 every event that is counted, or would
+be counted but for saturation, also sets ``ERRORS.MISSED_TRIGGER`` (section
+5.2).
 
 7.3 Idle values and underrun
 ----------------------------
@@ -615,11 +700,18 @@ SPI write of the instruction memory            The sequencer executes the old or
 while the program runs                         one is free.
 Write to a configuration register              Takes effect at the next start (section 2.4).
 while running
-Trigger event before all three heads armed     Counted in ``MISSED``, ignored.
+Awaited trigger event while some but not all   Counted in ``MISSED``, ignored.
+three heads are armed
+Awaited trigger event with no head armed, or   Ignored, not counted.
+with all three armed before the previous
+segment has ended
 Second trigger event during a segment          Ignored, not counted.
 ``run`` falling during a segment               All three streams go idle on one sample clock edge.
 ``run`` falling during an SPI access           The access is performed.
 ``STREAM_RESET`` written during an SPI access  The access is performed, the reset is asserted after it.
+``CONTROL`` write with ``STREAM_RESET`` and    The software trigger event starts no segment. Whether it is seen
+``SOFT_TRIGGER`` both 1                        before the stream reset, and counted in ``MISSED`` as in section
+                                               7.2, or ignored, is free.
 ``ERRORS`` write of 1 and an event on one bit  The bit stays set.
 =============================================  ==============================================================
 
