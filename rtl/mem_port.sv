@@ -69,8 +69,8 @@ module mem_port (
   // The SPI write path (bridge, register file memory path, this port) is
   // reset only DRAIN_CYCLES cycles after the chip reset is seen, so a write
   // that the bridge has taken still reaches its SRAM. The bridge takes none
-  // later than four cycles after the reset is seen, and each reaches the SRAM
-  // six cycles after it is taken, which leaves four cycles of margin. The
+  // later than three cycles after the reset is seen, and each reaches the
+  // SRAM six cycles after it is taken, which leaves four cycles of margin. The
   // history has no reset, because the chip reset must not cut the drain, and
   // the minimum reset of 200 ns fills it with the reset value.
   always_ff @(posedge clk_core) begin
