@@ -163,6 +163,47 @@ together. The configuration registers are copied into the stream path while
 the stream reset is asserted and frozen at its release. The hub arms only
 after the sample-domain copy has arrived.
 
+The SPI write path is reset later than the rest of the core domain: the
+SPI half's held request, toggle and response synchronizer, the bridge's
+core half, the register file's memory path and bus response, and the
+memory port's tracking. Their reset is ``access_enable``, which mem_port
+drops only when its own two-flop synchronizer of ``rst_n`` has shown the
+reset for 12 ``clk_core`` cycles, and raises on the cycle after it shows the
+release. The bridge takes a write below the register space only once a
+two-flop synchronizer of ``spi_cs_n`` shows that its frame has ended, and
+only while ``write_allowed``, the synchronized reset delayed by two more
+cycles, is high. A frame that ``rst_n`` interrupts therefore writes nothing,
+and one that has ended always writes. The two synchronizers may resolve the
+two pins a cycle apart, so a reset less than two ``clk_core`` periods before
+``spi_cs_n`` rises may still let the write through.
+
+The following table gives the drain in ``clk_core`` edges, counted from the
+edge R after which the synchronizer shows the reset.
+
+=========================================  ======================================
+Event                                      Latest edge
+=========================================  ======================================
+Bridge takes a write (frame end seen)      R + 3 (R + 2, and one edge for a toggle
+                                           that its synchronizer resolves late)
+Register file's memory request             R + 4
+Station loaded                             R + 5
+Presented to the SRAM owner                R + 7
+SRAM input registers loaded                R + 8
+SRAM write                                 R + 9
+Write path reset asserted                  R + 13
+=========================================  ======================================
+
+The drain leaves four edges of margin, and the chip reset's minimum of 200 ns
+(23 ``clk_core`` periods) covers it. Register writes are still taken at bit
+87, and ``core_ready`` keeps the core domain's own reset, so every access
+stays refused while the core domain is in reset. The drain has no clock of
+its own: with ``clk_core`` stopped the write path keeps its state.
+
+``WR_FAIL`` is cleared at the rising edge of bit 34 of a read frame, and only
+when ``spi_miso`` shows it at that edge, which is the value that the master
+samples there. A refusal that arrives after the status byte was loaded at
+bit 31 is kept for the next frame.
+
 In test mode every asynchronous reset pin is driven from ``rst_n`` alone, so
 that shifting through ``spi_cs_n`` (a scan input) cannot reset a chain.
 
@@ -187,6 +228,9 @@ Hub status and missed count     sample           core            levels through 
 SPI request                     SPI              core            held data, toggle with sequence bit
 SPI response                    core             SPI             held data, toggle with sequence bit
 Core reset state                core             SPI             two-flop synchronizer
+Frame end (``spi_cs_n``)        pin              core            two-flop synchronizer
+Write path reset                core             SPI             asserted while no request loads, released
+                                                                 while the SPI half loads none
 ==============================  ===============  ==============  ===============================================
 
 4. Timing budgets
@@ -228,6 +272,17 @@ forwarded clock is therefore the local sample clock leaf, inverted in its own
 edge_out and delayed by about 1.5 ns (DAC) or 1.75 ns (pattern) through delay
 cells, and checked at both corners. Data and forwarded clock use the same pad
 type and the same load.
+
+The forwarded edge follows the falling edge of ``clk_sample``, so a high
+time within the interface specification's bound of 45% to 55% moves it by
+up to 0.5 ns either way. The constraints add that 0.5 ns to the uncertainty
+from ``clk_sample`` into each forwarded clock, for setup and for hold, which
+leaves 2.0 ns each side for the DAC and 1.75 ns for the pattern bus. The
+clock tree stage's hold repair pads the data paths for it before their wires
+are known, so each forwarded clock gets one more delay cell
+(dlygate4sd1_1, about 0.2 ns at the slow corner) behind its inverter on the
+routed database. Run D3 signed the chip's windows off with at least +0.119
+ns of setup and +0.575 ns of hold (pattern bus).
 
 4.3 SPI
 -------
@@ -380,10 +435,11 @@ Chains   Domain          Scan input                      Scan output
 Revision 2 of the chip adds one read-only register, ``SEQ_PC`` at offset
 0xF, which gives the address of the instruction that the sequencer executed
 last, so that software can tell which instruction halted the program. The
-change is made as a functional ECO on the routed database of release 1.1.
-The RTL, testbench, constraints and layout scripts of release 1.1 stay as
-they are, so the flow still rebuilds and signs off revision 1 exactly as
-before.
+change is made as a functional ECO on the routed database of revision 1.
+The RTL, testbench, constraints and layout scripts of revision 1 stay as
+they are, so the flow still rebuilds and signs off revision 1 itself. Since
+release 1.7 that database is the layout of revision 1 with the repaired SPI
+write path (section 3.2), and the ECO runs on it unchanged.
 
 8.1 Register
 ------------
@@ -411,32 +467,32 @@ inputs and no clock gate.
 The patch in eco/ changes the RTL and the testbench, and the flow applies it
 to a copy of both under the build folder. The patched copy is synthesized
 with the project's own synthesis script, and its netlist is compared with the
-release 1.1 netlist register by register. Only the cones of the registers
-whose next state differs are copied into the routed 1.1 database: the nine
+revision 1 netlist register by register. Only the cones of the registers
+whose next state differs are copied into revision 1's routed database: the nine
 ``SEQ_PC`` flip-flops and bits 8:0 of the register file's read data
 register, which take ``SEQ_PC`` and, in bits 1:0, the new ``ID``. The cones
-are copied whole from their source registers and pads, so the 1.1 gates that
+are copied whole from their source registers and pads, so the revision 1 gates that
 fed the replaced register inputs stay in place, unloaded. Removing them
 would move no function but would count as removed cells of the frozen
 layout.
 
-No spare cells were placed in release 1.1, so the new cells are placed in the
-gaps between the placed cells, next to their loads, with every 1.1 cell
-locked, and only the fill cells that they overlap are removed. Each new
-flip-flop takes its clock and its reset from the nets of a 1.1 flip-flop
+Revision 1 has no spare cells, so the new cells are placed in the
+gaps between the placed cells, next to their loads, with every revision 1
+cell locked, and only the fill cells that they overlap are removed. Each new
+flip-flop takes its clock and its reset from the nets of a revision 1 flip-flop
 nearby that synthesis clocks and resets from the same nets, so the reset is
 the core reset after its test-mode selection. The new flip-flops are scan
 flip-flops, stitched into one ``clk_core`` chain at the link nearest to
 them, which grows by nine. Only the nets whose pins changed are rerouted
 (incremental global route, with those nets' wires destroyed, then detailed
 route). Antennas are repaired, and the database is filled, sealed and
-written to GDS as in release 1.1. Each step is a stage of its own with a
+written to GDS as for revision 1. Each step is a stage of its own with a
 saved database.
 
 8.3 Frozen items
 ----------------
 
-No 1.1 cell moves or is resized. The ports, pins, pin order, outline, power
+No revision 1 cell moves or is resized. The ports, pins, pin order, outline, power
 grid, macros, clock tree buffers and the wiring of every net whose pins did
 not change stay as they are. The only cells removed are fill cells, and the
 only sinks added to the clock tree are the nine new flip-flops. The design
@@ -451,8 +507,8 @@ sign-off of revision 2 states these as goals on the frozen figures.
 Revision 2 has its own sign-off configuration, which includes the same
 locked limits, so the same bars and outline hold. It names the patched RTL
 and testbench, the patched netlist as the synthesis result that equivalence
-proves the final netlist against, and a frozen table that starts at the
-routed 1.1 database. The testbench checks ``SEQ_PC`` after ``HALT`` and
+proves the final netlist against, and a frozen table that starts at
+revision 1's routed database. The testbench checks ``SEQ_PC`` after ``HALT`` and
 after each halting error at known addresses (a ``HALT`` right after a
 ``JUMP`` and after an ``ENDLOOP`` that loops back among them), after a chip
 reset with ``run`` high and low, while ``run`` is low after a halt, at a
@@ -514,16 +570,18 @@ Groups lie on a grid of 200 um over the core, at each grid point that falls
 outside the SRAMs and their halos, which gives 56 groups over the spine, the
 bands beside the strips, the north band and the station bands. A register
 whose Manhattan distance to the nearest grid group exceeds 250 um gets a group
-of its own at the register, repeated until none is left. That adds 20 groups
+of its own at the register, repeated until none is left. That adds 21 groups
 in the channels between facing SRAMs and at the ends of the station bands. The
-76 groups hold 1,444 cells (1,064 logic cells and 380 tie cells) of
-19,995 um2. After legalization, which moves a spare up to 84.5 um from its
-grid point, the largest distance from any of the 6,611 registers of the core,
-sample and SPI domains to the nearest spare flip-flop is 249.8 um
-(``u_core.u_fifo_p.gen_row[3].row_data[17]``).
+77 groups hold 1,463 cells (1,078 logic cells and 385 tie cells). After
+legalization, the largest distance from any register of the core, sample
+and SPI domains to the nearest spare flip-flop is 239.8 um
+(``u_core.u_bridge.u_request_sync.sync_stage2[0]``, layout run D3). On the
+layout of release 1.6 the same rules gave 76 groups (20 at registers) of
+1,444 cells.
 
-Utilization, counted as in section 5.1, rises by 0.47 points from 55.29%
-(revision 2) to 55.76%, within the target of 56%.
+Utilization, counted as in section 5.1, rises by 0.48 points from 55.45%
+(revision 2) to 55.93%, within the target of 56% (run D3-R, the recording
+checks on the D3 layouts).
 
 9.3 Method and frozen items
 ---------------------------
@@ -532,9 +590,9 @@ The spares are inserted into the final database of revision 2 by a scripted
 stage with every revision 2 cell locked. Fill is removed, the groups are
 placed at their sites and legalized, and the fill cells that no spare
 overlaps return with their names and places, the gaps beside the spares being
-filled afresh. Only the 380 tie nets are routed (incremental global route and
-detailed route). The database is then sealed and written to GDS as in release
-1.1. The ports, pins, pin order, outline, placement of every revision 2
+filled afresh. Only the 385 tie nets are routed (incremental global route and
+detailed route). The database is then sealed and written to GDS as for revision
+1. The ports, pins, pin order, outline, placement of every revision 2
 cell, clock tree, TopMetal1 and TopMetal2 stay as they are, and the cells
 added are exactly the spares and their tie cells. The sign-off of revision 3
 states these as frozen items and goals.
@@ -580,7 +638,11 @@ inputs of the three new flip-flops. The connection script then realizes these
 inputs on spares. It lists each gate of the patch with the spare kind that
 realizes it and the nets of revision 3 that it reads, takes the free spare of
 that kind nearest to the cells it connects to, and moves the revision 3 pins
-that change.
+that change. It names the nets of revision 3 by instance and pin. On the
+layout of release 1.7 each is the net whose function over the same registers
+and ports equals that of the net it named on the layout of release 1.6, and
+the read strobe's NAND2 takes the write strobe of offset 6, which the
+register file now holds whole, on both inputs (record of runs D1 to D3).
 
 ===============  =========  ===================================================
 Function         Spares     Nets read in revision 3
@@ -1371,3 +1433,87 @@ pattern clock, 0.582 ns on ``clk_core``). The sign-off of FL7, run FS6,
 passed with a worst hold slack of +0.059 ns at the fast corner, where the
 repair's view read +0.065 ns, and every group's least setup margin within
 1 ps of FS5's (record of runs FH1 to FH5, FL7 and FS6).
+
+13. Stream start and stop latencies
+===================================
+
+The start and stop bounds of the interface specification, section 2.4, are
+counted from the registers of stream_ctrl, seq_ctrl, the engines,
+async_fifo, realign, trigger_unit and edge_out. T\ :sub:`c` and T\ :sub:`s`
+are the periods of ``clk_core`` and ``clk_sample``. A signal that enters a
+domain reaches its first synchronizer stage within one period of the
+receiving clock, whatever the phase. A change inside a stage's aperture is
+taken one edge later, which that same period covers. Each step is taken at
+its worst phase on its own, so the sums are upper bounds. The following
+table gives the steps.
+
+=============================================  ==================================================  ===============================
+Step                                           Registers                                           Bound
+=============================================  ==================================================  ===============================
+``run`` to the release request                 two synchronizer stages, release request            3 T\ :sub:`c`
+Bit 87 of a ``CONTROL`` write to the release   bridge synchronizer (2), capture, control pulse,    6 T\ :sub:`c`
+request falling                                reset counter, release request
+Release request to the sample domain's         two synchronizer stages, sample released            3 T\ :sub:`s`
+stream reset
+Sample domain's stream reset to idle values    head-out, bus station, output register              3 T\ :sub:`s`
+launched
+Sample domain's release to the core release    two synchronizer stages, core released              3 T\ :sub:`c`
+Core release to the first word in the FIFO     start, fetch, SRAM, instruction, queue row,         14 T\ :sub:`c`
+                                               descriptor station, issue, SRAM, DOUT, bank mux,
+                                               three gain stages, FIFO row
+SPI memory access during the start             fetch or issue one cycle later                      1 T\ :sub:`c`
+FIFO row to the word seen in the sample        two synchronizer stages                             2 T\ :sub:`s`
+domain
+Core release to the final settings copy in     copy launched at the release (3 T\ :sub:`s`), its   3 T\ :sub:`c` + 6 T\ :sub:`s`
+the sample domain                              acknowledge (3 T\ :sub:`c`), final copy
+                                               (3 T\ :sub:`s`)
+Word seen and settings valid to the armed      armed                                               1 T\ :sub:`s`
+head
+Armed head to the first sample launched        decision, head-out, bus station, output register    4 T\ :sub:`s`
+Armed head to ``STATUS.WAITING``               waiting, two synchronizer stages                    1 T\ :sub:`s` + 2 T\ :sub:`c`
+=============================================  ==================================================  ===============================
+
+The sums take the ``PLAY`` at ``START_PC``, and each instruction that the
+sequencer executes before it adds its 3 T\ :sub:`c`. The head is armed once
+both the first word and the final settings copy have arrived, so a start
+takes the longer of the two paths. From ``run`` rising
+the first sample is launched after at most 21 T\ :sub:`c` + 10 T\ :sub:`s`
+through the FIFO, or 9 T\ :sub:`c` + 14 T\ :sub:`s` through the settings
+copy, which is the longer one where ``clk_sample`` runs below a third of the
+frequency of ``clk_core`` (39.2 MHz on the chip). ``WAITING`` follows the
+same sums with the last step changed, 23 T\ :sub:`c` + 7 T\ :sub:`s` or
+11 T\ :sub:`c` + 11 T\ :sub:`s`. From the end of a ``STREAM_RESET`` pulse
+the first 3 T\ :sub:`c` are left out. The reset counter holds the release
+request low for 16 cycles after it has fallen, so the pulse ends at most
+22 T\ :sub:`c` after bit 87. Where ``clk_sample`` is slow, the request
+waits instead for the core domain to see the sample domain's stream reset,
+which ends the pulse at most 9 T\ :sub:`c` + 3 T\ :sub:`s` after bit 87.
+
+``run`` must still be high at the first ``clk_core`` edge after the sample
+domain leaves the stream reset, at most 4 T\ :sub:`c` + 3 T\ :sub:`s` after
+it rises, or the core domain never leaves the stream reset and no start is
+made. The request can rise on the third edge after ``run`` rises only if the
+previous stop has passed through both domains, which takes 5 T\ :sub:`c` +
+3 T\ :sub:`s` from ``run`` falling, so ``run`` must have been low for 4
+T\ :sub:`c` + 3 T\ :sub:`s`.
+
+A stop by ``run`` drops the release request 3 T\ :sub:`c` after ``run``
+falls. The sample domain enters the stream reset on the third ``clk_sample``
+edge after that, and the output register launches the idle value three
+edges later. N is therefore 6 plus the number of ``clk_sample`` edges in the
+3 T\ :sub:`c` after ``run`` falls, as the following table gives.
+
+====================================  ===============================  ===
+``clk_sample`` against ``clk_core``   3 T\ :sub:`c` / T\ :sub:`s`      N
+====================================  ===============================  ===
+Rated clocks (0.851)                  2.55                             9
+Below two thirds                      below 2                          8
+Below one third                       below 1                          7
+====================================  ===============================  ===
+
+At the rated clocks a fourth edge in that window would need it about 4.5 ns
+longer. The input pads and the clock trees (section 4.1) move it by about
+2 ns at most. A ``STREAM_RESET`` write drops the request 6 T\ :sub:`c` after
+bit 87, so its idle values are launched within 6 T\ :sub:`c` +
+6 T\ :sub:`s` and the core domain is in the stream reset within
+9 T\ :sub:`c` + 3 T\ :sub:`s`.
