@@ -609,8 +609,11 @@ module latency_sdf_tb;
       prior[s] = 16'h0;
 
     // Chip reset with both clocks running. Timing check faults in the
-    // windows printed as EXEMPT are left to the reset's own checks.
-    $display("EXEMPT 0 %0d chip reset", 400_000);
+    // windows printed as EXEMPT are left to the reset's own checks. The
+    // chip reset's window runs 20 ns past the release, which reaches the
+    // reset synchronizers through the input pad and meets their first
+    // clock edges there.
+    $display("EXEMPT 0 %0d chip reset and its release", 420_000);
     #400ns;
     rst_n = 1'b1;
     #200ns;
