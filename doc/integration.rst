@@ -9,10 +9,11 @@ Integration notes
 Angelica-SEQ is delivered as one GDS with its pad ring and seal ring, for a
 QFN-88 package with 86 bonded pads, together with abstract, timing and
 parasitic views of the same layout. Four revisions exist, and each has its
-own GDS and views. Revision 1 is release 1.1. Revision 2 adds the register
+own GDS and views. Revision 1 is the layout of the chip's RTL, which
+release 1.7 repaired in its SPI write path. Revision 2 adds the register
 ``SEQ_PC`` and reads ``ID`` 0x41535132 (interface specification, section
 5.1); its layout is revision 1's with the ECO's cells added. Revision 3 is
-revision 2 with 76 groups of spare cells added and reads the same ``ID``.
+revision 2 with 77 groups of spare cells added and reads the same ``ID``.
 Revision 4 adds ``ERRORS.MISSED_TRIGGER`` and reads ``ID`` 0x41535134
 (section 5.2); it differs from revision 3 in metal and vias only. The pins,
 pads, outline and power grid of every revision are those of revision 1.
@@ -24,8 +25,9 @@ Its bond pads stand closer together and its bond wires are longer, as its
 own pad list gives. The speed grade ``angelica_seq_fast`` is revision 1
 laid out again for a 129.25 MHz core clock and a 110 MHz sample clock, on
 the same die, pad ring, package and SRAMs. It reads revision 1's ``ID`` as
-well, so only the part marking tells the grades apart, and the duty cycle
-of its ``clk_sample`` is bounded (interface specification, section 2.5).
+well, so only the part marking tells the grades apart. The high time of
+``clk_sample`` is bounded on every part, more narrowly on the speed grade
+(interface specification, sections 2.1 and 2.5).
 Pins, registers and timing limits are defined in the Angelica-SEQ
 interface specification, which is cited here by section.
 
@@ -164,8 +166,9 @@ Functional constraints           ``angelica_seq_func.sdc``       ``angelica_seq_
                                  0.2553 ns
 ``clk_sample`` and the           10 ns, setup uncertainty        9.0909 ns, setup uncertainty 0.2727 ns
 forwarded clocks                 0.30 ns
-``clk_sample`` into each         as within ``clk_sample``        0.1818 ns more setup and hold uncertainty,
-forwarded clock                                                  for the duty cycle of ``clk_sample``
+``clk_sample`` into each         0.5 ns more setup and hold      0.1818 ns more setup and hold uncertainty,
+forwarded clock                  uncertainty, for the duty       for the duty cycle of ``clk_sample``
+                                 cycle of ``clk_sample``
 Crossings, asynchronous pins     8.5106 ns                       7.7369 ns
 and ``error``, bound
 SRAM clock pins                  on leaves of the ``clk_core``   on a ``clk_core`` tree net above the clock
@@ -193,8 +196,8 @@ the supply pads by edge). Every supply pad must be bonded. The core supply
 has no internal regulator. The pad list gives each package pin with its pad
 and the position of its bond pad on the die.
 
-The closing sign-off run C2 (runs/signoff.rst) found 203.3 mW over the
-window of the testbench's sustained workload, in which all three streams
+The release run 1.7-M (runs/signoff.rst) found 203.8 mW on revision 1 over
+the window of the testbench's sustained workload, in which all three streams
 play, in functional mode at the typical corner. Of that, 171.7 mW is in the
 pads, most of it the 10 pF board loads at 3.3 V. The DC current check
 of the same run (``dc_current.rpt`` and ``io_ir.rpt`` of its hand-off)
@@ -205,7 +208,7 @@ gives the supply currents while the streams play.
 =============  =======  ==========================
 Supply         Voltage  While the streams play
 =============  =======  ==========================
-VDD and VSS    1.2 V    26.3 mA (31.6 mW)
+VDD and VSS    1.2 V    26.7 mA (32.1 mW)
 IOVDD, IOVSS   3.3 V    52.1 mA (171.7 mW)
 =============  =======  ==========================
 
@@ -390,7 +393,7 @@ The worst shift-mode paths inside the chip are in ``timing_shift_CORNER.rpt``
 9. Spare cells and later changes in metal
 =========================================
 
-Revisions 3 and 4 carry 76 groups of spare cells, placed on a 200 um grid
+Revisions 3 and 4 carry 77 groups of spare cells, placed on a 200 um grid
 over the core and beside registers that the grid leaves more than 250 um
 away (implementation specification, section 9). Each group holds two scan
 flip-flops with reset, four NAND2, two NOR2, two inverters, a 2:1

@@ -8,16 +8,17 @@ Angelica-SEQ release notes
 
 Angelica-SEQ exists in four revisions of one chip, each built from the
 committed files and signed off with its own configuration under the same
-locked limits. Revision 1 is the layout of release 1.1, routed, filled and
-sealed in the frozen outline of 2,780 um. Revision 2 adds the read-only
+locked limits. Revision 1 is the layout of the chip's RTL, routed, filled
+and sealed in the frozen outline of 2,780 um. Revision 2 adds the read-only
 register ``SEQ_PC`` (register 0xF, the address of the instruction that the
 sequencer executed last) and reads ``ID`` 0x41535132. It is a functional
 ECO on the routed revision 1 database, with every revision 1 cell in place.
-Revision 3 adds 76 groups of spare cells to revision 2 without moving a
+Revision 3 adds 77 groups of spare cells to revision 2 without moving a
 cell. Its function is revision 2's, and it reads the same ``ID``,
 0x41535132. Revision 4 adds the error bit ``ERRORS.MISSED_TRIGGER`` and
 reads ``ID`` 0x41535134. It is made on the spares of revision 3 in metal
-and vias alone (section 4).
+and vias alone (section 5). Since release 1.7 every revision carries the
+repaired SPI write path (section 1).
 
 The compact derivative (release 1.4) and the speed grade (release 1.5)
 are levels of their own beside the four revisions, each with its own
@@ -27,7 +28,66 @@ Every run named here is listed in the run table, whose records give its
 cause, fix and figures. The release runs are recorded in the sign-off
 record ("Sign-off of the final layout"), in the section of each release.
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 repairs three faults against the interface specification in
+every configuration: a memory write whose frame had ended was lost when
+``rst_n`` fell within about 46 ns of bit 87, ``WR_FAIL`` was cleared before
+the master had sampled it, and the data windows were timed only at a 50 %
+``clk_sample`` duty cycle. The repair is in the RTL that every revision,
+the derivative and the speed grade share, and in the constraints of the
+chip and the derivative, so revision 1, the derivative and the speed grade
+are laid out again and revisions 2 to 4 are made again on the new
+revision 1. The interface specification now also gives the bounds that a
+reader had to guess (start and stop latencies, the least ``run`` pulse, the
+counting edge of a missed event, the chaining bound and others).
+
+Release 1.7 is commit 1e68722. Its steps:
+
+* The SPI write path (the held request, the bridge, the register file's
+  memory path and the memory port) is reset 12 ``clk_core`` cycles after
+  the chip reset is seen, and the bridge takes a memory write only once its
+  frame has ended before the reset was seen (implementation specification,
+  section 3.2). A write whose frame has ended is performed whatever the
+  reset does, and a frame that ``rst_n`` interrupts writes nothing, even
+  after bit 87, because the locked testbench requires that of a frame held
+  open 0.5 ns past bit 87. A memory write is therefore issued when its
+  frame ends (interface specification, sections 2.2 and 3.1).
+* ``WR_FAIL`` is cleared at the rising edge of bit 34 of a read frame, when
+  ``spi_miso`` shows it there (section 3.2).
+* The constraints of the chip and the derivative add 0.5 ns, 5 % of the
+  period, to the uncertainty from ``clk_sample`` into each forwarded clock,
+  for setup and hold. The interface specification bounds the high time to
+  45 % to 55 % and every input transition to 0.5 to 1.0 ns (section 2.1).
+* The testbench ``tests/reset_write_tb.sv`` (``make reset-write``) sweeps
+  ``rst_n`` over the 60 ns after bit 87 with the frame ended and held open
+  and checks ``WR_FAIL`` after read frames of 31, 32, 34 and 35 edges. It
+  fails on the RTL of release 1.6 (``make reset-write-broken``) and passes
+  on every level. The revisions' testbench patch runs the same cases in the
+  patched testbench (record of runs D1 to D3).
+* The chip's layout closes the windows with one delay cell behind each
+  forwarded clock's inverter on the routed database and a repair stage that
+  pads hold only where it must (runs D1 to D3). Revision 2's repair of its
+  copied cells sizes only, revision 3 gets 77 spare groups, and revision
+  4's metal change names the nets of the new revision 3.
+* Run D3-R recorded the main figures of all six configurations with
+  ``--record``, since a release run compares them and cannot write them.
+* Run 1.7-M, one ``make -j6 signoff SIGNOFF_ARGS=--release
+  SIGNOFF_THREADS=4 NUM_THREADS=4`` from a clean checkout of 1e68722 with
+  an empty build folder, gave ``SIGNOFF PASS`` on all six configurations in
+  88 min, record passing on each, with at most 30.2 of 47.2 GB of memory in
+  use. Every own check passed but the SDF latency check of revisions 1 to
+  4, which failed at the slow corner on one recovery fault at the sample
+  domain's reset synchronizer, 1.7 ns after ``rst_n`` rose and past the end
+  of the testbench's chip reset window. Commit d9624cc extends that window
+  over the release, and the latency check with its three cases then passed
+  on all six configurations on the builds of run 1.7-M (sign-off record,
+  release 1.7).
+* CI gave 34 passed and 0 failed in 17 min 42 s from a clean checkout of
+  1e68722.
+
+2. Release 1.6
 ==============
 
 Release 1.6 recovers the speed grade's area and mends what the review of
@@ -59,7 +119,7 @@ Release 1.6 is commit 15b1e93. Its steps:
   checks: ``latency-sdf-late-bus`` must fail and
   ``latency-sdf-skewed-clocks`` must pass (run LS1).
 * ``make signoff`` runs its six sign-offs in three slots of two and logs
-  the memory in use (section 9).
+  the memory in use (section 10).
 * Releases are named by commit, since the repository carries no tags.
 * Run 1.6-M, one ``make -j6 signoff SIGNOFF_ARGS=--release
   SIGNOFF_THREADS=4 NUM_THREADS=4`` from a clean checkout of 15b1e93 with
@@ -74,7 +134,7 @@ Release 1.6 is commit 15b1e93. Its steps:
   from a clean checkout of 38e8f4c. The two new latency cases need a
   routed layout and its sign-off parasitics, so ``make signoff`` runs them.
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 adds the speed grade ``angelica_seq_fast`` beside the four
@@ -113,7 +173,7 @@ Release 1.5 is commit 8998903. Its steps:
   grade's equals run FS5's (sign-off record, release 1.5). CI on commit
   1ba0f1c gave 30 passed, 0 failed.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 adds the compact derivative ``angelica_seq_compact`` beside the
@@ -161,7 +221,7 @@ Release 1.4 is commit bcd14d5. Its steps:
   release 1.3's byte for byte, and the derivative's equals run CS2's (sign-off
   record, release 1.4).
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 adds revisions 3 and 4. The files that build revisions 1 and 2
@@ -211,9 +271,9 @@ an empty build folder (sign-off record, section "Release 1.3"):
   5c42009, the release commit with its records, gave 21 passed, 0 failed,
   in 1,051 s.
 
-The ``tool:`` row of the I/O rails stays open (section 10).
+The ``tool:`` row of the I/O rails stays open (section 11).
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 is commit 92f87e1. It adds revision 2, made as a functional ECO
@@ -260,7 +320,7 @@ clean checkout of the release commit (sign-off record, section
   gave ``SIGNOFF PASS`` (31 and 32 passed).
 * CI on the release commit gave 19 passed, 0 failed, in 1,221 s.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is commit 3fbc486. Two runs were made from a clean checkout of
@@ -299,10 +359,10 @@ constraints, the flow or the layout:
   them with ``runs/timing_paths.rst``. Only ``make timing-excerpts-record
   RUN=NAME`` rewrites the record.
 
-The figures of revision 1 (section 8.1) are those of run C2, which both
+The figures of revision 1 (section 9.1) are those of run C2, which both
 runs of 1.1 repeated.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is commit bad895c, the closing state of runs C2 and R5 with the
@@ -325,61 +385,62 @@ latency with delays, the bonding diagram and the hand-off views and
 reports. The mutant bar stayed open, 25 of 30 caught against 26, and
 release 1.1 closed it.
 
-8. Revisions
+9. Revisions
 ============
 
-The RTL is frozen at commit 30a134e, on the outline of 2,780 um (core
-2,060 um). Revisions 2 and 4 change it only through the RTL and testbench
-patches in ``eco/``, which make applies to a copy under ``build/``. The
-following table gives each revision with the configuration that signs it
-off.
+The RTL of revision 1 is that of release 1.7 (commit 8cb92a4, with a
+comment of 1a542de), on the outline of 2,780 um (core 2,060 um). Revisions
+2 and 4 change it only through the RTL and testbench patches in ``eco/``,
+which make applies to a copy under ``build/``. The following table gives
+each revision with the configuration that signs it off.
 
 ========  ===========  ========  ==========================================  ======================================
 Revision  ``ID``       Release   Made as                                     Sign-off configuration
 ========  ===========  ========  ==========================================  ======================================
-1         0x41535131   1.1       layout of the frozen RTL                    ``signoff/angelica_seq.toml``
+1         0x41535131   1.1       layout of the chip's RTL                    ``signoff/angelica_seq.toml``
 2         0x41535132   1.2       functional ECO on revision 1's database     ``signoff/angelica_seq_eco1.toml``
-3         0x41535132   1.3       76 spare groups added to revision 2         ``signoff/angelica_seq_eco2.toml``
+3         0x41535132   1.3       77 spare groups added to revision 2         ``signoff/angelica_seq_eco2.toml``
 4         0x41535134   1.3       metal and via change on revision 3's        ``signoff/angelica_seq_eco3.toml``
                                  spares
 ========  ===========  ========  ==========================================  ======================================
+
+The Release column gives the release that added each revision. Release 1.7
+changes the function of all four (section 1) and makes each again, so each
+revision of release 1.7 differs from the same revision of release 1.6 in its
+SPI write path, while the ``ID`` stays.
 
 Every revision is held to the same targets under the same locked limits.
 Each is built in the folder of ``build/`` that bears its configuration's
 name, for example ``build/angelica_seq_eco3`` for revision 4.
 
-8.1 Revision 1
+9.1 Revision 1
 --------------
 
 The table of targets in the README, section 1, gives revision 4's figures
 where its own runs recorded them. The following table gives the figures of
-revision 1 in those rows. Every other figure of the chip in that table is
-revision 1's as well.
+revision 1 in those rows, from its sign-off and own checks in run 1.7-M.
+Every other figure of the chip in that table is revision 1's as well.
 
 ====================================  ======================  ==========================  ================
 Target                                Specified               Measured, revision 1        Run
 ====================================  ======================  ==========================  ================
-Core clock, slow corner with OCV      117.5 MHz               setup +0.211 ns worst       C2, sign-off
-Hold, slow and fast corners           >= 0                    +0.069 ns worst (fast)      C2, sign-off
-Scan shift, every clock               25 MHz                  setup +9.32 ns              C2, sign-off
-Trigger to first sample, all edges    <= 7 sample clocks      5.97 (bench); 6.81 slow,    bench, RTL and
-                                                              6.32 fast with SDF, all     netlists; C2,
-                                                              edges on one clock edge     latency-sdf
-Stream rate, sustained workload       100 %                   100 %                       bench, RTL
-Utilization                           56 %                    55.24 %                     C2, sign-off
-Die outline                           <= 7,728,400 um2        7,728,400 um2               C2, goals
-Static IR drop, core rails            <= 3 %                  0.72 % VDD, 0.60 % VSS      C2, sign-off
-Power, sustained workload             --                      203.3 mW (pads 171.7 mW)    C2, sign-off
-Cells                                 about 31,000            22,249 logic cells          C2, sign-off
+Core clock, slow corner with OCV      117.5 MHz               setup +0.228 ns worst       1.7-M, sign-off
+Hold, slow and fast corners           >= 0                    +0.055 ns worst (fast)      1.7-M, sign-off
+Trigger to first sample, all edges    <= 7 sample clocks      5.97 (bench); 6.85 slow,    1.7-M, bench and
+                                                              6.32 fast with SDF, all     latency-sdf
+                                                              edges on one clock edge
+Utilization                           56 %                    55.39 %                     1.7-M, sign-off
+Static IR drop, core rails            <= 3 %                  0.81 % VDD, 0.66 % VSS      1.7-M, sign-off
+Power, sustained workload             --                      203.78 mW (pads 171.7 mW)   1.7-M, sign-off
+Cells                                 about 31,000            22,218 logic cells          1.7-M, sign-off
                                                               (24,000 planned, S1)
-Mutants caught                        26 of 30, 14 of 20      26 of 30, 17 of 20          1.1-M, 1.1-R
+Mutants caught                        26 of 30, 14 of 20      26 of 30, 17 of 20          1.7-M, sign-off
 ====================================  ======================  ==========================  ================
 
-The layout is unchanged since run C2 (commit 2ce0304), so the figures named
-C2 are those of C2. The two runs of release 1.1, 1.1-M and 1.1-R, repeated
-them, and their record check passed against ``runs/signoff.csv``. The port
-margins give setup and hold against each window at the worse of the two
-corners (record "Timing of the routed design").
+The final DEF of run 1.7-M equals that of layout run D3, whose timing
+excerpts (``runs/timing_paths.rst``) run 1.7-M compared line by line, and
+its record check passed against the figures of run D3-R. The port margins
+give setup and hold against each window at the worse of the two corners.
 
 The pattern bus's load of 10 pF is an assumption of the constraints. The
 requirements give the bus's data window but not its load, so it is loaded
@@ -389,61 +450,56 @@ The SRAM's timing views are the kit's, at the slow, typical and fast
 corners. The fast corner uses the SRAM's -55 C view, since the kit has no
 -40 C one.
 
-8.2 Revision 2
+9.2 Revision 2
 --------------
 
 Revision 2 has the same targets under the same locked limits. The following
 table gives the figures of revision 2 that differ from those of revision 1,
-from its whole sign-off run E1-S (record of runs E1 and E1-S). Every other
-figure of revision 1 is met by revision 2 as well, in the same run.
+from its sign-off in run 1.7-M. Every other figure of revision 1 is met by
+revision 2 as well, in the same run.
 
 ====================================  ======================  ==========================  ================
 Target                                Specified               Measured, revision 2        Run
 ====================================  ======================  ==========================  ================
-Core clock, slow corner with OCV      117.5 MHz               setup +0.209 ns worst       E1-S, sign-off
-Scan shift, every clock               25 MHz                  setup +9.21 ns (fast),      E1-S, sign-off
-                                                              +9.30 ns (slow)
-Power, sustained workload             --                      203.4 mW (pads 171.7 mW)    E1-S, sign-off
-Utilization                           56 %                    55.29 %                     E1-S, sign-off
-Static IR drop, core rails            <= 3 %                  0.72 %                      E1-S, sign-off
-Cells added by the ECO                synthesis of the        213 (208 from synthesis,    E1-S, frozen
+Hold, slow and fast corners           >= 0                    +0.038 ns worst (fast)      1.7-M, sign-off
+Power, sustained workload             --                      203.86 mW (pads 171.7 mW)   1.7-M, sign-off
+Utilization                           56 %                    55.45 %                     1.7-M, sign-off
+Static IR drop, core rails            <= 3 %                  0.81 % VDD                  1.7-M, sign-off
+Cells added by the ECO                synthesis of the        204 (199 from synthesis,    1.7-M, frozen
                                       patch and stated        5 buffers); none moved,
-                                      buffers, <= 223         resized or removed
+                                      buffers, <= 214         resized or removed
 ====================================  ======================  ==========================  ================
 
-8.3 Revisions 3 and 4
+9.3 Revisions 3 and 4
 ---------------------
 
 Revisions 3 and 4 have the same targets under the same locked limits. The
 following table gives their figures that differ from those of revision 2,
-from their whole sign-off runs E2-S and E3-S (records of runs E2 and E2-S
-and of runs E3 and E3-S). Every other figure of revisions 1 and 2 is met by
-both, in the same runs.
+from their sign-offs in run 1.7-M. Every other figure of revisions 1 and 2
+is met by both, in the same run.
 
 ====================================  ======================  ==========================  ================
 Target                                Specified               Measured, rev. 3 / rev. 4   Run
 ====================================  ======================  ==========================  ================
-Core clock, slow corner with OCV      117.5 MHz               setup +0.2087 / +0.2075 ns  E2-S / E3-S
-Scan shift, every clock               25 MHz                  setup +9.29 / +9.28 ns      E2-S / E3-S
-                                                              (slow)
-Power, sustained workload             --                      203.43 / 203.46 mW          E2-S / E3-S
-Utilization                           56 %                    55.76 % / 55.76 %           E2-S / E3-S
-Static IR drop, core rails            <= 3 %                  0.72 % / 0.72 %             E2-S / E3-S
-Spare cells                           groups on a grid over   1,444 cells in 76 groups,   E2, E2-S
+Core clock, slow corner with OCV      117.5 MHz               setup +0.2275 / +0.2274 ns  1.7-M
+Hold, slow and fast corners           >= 0                    +0.038 / +0.046 ns (fast)   1.7-M
+Power, sustained workload             --                      203.87 / 203.90 mW          1.7-M
+Utilization                           56 %                    55.93 % / 55.93 %           1.7-M
+Static IR drop, core rails            <= 3 %                  0.81 % / 0.81 % VDD         1.7-M
+Spare cells                           groups on a grid over   1,463 cells in 77 groups,   D3, 1.7-M
                                       every standard-cell     every register within
-                                      region                  249.8 um of a spare flop
-Cells added, removed, moved,          spares and ties only /  1,444, 0, 0, 0 /            E2-S / E3-S,
-resized                               none                    0, 0, 0, 0                  frozen
-Layers changed by revision 4          metal and vias only     Metal1 to TopMetal1 and     E3, layers
-                                                              Via1 to TopVia1; base
-                                                              layers and TopMetal2 kept
+                                      region                  239.8 um of a spare flop
+Cells added, removed, moved,          spares and ties only /  1,463, 0, 0, 0 /            1.7-M, frozen
+resized                               none                    0, 0, 0, 0
+Layers changed by revision 4          metal and vias only     base layers and TopMetal2   1.7-M, frozen
+                                                              kept
 ====================================  ======================  ==========================  ================
 
-9. Build and sign-off of the revisions
-======================================
+10. Build and sign-off of the revisions
+=======================================
 
 ``make`` rebuilds all four revisions from the committed files, and ``make
-signoff`` signs off all four, each with its own configuration (section 8)
+signoff`` signs off all four, each with its own configuration (section 9)
 and the same locked limits. For revision 1 it rebuilds every stage and runs
 the sign-off command and the project's own checks: DC current and IR drop
 of all four rails, signal layers, the bus plan placed and routed, scan
@@ -473,8 +529,9 @@ its six sign-offs (the four revisions, the derivative and the speed grade)
 in three slots of two, one after the other in each slot. A slot goes on to
 its second sign-off after a failure of the first. The memory in use is
 logged every 10 s (``scripts/memory_log.sh``, ``build/signoff_memory.tsv``)
-and its peak printed at the end. Run 1.6-M, without swap, peaked at 33.2
-of 47.2 GB. The target fails if any sign-off fails.
+and its peak printed at the end. Run 1.6-M peaked at 33.2 and run 1.7-M
+at 30.2 of 47.2 GB, without swap. The target fails if any sign-off or own
+check fails.
 ``make handoff`` writes the views of revisions 1, 2 and 4, each in its own
 build folder, and ``make spares-handoff-views`` those of revision 3.
 
@@ -493,7 +550,7 @@ signoff`` only.
 The chip is one flat level, so the sign-off's own timing is the flat timing
 of the whole chip.
 
-10. Open items and known weaknesses
+11. Open items and known weaknesses
 ===================================
 
 ``signoff/pending`` lists every miss with its figure and cause. One row
@@ -510,8 +567,9 @@ stands, a project row under which no check of the sign-off fails:
 The following weaknesses are known and not mended:
 
 * The sequencer takes three ``clk_core`` cycles per instruction, so a
-  program chains 32-sample segments without a gap only while it spends
-  fewer than about 12 instructions per segment.
+  program chains 32-sample segments without a gap only while it executes
+  at most 12 instructions per 32 sample clocks at the rated clocks
+  (interface specification, section 7.1).
 * If ``clk_core`` stops while the core domain is out of reset, an SPI
   request that it has not answered makes every later access be refused
   until a chip reset.
@@ -539,7 +597,7 @@ The following weaknesses are known and not mended:
   model of the macro, and no formal proof holds it. The model's shell is
   the project's own, and the latency runs with SDF use the kit's timing
   shell, which does not check the rule.
-* Revision 2 keeps the nine 1.1 gates that fed the replaced register
+* Revision 2 keeps the nine revision 1 gates that fed the replaced register
   inputs, and the part of their cones that feeds nothing else, with
   unloaded outputs, since the ECO removes no cell. They serve no function.
   The SDF latency check allows exactly these nine drivers to lack
@@ -586,12 +644,14 @@ The following weaknesses are known and not mended:
 * The speed grade reads revision 1's ``ID``, as the derivative does, since
   the locked testbench expects it. Revision 1 fails timing at 110 MHz, and
   only the part marking tells the three parts apart (finding F4).
-* The speed grade's pattern window keeps +0.081 ns of setup at the fast
-  corner (run FS5). The forwarded clocks' delay is built of whole
-  ``sg13g2_dlygate4sd3_1`` cells of about 0.55 ns at the slow corner, and one
-  more would take the window's slow-corner hold of +0.362 ns below zero
-  (finding F7). The windows hold only within the duty-cycle and edge-rate
-  bounds of the interface specification, section 2.5.
+* The speed grade's pattern window keeps +0.032 ns of setup at the fast
+  corner and +0.058 ns at the slow (run D3). The forwarded clocks' delay is
+  built of whole ``sg13g2_dlygate4sd3_1`` cells of about 0.55 ns at the slow
+  corner, and one more would take the window's slow-corner hold of
+  +0.338 ns below zero (finding F7). The windows hold only within the
+  duty-cycle and edge-rate bounds of the interface specification, sections
+  2.1 and 2.5. The chip's and the derivative's pattern windows keep
+  +0.119 and +0.126 ns of setup at the fast corner.
 * Up to release 1.5 the SDF latency testbench numbered each bus's forwarded
   clock edges from the trigger. A trigger that fell between two buses'
   forwarded clock pins, a window as wide as their spread, gave one bus a
@@ -649,6 +709,38 @@ The following weaknesses are known and not mended:
   10 ns, so its power, IR and pad current figures carry the pads and the
   sample domain at 100 MHz. The 110 MHz figure (about 224 mW) is an
   estimate (implementation specification, section 12.7).
+* A frame that ``rst_n`` interrupts after bit 87 writes nothing, although
+  its data are complete, because the locked testbench requires a frame held
+  open 0.5 ns past bit 87 to leave the word unchanged. A memory write is
+  therefore issued when its frame ends, and a frame held open delays its
+  write until ``spi_cs_n`` rises. Within two ``clk_core`` periods of
+  ``spi_cs_n`` rising either outcome is allowed.
+* ``rst_n`` falling inside the setup window of the rising edge of bit 87
+  was not simulated. The held request's clock gate may then load a runt,
+  and a torn held word is not excluded there.
+* The write path is reset by ``clk_core`` registers, so with ``clk_core``
+  stopped during a chip reset it keeps its state, and the rules of writes
+  across the reset hold only with ``clk_core`` running (interface
+  specification, section 2.3).
+* The repair changes the function of every revision, while revision 1
+  keeps the ``ID`` 0x41535131 that the locked testbench expects and
+  revisions 2 to 4 keep theirs. A part of release 1.6 and one of release
+  1.7 of the same revision read the same ``ID``.
+* Revision 4's metal change names the nets of revision 3 by their synthesis
+  and layout names. After the new layout of revision 1 they were found
+  again by their functions, with scripts that ran from the build folder and
+  are not kept (record of runs D1 to D3). The sign-off's equivalence checks
+  of revision 4 prove the result, and any later change ahead of revision 3
+  must find them again.
+* The derivative's forwarded clock trims were chosen on the layout of
+  release 1.4 and were not chosen again for the layout of release 1.7.
+  They no longer decide a pass of the latency check (finding F11).
+* The chip's and the derivative's repair stage still inserts about 1,300
+  hold buffers, because 1,372 endpoints of the chip stand under its margin
+  of 0.15 ns on the flow's own extraction. The margin was not derived again
+  from the sign-off's parasitics, as it was for the speed grade.
+* Revision 2's least hold margin is +0.038 ns at the fast corner, the
+  lowest of the chip's revisions (run D3-R).
 * Four mutants of the 30 and three of the 20 in control logic survive,
   within the bars: lost resets of registers that are always written before
   they are read, the scan mux input that a tie cell holds low, a FIFO guard

@@ -156,6 +156,25 @@ LS1    3c2ff33      SDF latency  --           --            --        --        
                     grade,       +0.238 ns                            (sp.)
                     release,
                     no swap
+D1     157504c      sign-off     +0.228 ns    -0.007 ns     --        +0.055 ns    --          --     55.39 %
+                    slack, chip               (pattern)
+                    repaired
+D2     47674f6      sign-off     +0.228 ns    -0.006 ns     --        +0.055 ns    --          --     55.39 %
+                    slack, chip               (pattern)
+                    trims
+D3     c06fd2d      sign-off     +0.228 ns    +0.119 ns     --        +0.055 ns    --          --     55.39 %
+                    slack, chip,              (pattern)
+                    der., sp.
+D3-R   a00e150      recording,   +0.228 /     +0.119 /      --        +0.038 to    0           --     55.06 to
+                    six levels   +0.514 /     +0.126 /                +0.069 ns                       55.93 %
+                                 +0.427 ns    +0.032 ns
+1.7-M  1e68722      sign-off,    +0.228 /     +0.119 /      0.00 ns   +0.038 to    0           0      55.06 to
+                    clean, four  +0.514 /     +0.126 /                +0.069 ns                       55.93 %
+                    revisions,   +0.427 ns    +0.032 ns
+                    der. and
+                    speed
+                    grade,
+                    release
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -176,7 +195,8 @@ Records:
   the clean-checkout runs C1, C2 and those of releases 1.0 to 1.4 (1.1-M,
   ``make signoff``, and 1.1-R, the release run on its results, both
   ``SIGNOFF PASS``; 1.4-M, all five configurations with the release bars;
-  1.5-M, all six; 1.6-M, all six without swap).
+  1.5-M, all six; 1.6-M, all six without swap; 1.7-M, all six after the
+  SPI write path repair).
 * ``stations.rst``: run R5, the bus stations placed in floorplan regions.
 * ``latency_sdf.rst``: the trigger latency of the routed netlist with slow
   and fast SDF.
@@ -195,3 +215,8 @@ Records:
 * ``fast_recovery.rst`` with ``timing_paths_fast.rst``: runs FH1 to FH5,
   FL7 and FS6, the speed grade's hold repair margin set from its own
   parasitics and its sign-off (FS6 ``SIGNOFF PASS``).
+* ``spi_reset.rst`` with ``timing_paths.rst``, ``timing_paths_compact.rst``
+  and ``timing_paths_fast.rst``: runs D1 to D3 and D3-R, the repaired SPI
+  write path, ``WR_FAIL`` and duty bound, the layouts of the chip, the
+  derivative and the speed grade again, revisions 2 to 4 on the new
+  revision 1, and the recording of their figures.

@@ -609,3 +609,104 @@ the sign-off fails under it.
 CI (``bash .ci/run`` in a fresh clone of 38e8f4c with an empty home
 folder, alone on the machine after run 1.6-M) gave 30 passed, 0 failed, in
 17 min 40 s. The commits after 15b1e93 change only records and documents.
+
+Release 1.7
+===========
+
+Release 1.7 repairs the SPI write path across the chip reset and
+``WR_FAIL``, and times the data windows over the high-time bound of
+``clk_sample``, in every configuration (record of runs D1 to D3). Revision
+1, the derivative and the speed grade are new layouts, and revisions 2 to 4
+are made again on the new revision 1. Their main figures moved, so run D3-R
+recorded them first with ``--record`` (a release run compares them and
+cannot write them).
+
+Run 1.7-M, ``make -j6 signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=4
+NUM_THREADS=4`` in a clean checkout of the release commit 1e68722 with an
+empty build folder and no swap space (19:00 to 20:28 UTC on 2026-12-25,
+87 min 51 s), rebuilt the four revisions, the derivative and the speed
+grade from the committed files and ran the six sign-offs with the release
+bars. A CI run shared the machine for its first 18 minutes. It ended with
+these lines:
+
+::
+
+    memory in use at most 30.2 of 47.2 GB over 527 samples
+    === sign-off of revisions 1 to 4, the compact derivative and the speed grade
+    angelica_seq           PASS
+    angelica_seq_eco1      PASS
+    angelica_seq_eco2      PASS
+    angelica_seq_eco3      PASS
+    angelica_seq_compact   PASS
+    angelica_seq_fast      PASS
+    build/angelica_seq/reports/own_checks.txt 25 passed, 1 failed
+    build/angelica_seq_eco1/reports/own_checks.txt 22 passed, 1 failed
+    build/angelica_seq_eco2/reports/own_checks.txt 22 passed, 1 failed
+    build/angelica_seq_eco3/reports/own_checks.txt 22 passed, 1 failed
+    build/angelica_seq_compact/reports/own_checks.txt 26 passed, 0 failed
+    build/angelica_seq_fast/reports/own_checks.txt 27 passed, 0 failed
+    make: *** [Makefile:448: signoff] Error 1
+
+The following table gives each sign-off's last line and figures. Record
+passed on all six, against the figures of run D3-R.
+
+===========================  =========================================================  ===========  ===========  =========
+Configuration                Verdict                                                    Setup (ns)   Hold (ns)    Power
+===========================  =========================================================  ===========  ===========  =========
+``angelica_seq``             SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.118688    +0.055473    203.78 mW
+``angelica_seq_eco1``        SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.118688    +0.038167    203.86 mW
+``angelica_seq_eco2``        SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.118686    +0.038176    203.87 mW
+``angelica_seq_eco3``        SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.118688    +0.046487    203.90 mW
+``angelica_seq_compact``     SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.125722    +0.068777    203.97 mW
+``angelica_seq_fast``        SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.031713    +0.067080    205.02 mW
+===========================  =========================================================  ===========  ===========  =========
+
+The worst setup of each configuration is its pattern window at the fast
+corner. The final DEF of each configuration in this run equals that of the
+D3 layouts in the working build, byte for byte.
+
+The one own check that failed, ``latency-sdf`` on revisions 1 to 4, failed
+at the slow corner on a single timing check fault:
+
+::
+
+    FAIL timing check $recovery at latency_sdf_tb.dut.u_core.u_reset_sample.sync_stage2$_DFF_PN0_ at 401673 ps
+
+``rst_n`` rises at 400 ns in the testbench, and its release reached the
+sample domain's reset synchronizer through the input pad 1.67 ns later,
+241 ps ahead of that clock edge against the cell's 250 ps. The testbench
+leaves faults of the chip reset to the reset's own checks, but its window
+ended at the instant of the release; the derivative and the speed grade
+passed by the phase of their clocks alone. The register's data input holds
+its reset value at that edge, so the fault changes nothing. Commit d9624cc
+extends the window to 420 ns, and ``latency-sdf``, ``latency-sdf-broken``,
+``latency-sdf-late-bus`` and ``latency-sdf-skewed-clocks`` then passed on
+all six configurations, run on the builds and sign-off parasitics of run
+1.7-M in its checkout updated to d9624cc. The following table gives the
+corrected check's results.
+
+========================  ============  ============  ============  ==================
+Configuration             Slow, worst   Fast, worst   Pins apart    Between/triggers
+========================  ============  ============  ============  ==================
+``angelica_seq``          6.85          6.32          78 / 52 ps    16/336, 16/336
+``angelica_seq_eco1``     6.85          6.32          78 / 52 ps    16/336, 16/336
+``angelica_seq_eco2``     6.85          6.32          78 / 52 ps    16/336, 16/336
+``angelica_seq_eco3``     6.85          6.32          78 / 52 ps    16/336, 16/336
+``angelica_seq_compact``  6.85          6.31          82 / 32 ps    24/336, 16/336
+``angelica_seq_fast``     6.86          6.32          40 / 14 ps    16/336, 16/336
+========================  ============  ============  ============  ==================
+
+Every trigger captured its first sample on one ``clk_sample`` edge at all
+three outputs. The chip's forwarded clock pins now stand 78 and 52 ps apart
+at the slow and fast corners, against 20 and 6 ps on the layout of release
+1.6, since the trims after routing add a cell to each clock on its own
+leaf. The ``io_supply`` row stays in ``signoff/pending`` under ``tool:``
+(the IR check again noted IOVDD and IOVSS as not analysed); no check of the
+sign-off fails under it.
+
+CI (``bash .ci/run`` in a fresh clone of 1e68722 with an empty home folder,
+beside the first 18 minutes of run 1.7-M at low priority) gave 34 passed,
+0 failed, in 17 min 42 s. An earlier CI run of commit a00e150 failed one
+step, the design check of revision 4's function checks, on a 13th bench
+run; commit fa2035d put the revisions' reset-write cases inside their
+frames run.
