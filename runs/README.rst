@@ -163,7 +163,7 @@ D2     47674f6      sign-off     +0.228 ns    -0.006 ns     --        +0.055 ns 
                     slack, chip               (pattern)
                     trims
 D3     c06fd2d      sign-off     +0.228 ns    +0.119 ns     --        +0.055 ns    --          --     55.39 %
-                    slack, chip,              (pattern)
+                    slack, chip               (pattern)
                     der., sp.
 D3-R   a00e150      recording,   +0.228 /     +0.119 /      --        +0.038 to    0           --     55.06 to
                     six levels   +0.514 /     +0.126 /                +0.069 ns                       55.93 %

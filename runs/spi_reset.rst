@@ -2,9 +2,9 @@
 .. spi_reset.rst : SPI writes across the chip reset, WR_FAIL, duty bound
 .. ===========================================================================
 
-====================================================
+=====================================================
 Runs D1 to D3: SPI write path, WR_FAIL and duty bound
-====================================================
+=====================================================
 
 1. Cause and repair
 ===================
@@ -51,7 +51,8 @@ bit 87 (36 steps)                                60.0 ns (7 steps)
 c: ``WR_FAIL`` after read frames of 31, 32, 34   0x80 after 32 and 34 edges   0xA0, 0xA0, 0xA0, then 0x80
 and 35 edges
 d: last word of each memory, register writes,    d1 failed (4 of 4)           pass
-first frame after ``rst_n``, stopped ``clk_core``
+first frame after ``rst_n``, ``clk_core``
+stopped
 ===============================================  ===========================  ===========================
 
 At the speed grade's clocks the release 1.6 RTL failed case a at t = 1.0
