@@ -85,7 +85,7 @@ Release 1.7 is commit 1e68722. Its steps:
   on all six configurations on the builds of run 1.7-M (sign-off record,
   release 1.7).
 * CI gave 34 passed and 0 failed in 17 min 42 s from a clean checkout of
-  1e68722.
+  1e68722, and again in 10 min 49 s from one of d9624cc.
 
 2. Release 1.6
 ==============

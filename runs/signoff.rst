@@ -706,7 +706,8 @@ sign-off fails under it.
 
 CI (``bash .ci/run`` in a fresh clone of 1e68722 with an empty home folder,
 beside the first 18 minutes of run 1.7-M at low priority) gave 34 passed,
-0 failed, in 17 min 42 s. An earlier CI run of commit a00e150 failed one
+0 failed, in 17 min 42 s, and in a fresh clone of d9624cc, alone on the
+machine, 34 passed, 0 failed, in 10 min 49 s. An earlier CI run of commit a00e150 failed one
 step, the design check of revision 4's function checks, on a 13th bench
 run; commit fa2035d put the revisions' reset-write cases inside their
 frames run.
