@@ -82,8 +82,10 @@ Release 1.7 is commit 1e68722. Its steps:
   domain's reset synchronizer, 1.7 ns after ``rst_n`` rose and past the end
   of the testbench's chip reset window. Commit d9624cc extends that window
   over the release, and the latency check with its three cases then passed
-  on all six configurations on the builds of run 1.7-M (sign-off record,
-  release 1.7).
+  on all six configurations on the builds of run 1.7-M. Run 1.7-R, the same
+  release run from a clean checkout of e8ad3e2, gave ``SIGNOFF PASS`` on all
+  six with every own check passing (26, 23, 23, 23, 26 and 27) in 81 min,
+  with the same figures and final layouts (sign-off record, release 1.7).
 * CI gave 34 passed and 0 failed in 17 min 42 s from a clean checkout of
   1e68722, and again in 10 min 49 s from one of d9624cc.
 

@@ -175,6 +175,10 @@ D3-R   a00e150      recording,   +0.228 /     +0.119 /      --        +0.038 to 
                     speed
                     grade,
                     release
+1.7-R  e8ad3e2      as 1.7-M,    +0.228 /     +0.119 /      0.00 ns   +0.038 to    0           0      55.06 to
+                    every own    +0.514 /     +0.126 /                +0.069 ns                       55.93 %
+                    check        +0.427 ns    +0.032 ns
+                    passing
 =====  ===========  ===========  ===========  ============  ========  ===========  ==========  =====  ==================
 
 Records:
@@ -195,7 +199,7 @@ Records:
   the clean-checkout runs C1, C2 and those of releases 1.0 to 1.4 (1.1-M,
   ``make signoff``, and 1.1-R, the release run on its results, both
   ``SIGNOFF PASS``; 1.4-M, all five configurations with the release bars;
-  1.5-M, all six; 1.6-M, all six without swap; 1.7-M, all six after the
+  1.5-M, all six; 1.6-M, all six without swap; 1.7-M and 1.7-R, all six after the
   SPI write path repair).
 * ``stations.rst``: run R5, the bus stations placed in floorplan regions.
 * ``latency_sdf.rst``: the trigger latency of the routed netlist with slow

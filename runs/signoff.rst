@@ -711,3 +711,30 @@ machine, 34 passed, 0 failed, in 10 min 49 s. An earlier CI run of commit a00e15
 step, the design check of revision 4's function checks, on a 13th bench
 run; commit fa2035d put the revisions' reset-write cases inside their
 frames run.
+
+Run 1.7-R, the same ``make -j6 signoff SIGNOFF_ARGS=--release
+SIGNOFF_THREADS=4 NUM_THREADS=4`` in a clean checkout of e8ad3e2, which
+holds the latency testbench's window of d9624cc, with an empty build folder
+and no swap space (20:48 to 22:10 UTC on 2026-12-25, 81 min 11 s, alone on
+the machine), ended with these lines:
+
+::
+
+    memory in use at most 32.6 of 47.2 GB over 487 samples
+    === sign-off of revisions 1 to 4, the compact derivative and the speed grade
+    angelica_seq           PASS
+    angelica_seq_eco1      PASS
+    angelica_seq_eco2      PASS
+    angelica_seq_eco3      PASS
+    angelica_seq_compact   PASS
+    angelica_seq_fast      PASS
+    build/angelica_seq/reports/own_checks.txt 26 passed, 0 failed
+    build/angelica_seq_eco1/reports/own_checks.txt 23 passed, 0 failed
+    build/angelica_seq_eco2/reports/own_checks.txt 23 passed, 0 failed
+    build/angelica_seq_eco3/reports/own_checks.txt 23 passed, 0 failed
+    build/angelica_seq_compact/reports/own_checks.txt 26 passed, 0 failed
+    build/angelica_seq_fast/reports/own_checks.txt 27 passed, 0 failed
+
+Every sign-off gave the verdict and the setup, hold and power figures of run
+1.7-M, record passing on each, and every final DEF equals that of 1.7-M.
+The SDF latency check gave the figures of the table above.
