@@ -128,6 +128,54 @@ check-top-layer-broken: $(TOP_DEF) tests/cases/lift_wire.py
 	else echo "PASS the layer check refused the signal wire on TopMetal2"; fi
 
 # -----------------------------------------------------------------------------
+# TopMetal2 space beside wide lines
+# -----------------------------------------------------------------------------
+
+# The kit's rule TM2.bR on the final GDS. The kit's deck, in the KLayout of
+# this flow, finds it only for a narrow line beside a wide one, not between
+# two wide lines (scripts/topmetal2_wide_space.drc). The check passes on its
+# count line, "0 markers", alone.
+TM2_GDS     ?= $(RESULTS_DIR)/6_final.gds
+TM2_DIR     := $(RESULTS_DIR)/tests
+
+# Judge a run's log: $(1) the log, $(2) the number of markers expected
+define judge_topmetal2
+	@count=$$(sed -n 's/^topmetal2_wide_space: \([0-9][0-9]*\) markers$$/\1/p' $(1)); \
+	if [ -z "$$count" ]; then echo "FAIL the TopMetal2 check did not run to its end; see $(1)"; exit 1; fi; \
+	grep '^topmetal2_wide_space: TM2' $(1) | head -5; \
+	if [ "$$count" -ne $(2) ]; then echo "FAIL TM2.bR: $$count markers, $(2) allowed"; exit 1; fi
+endef
+
+.PHONY: check-topmetal2-space check-topmetal2-space-broken
+
+check-topmetal2-space: $(TM2_GDS) scripts/topmetal2_wide_space.drc
+	@mkdir -p $(TM2_DIR)
+	$(KLAYOUT) -b -r scripts/topmetal2_wide_space.drc -rd input=$(TM2_GDS) -rd top=$(TOP) \
+	  -rd report=$(TM2_DIR)/topmetal2_space.lyrdb > $(TM2_DIR)/topmetal2_space.log 2>&1 || \
+	  { tail -5 $(TM2_DIR)/topmetal2_space.log; echo "FAIL the TopMetal2 check stopped"; exit 1; }
+	$(call judge_topmetal2,$(TM2_DIR)/topmetal2_space.log,0)
+	@echo "PASS TM2.bR: no TopMetal2 line closer than 5 um beside a wide one in $(TM2_GDS)"
+
+# The same check on a copy of the GDS with five line pairs below the die, of
+# which two break the rule: it must find exactly those two.
+check-topmetal2-space-broken: $(TM2_GDS) scripts/topmetal2_wide_space.drc tests/cases/topmetal2_cases.py
+	@mkdir -p $(TM2_DIR)
+	$(KLAYOUT) -b -r tests/cases/topmetal2_cases.py -rd in_gds=$(TM2_GDS) -rd top_name=$(TOP) \
+	  -rd out_gds=$(TM2_DIR)/topmetal2_cases.gds > $(TM2_DIR)/topmetal2_cases.txt
+	$(KLAYOUT) -b -r scripts/topmetal2_wide_space.drc -rd input=$(TM2_DIR)/topmetal2_cases.gds -rd top=$(TOP) \
+	  -rd report=$(TM2_DIR)/topmetal2_cases.lyrdb > $(TM2_DIR)/topmetal2_cases.log 2>&1 || \
+	  { tail -5 $(TM2_DIR)/topmetal2_cases.log; echo "FAIL the TopMetal2 check stopped"; exit 1; }
+	$(call judge_topmetal2,$(TM2_DIR)/topmetal2_cases.log,$$(grep -c '^expect' $(TM2_DIR)/topmetal2_cases.txt))
+	@expected=$$(awk '/^expect/ { printf "%.2f-%.2f\n", $$3, $$4 }' $(TM2_DIR)/topmetal2_cases.txt | sort); \
+	found=$$(sed -n 's/^topmetal2_wide_space: TM2[^(]*(\([-0-9.]*\), [-0-9.]*) to (\([-0-9.]*\), \([-0-9.]*\))$$/\1-\2 \3/p' \
+	  $(TM2_DIR)/topmetal2_cases.log | awk '$$2 < 0 { print $$1 }' | sort); \
+	inside=$$(sed -n 's/^topmetal2_wide_space: TM2[^(]*([-0-9.]*, [-0-9.]*) to ([-0-9.]*, \([-0-9.]*\))$$/\1/p' \
+	  $(TM2_DIR)/topmetal2_cases.log | awk '$$1 >= 0' | wc -l); \
+	if [ -z "$$expected" ] || [ "$$expected" != "$$found" ] || [ "$$inside" -ne 0 ]; then \
+	  echo "FAIL the TopMetal2 check found below the die: $$found, expected: $$expected, and $$inside on the die"; exit 1; fi; \
+	echo "PASS the TopMetal2 check refused the pairs at" $$expected "and nothing else"
+
+# -----------------------------------------------------------------------------
 # Timing excerpts of a level
 # -----------------------------------------------------------------------------
 
