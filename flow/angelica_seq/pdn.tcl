@@ -21,9 +21,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core_grid -voltage_domains CORE
 
-# Ring in the 40 um between core and pads: 6 + 10 + 4 + 10 = 30 um.
+# Ring in the 40 um between core and pads: 6 + 10 + 5 + 10 = 31 um. Lines
+# wider than 5 um on TopMetal2 keep 5 um apart where they run side by side
+# for more than 50 um (the kit's rule TM2.bR), so the two rings stand 5 um
+# apart on both layers.
 add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} \
-  -widths 10.0 -spacings 4.0 -core_offsets 6.0 -connect_to_pads
+  -widths 10.0 -spacings 5.0 -core_offsets 6.0 -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
