@@ -374,7 +374,7 @@ include designs/angelica_seq_compact.mk designs/angelica_seq_fast.mk
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
 OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check-top-layer-broken \
-              check-topmetal2-space check-topmetal2-space-broken \
+              check-wide-space check-wide-space-broken \
               check-bus-plan check-bus-plan-broken scan-sim scan-sim-broken xcheck xcheck-netlist \
               xcheck-broken reset-write reset-write-broken netlist-latency netlist-latency-broken \
               bonding-diagram bonding-diagram-broken latency-sdf latency-sdf-broken latency-sdf-late-bus \

@@ -141,10 +141,10 @@ handoff: eco-handoff-views
 
 # The checks of section 8.4 of the implementation specification: scan shift,
 # four-state, SPI writes across the chip reset, trigger latency with and
-# without SDF, DC current, signal layers, TopMetal2 space, bus plan, bonding
+# without SDF, DC current, signal layers, wide-line space, bus plan, bonding
 # and the hand-off, each with its bad-input case
 ECO_OWN_CHECKS := check-dc-current check-dc-current-broken check-top-layer check-top-layer-broken \
-                  check-topmetal2-space check-topmetal2-space-broken \
+                  check-wide-space check-wide-space-broken \
                   check-bus-plan check-bus-plan-broken scan-sim scan-sim-broken xcheck xcheck-netlist \
                   xcheck-broken reset-write reset-write-broken netlist-latency netlist-latency-broken \
                   bonding-diagram bonding-diagram-broken latency-sdf latency-sdf-broken latency-sdf-late-bus \

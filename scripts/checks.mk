@@ -128,52 +128,55 @@ check-top-layer-broken: $(TOP_DEF) tests/cases/lift_wire.py
 	else echo "PASS the layer check refused the signal wire on TopMetal2"; fi
 
 # -----------------------------------------------------------------------------
-# TopMetal2 space beside wide lines
+# Metal space beside wide lines
 # -----------------------------------------------------------------------------
 
-# The kit's rule TM2.bR on the final GDS. The kit's deck, in the KLayout of
-# this flow, finds it only for a narrow line beside a wide one, not between
-# two wide lines (scripts/topmetal2_wide_space.drc). The check passes on its
-# count line, "0 markers", alone.
-TM2_GDS     ?= $(RESULTS_DIR)/6_final.gds
-TM2_DIR     := $(RESULTS_DIR)/tests
+# The kit's rules M1.e, M1.f, M2.e to M5.f and TM2.bR on the final GDS. The
+# kit's deck, in the KLayout of this flow, finds them only for a narrow line
+# beside a wide one, not between two wide lines (scripts/wide_space.drc).
+# The check passes on its last line, "0 markers in all", alone.
+WIDE_GDS     ?= $(RESULTS_DIR)/6_final.gds
+WIDE_DIR     := $(RESULTS_DIR)/tests
+WIDE_THREADS ?= 4
 
-# Judge a run's log: $(1) the log, $(2) the number of markers expected
-define judge_topmetal2
-	@count=$$(sed -n 's/^topmetal2_wide_space: \([0-9][0-9]*\) markers$$/\1/p' $(1)); \
-	if [ -z "$$count" ]; then echo "FAIL the TopMetal2 check did not run to its end; see $(1)"; exit 1; fi; \
-	grep '^topmetal2_wide_space: TM2' $(1) | head -5; \
-	if [ "$$count" -ne $(2) ]; then echo "FAIL TM2.bR: $$count markers, $(2) allowed"; exit 1; fi
+# Run the check: $(1) the GDS, $(2) the name of its log and report
+define run_wide_space
+	$(KLAYOUT) -b -r scripts/wide_space.drc -rd input=$(1) -rd top=$(TOP) -rd threads=$(WIDE_THREADS) \
+	  -rd report=$(abspath $(WIDE_DIR))/$(2).lyrdb > $(WIDE_DIR)/$(2).log 2>&1 || \
+	  { tail -5 $(WIDE_DIR)/$(2).log; echo "FAIL the wide-line space check stopped"; exit 1; }
 endef
 
-.PHONY: check-topmetal2-space check-topmetal2-space-broken
+# Judge a run's log: $(1) the log, $(2) the number of markers expected
+define judge_wide_space
+	@count=$$(sed -n 's/^wide_space: \([0-9][0-9]*\) markers in all$$/\1/p' $(1)); \
+	if [ -z "$$count" ]; then echo "FAIL the wide-line space check did not run to its end; see $(1)"; exit 1; fi; \
+	grep '^wide_space: [A-Za-z0-9.]* [0-9]* markers$$' $(1) | tr '\n' ' '; echo; \
+	if [ "$$count" -ne $(2) ]; then grep -m 10 '^wide_space: .* from ' $(1); \
+	  echo "FAIL wide-line space: $$count markers, $(2) allowed"; exit 1; fi
+endef
 
-check-topmetal2-space: $(TM2_GDS) scripts/topmetal2_wide_space.drc
-	@mkdir -p $(TM2_DIR)
-	$(KLAYOUT) -b -r scripts/topmetal2_wide_space.drc -rd input=$(TM2_GDS) -rd top=$(TOP) \
-	  -rd report=$(TM2_DIR)/topmetal2_space.lyrdb > $(TM2_DIR)/topmetal2_space.log 2>&1 || \
-	  { tail -5 $(TM2_DIR)/topmetal2_space.log; echo "FAIL the TopMetal2 check stopped"; exit 1; }
-	$(call judge_topmetal2,$(TM2_DIR)/topmetal2_space.log,0)
-	@echo "PASS TM2.bR: no TopMetal2 line closer than 5 um beside a wide one in $(TM2_GDS)"
+.PHONY: check-wide-space check-wide-space-broken
 
-# The same check on a copy of the GDS with five line pairs below the die, of
-# which two break the rule: it must find exactly those two.
-check-topmetal2-space-broken: $(TM2_GDS) scripts/topmetal2_wide_space.drc tests/cases/topmetal2_cases.py
-	@mkdir -p $(TM2_DIR)
-	$(KLAYOUT) -b -r tests/cases/topmetal2_cases.py -rd in_gds=$(TM2_GDS) -rd top_name=$(TOP) \
-	  -rd out_gds=$(TM2_DIR)/topmetal2_cases.gds > $(TM2_DIR)/topmetal2_cases.txt
-	$(KLAYOUT) -b -r scripts/topmetal2_wide_space.drc -rd input=$(TM2_DIR)/topmetal2_cases.gds -rd top=$(TOP) \
-	  -rd report=$(TM2_DIR)/topmetal2_cases.lyrdb > $(TM2_DIR)/topmetal2_cases.log 2>&1 || \
-	  { tail -5 $(TM2_DIR)/topmetal2_cases.log; echo "FAIL the TopMetal2 check stopped"; exit 1; }
-	$(call judge_topmetal2,$(TM2_DIR)/topmetal2_cases.log,$$(grep -c '^expect' $(TM2_DIR)/topmetal2_cases.txt))
-	@expected=$$(awk '/^expect/ { printf "%.2f-%.2f\n", $$3, $$4 }' $(TM2_DIR)/topmetal2_cases.txt | sort); \
-	found=$$(sed -n 's/^topmetal2_wide_space: TM2[^(]*(\([-0-9.]*\), [-0-9.]*) to (\([-0-9.]*\), \([-0-9.]*\))$$/\1-\2 \3/p' \
-	  $(TM2_DIR)/topmetal2_cases.log | awk '$$2 < 0 { print $$1 }' | sort); \
-	inside=$$(sed -n 's/^topmetal2_wide_space: TM2[^(]*([-0-9.]*, [-0-9.]*) to ([-0-9.]*, \([-0-9.]*\))$$/\1/p' \
-	  $(TM2_DIR)/topmetal2_cases.log | awk '$$1 >= 0' | wc -l); \
-	if [ -z "$$expected" ] || [ "$$expected" != "$$found" ] || [ "$$inside" -ne 0 ]; then \
-	  echo "FAIL the TopMetal2 check found below the die: $$found, expected: $$expected, and $$inside on the die"; exit 1; fi; \
-	echo "PASS the TopMetal2 check refused the pairs at" $$expected "and nothing else"
+check-wide-space: $(WIDE_GDS) scripts/wide_space.drc
+	@mkdir -p $(WIDE_DIR)
+	$(call run_wide_space,$(WIDE_GDS),wide_space)
+	$(call judge_wide_space,$(WIDE_DIR)/wide_space.log,0)
+	@echo "PASS wide-line space: no marker of M1.e to TM2.bR in $(WIDE_GDS)"
+
+# The same check on a copy of the GDS with ten line pairs below the die, of
+# which four break a rule: it must find exactly those four.
+check-wide-space-broken: $(WIDE_GDS) scripts/wide_space.drc tests/cases/wide_space_cases.py
+	@mkdir -p $(WIDE_DIR)
+	$(KLAYOUT) -b -r tests/cases/wide_space_cases.py -rd in_gds=$(WIDE_GDS) -rd top_name=$(TOP) \
+	  -rd out_gds=$(WIDE_DIR)/wide_space_cases.gds > $(WIDE_DIR)/wide_space_cases.txt
+	$(call run_wide_space,$(WIDE_DIR)/wide_space_cases.gds,wide_space_cases)
+	$(call judge_wide_space,$(WIDE_DIR)/wide_space_cases.log,$$(grep -c '^expect' $(WIDE_DIR)/wide_space_cases.txt))
+	@expected=$$(awk '/^expect/ { printf "%s:%.2f-%.2f\n", $$2, $$3, $$4 }' $(WIDE_DIR)/wide_space_cases.txt | sort); \
+	found=$$(sed -n 's/^wide_space: \([A-Za-z0-9]*\.[A-Za-z]*\)\.[a-z]* from (\([-0-9.]*\), [-0-9.]*) to (\([-0-9.]*\), \([-0-9.]*\))$$/\1:\2-\3 \4/p' \
+	  $(WIDE_DIR)/wide_space_cases.log | awk '$$2 < 0 { print $$1 }' | sort); \
+	if [ -z "$$expected" ] || [ "$$expected" != "$$found" ]; then \
+	  echo "FAIL the wide-line space check found below the die:" $$found "expected:" $$expected; exit 1; fi; \
+	echo "PASS the wide-line space check refused the pairs" $$expected "and nothing else"
 
 # -----------------------------------------------------------------------------
 # Timing excerpts of a level
