@@ -196,7 +196,7 @@ the supply pads by edge). Every supply pad must be bonded. The core supply
 has no internal regulator. The pad list gives each package pin with its pad
 and the position of its bond pad on the die.
 
-The release run 1.7-M (runs/signoff.rst) found 203.8 mW on revision 1 over
+The release run 1.8-M (runs/signoff.rst) found 203.8 mW on revision 1 over
 the window of the testbench's sustained workload, in which all three streams
 play, in functional mode at the typical corner. Of that, 171.7 mW is in the
 pads, most of it the 10 pF board loads at 3.3 V. The DC current check

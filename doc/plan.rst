@@ -399,7 +399,11 @@ cannot be met, since the pad pin, the core ring and the inset already make
 
 The core supply enters on four ``vdd``/``vss`` pairs (north 2, east 1,
 south 1) and the pad ring on seven ``iovdd``/``iovss`` pairs. A core ring on
-TopMetal2 and TopMetal1 joins the pad cells. Horizontal TopMetal2 straps
+TopMetal2 and TopMetal1 joins the pad cells: a VDD and a VSS ring, each
+10 um wide, 6 um off the core and 5 um apart, 31 of the 40 um before the
+pads. Lines wider than 5 um on TopMetal2 keep 5 um apart where they run side
+by side for more than 50 um (the kit's rule TM2.bR), which the two rings'
+south and north lines do over about 2 mm. Horizontal TopMetal2 straps
 carry power only, vertical TopMetal1 straps leave a gap over the spine's bus
 tracks, and horizontal Metal5 straps cross the SRAMs' vertical Metal4 supply
 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). Metal1 rails feed the rows. The
@@ -516,8 +520,8 @@ start after a stop that was not a halt, on reads while a program runs
 against the window above, and the new ``ID``. Mutants and coverage run on
 the patched design and meet the same bars. The project's own checks of the
 layout (scan shift, four-state simulation, trigger latency with and without
-SDF, DC current, signal layers, bus plan and bonding) run on revision 2 as
-well.
+SDF, DC current, signal layers, wide-line space, bus plan and bonding) run
+on revision 2 as well.
 
 9. Spare cells: revision 3
 ==========================

@@ -17,8 +17,8 @@ Revision 3 adds 77 groups of spare cells to revision 2 without moving a
 cell. Its function is revision 2's, and it reads the same ``ID``,
 0x41535132. Revision 4 adds the error bit ``ERRORS.MISSED_TRIGGER`` and
 reads ``ID`` 0x41535134. It is made on the spares of revision 3 in metal
-and vias alone (section 5). Since release 1.7 every revision carries the
-repaired SPI write path (section 1).
+and vias alone (section 6). Since release 1.7 every revision carries the
+repaired SPI write path (section 2).
 
 The compact derivative (release 1.4) and the speed grade (release 1.5)
 are levels of their own beside the four revisions, each with its own
@@ -28,7 +28,52 @@ Every run named here is listed in the run table, whose records give its
 cause, fix and figures. The release runs are recorded in the sign-off
 record ("Sign-off of the final layout"), in the section of each release.
 
-1. Release 1.7
+1. Release 1.8
+==============
+
+Release 1.8 keeps every TopMetal2 line of the chip, its revisions, the
+derivative and the speed grade 5 um from a line wider than 5 um where the
+two run side by side for more than 50 um (the kit's rule TM2.bR). The VDD
+and VSS core rings, each 10 um wide, stood 4 um apart over about 2 mm on
+their south and north sides. The RTL, constraints and synthesized netlists
+are those of release 1.7.
+
+Release 1.8 is commit f33eeb7. Its steps:
+
+* The core rings stand 5 um apart on TopMetal2 and TopMetal1, the inner
+  ring 6 um off the core as before (implementation specification,
+  section 6). Against the layouts rebuilt from release 1.7's files,
+  revision 1 keeps every cell in place and 76 lines of its routed nets in
+  the final DEF differ, and the derivative keeps all but 12 cells in place
+  while its routing changed and its hold margin grew from +0.069 to
+  +0.098 ns. Revisions 2 to 4 are made again on the new revision 1 with the
+  same cells added (204, 1,463 and none).
+* ``make check-wide-space`` checks the kit's rules of space beside wide
+  lines (M1.e, M1.f, M2.e to M5.f and TM2.bR) on each final GDS, and joins
+  the own checks of all six configurations. The kit's deck writes each of
+  these rules as a separation between a metal and its own wide part, which
+  finds a narrow line beside a wide one but not two wide lines, so the
+  sign-off's DRC passed the rings of release 1.7. On revision 1 and the
+  derivative rebuilt from release 1.7's files the check finds the two ring
+  gaps on TopMetal2 and nothing else (run W1); on the layouts of release 1.8
+  it finds nothing (run W2). Its bad-input case adds ten line pairs below
+  the die, on TopMetal2 and Metal2, and must find exactly the four that
+  break a rule.
+* Run 1.8-R0 recorded the main figures of all six configurations with
+  ``--record`` and the timing excerpts of the chip, the derivative and the
+  speed grade.
+* Run 1.8-M, one ``make -j6 signoff SIGNOFF_ARGS=--release
+  SIGNOFF_THREADS=4 NUM_THREADS=4`` from a clean checkout of f33eeb7 with
+  an empty build folder, gave ``SIGNOFF PASS`` on all six configurations in
+  116 min 44 s, record passing on each against run 1.8-R0, and every own
+  check passed (28, 25, 25, 25, 28 and 29), with at most 32.7 of 47.2 GB of
+  memory in use. Its final DEFs equal those of run W2, and its figures
+  those of run 1.8-R0 (sign-off record, release 1.8).
+* CI gave 34 passed and 0 failed in 16 min 54 s from a clean checkout of
+  f33eeb7, beside run 1.8-M. It does not build the final GDS and so does
+  not run the wide-line space check.
+
+2. Release 1.7
 ==============
 
 Release 1.7 repairs three faults against the interface specification in
@@ -89,7 +134,7 @@ Release 1.7 is commit 1e68722. Its steps:
 * CI gave 34 passed and 0 failed in 17 min 42 s from a clean checkout of
   1e68722, and again in 10 min 49 s from one of d9624cc.
 
-2. Release 1.6
+3. Release 1.6
 ==============
 
 Release 1.6 recovers the speed grade's area and mends what the review of
@@ -121,7 +166,7 @@ Release 1.6 is commit 15b1e93. Its steps:
   checks: ``latency-sdf-late-bus`` must fail and
   ``latency-sdf-skewed-clocks`` must pass (run LS1).
 * ``make signoff`` runs its six sign-offs in three slots of two and logs
-  the memory in use (section 10).
+  the memory in use (section 11).
 * Releases are named by commit, since the repository carries no tags.
 * Run 1.6-M, one ``make -j6 signoff SIGNOFF_ARGS=--release
   SIGNOFF_THREADS=4 NUM_THREADS=4`` from a clean checkout of 15b1e93 with
@@ -136,7 +181,7 @@ Release 1.6 is commit 15b1e93. Its steps:
   from a clean checkout of 38e8f4c. The two new latency cases need a
   routed layout and its sign-off parasitics, so ``make signoff`` runs them.
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
 Release 1.5 adds the speed grade ``angelica_seq_fast`` beside the four
@@ -175,7 +220,7 @@ Release 1.5 is commit 8998903. Its steps:
   grade's equals run FS5's (sign-off record, release 1.5). CI on commit
   1ba0f1c gave 30 passed, 0 failed.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
 Release 1.4 adds the compact derivative ``angelica_seq_compact`` beside the
@@ -223,7 +268,7 @@ Release 1.4 is commit bcd14d5. Its steps:
   release 1.3's byte for byte, and the derivative's equals run CS2's (sign-off
   record, release 1.4).
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
 Release 1.3 adds revisions 3 and 4. The files that build revisions 1 and 2
@@ -273,9 +318,9 @@ an empty build folder (sign-off record, section "Release 1.3"):
   5c42009, the release commit with its records, gave 21 passed, 0 failed,
   in 1,051 s.
 
-The ``tool:`` row of the I/O rails stays open (section 11).
+The ``tool:`` row of the I/O rails stays open (section 12).
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 is commit 92f87e1. It adds revision 2, made as a functional ECO
@@ -322,7 +367,7 @@ clean checkout of the release commit (sign-off record, section
   gave ``SIGNOFF PASS`` (31 and 32 passed).
 * CI on the release commit gave 19 passed, 0 failed, in 1,221 s.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 is commit 3fbc486. Two runs were made from a clean checkout of
@@ -361,10 +406,10 @@ constraints, the flow or the layout:
   them with ``runs/timing_paths.rst``. Only ``make timing-excerpts-record
   RUN=NAME`` rewrites the record.
 
-The figures of revision 1 (section 9.1) are those of run C2, which both
+The figures of revision 1 (section 10.1) are those of run C2, which both
 runs of 1.1 repeated.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 is commit bad895c, the closing state of runs C2 and R5 with the
@@ -387,8 +432,8 @@ latency with delays, the bonding diagram and the hand-off views and
 reports. The mutant bar stayed open, 25 of 30 caught against 26, and
 release 1.1 closed it.
 
-9. Revisions
-============
+10. Revisions
+=============
 
 The RTL of revision 1 is that of release 1.7 (commit 8cb92a4, with a
 comment of 1a542de), on the outline of 2,780 um (core 2,060 um). Revisions
@@ -407,41 +452,43 @@ Revision  ``ID``       Release   Made as                                     Sig
 ========  ===========  ========  ==========================================  ======================================
 
 The Release column gives the release that added each revision. Release 1.7
-changes the function of all four (section 1) and makes each again, so each
+changes the function of all four (section 2) and makes each again, so each
 revision of release 1.7 differs from the same revision of release 1.6 in its
-SPI write path, while the ``ID`` stays.
+SPI write path, while the ``ID`` stays. Release 1.8 moves the outer core
+ring 1 um out (section 1) and makes each again with the same function.
 
 Every revision is held to the same targets under the same locked limits.
 Each is built in the folder of ``build/`` that bears its configuration's
 name, for example ``build/angelica_seq_eco3`` for revision 4.
 
-9.1 Revision 1
---------------
+10.1 Revision 1
+---------------
 
 The table of targets in the README, section 1, gives revision 4's figures
 where its own runs recorded them. The following table gives the figures of
-revision 1 in those rows, from its sign-off and own checks in run 1.7-M.
+revision 1 in those rows, from its sign-off and own checks in run 1.8-M.
 Every other figure of the chip in that table is revision 1's as well.
 
 ====================================  ======================  ==========================  ================
 Target                                Specified               Measured, revision 1        Run
 ====================================  ======================  ==========================  ================
-Core clock, slow corner with OCV      117.5 MHz               setup +0.228 ns worst       1.7-M, sign-off
-Hold, slow and fast corners           >= 0                    +0.055 ns worst (fast)      1.7-M, sign-off
-Trigger to first sample, all edges    <= 7 sample clocks      5.97 (bench); 6.85 slow,    1.7-M, bench and
+Core clock, slow corner with OCV      117.5 MHz               setup +0.228 ns worst       1.8-M, sign-off
+Hold, slow and fast corners           >= 0                    +0.055 ns worst (fast)      1.8-M, sign-off
+Trigger to first sample, all edges    <= 7 sample clocks      5.97 (bench); 6.85 slow,    1.8-M, bench and
                                                               6.32 fast with SDF, all     latency-sdf
                                                               edges on one clock edge
-Utilization                           56 %                    55.39 %                     1.7-M, sign-off
-Static IR drop, core rails            <= 3 %                  0.81 % VDD, 0.66 % VSS      1.7-M, sign-off
-Power, sustained workload             --                      203.78 mW (pads 171.7 mW)   1.7-M, sign-off
-Cells                                 about 31,000            22,218 logic cells          1.7-M, sign-off
+Utilization                           56 %                    55.39 %                     1.8-M, sign-off
+Static IR drop, core rails            <= 3 %                  0.81 % VDD, 0.66 % VSS      1.8-M, sign-off
+Power, sustained workload             --                      203.78 mW (pads 171.7 mW)   1.8-M, sign-off
+Cells                                 about 31,000            22,218 logic cells          1.8-M, sign-off
                                                               (24,000 planned, S1)
-Mutants caught                        26 of 30, 14 of 20      26 of 30, 17 of 20          1.7-M, sign-off
+Mutants caught                        26 of 30, 14 of 20      26 of 30, 17 of 20          1.8-M, sign-off
 ====================================  ======================  ==========================  ================
 
-The final DEF of run 1.7-M equals that of layout run D3, whose timing
-excerpts (``runs/timing_paths.rst``) run 1.7-M compared line by line, and
-its record check passed against the figures of run D3-R. The port margins
+The final DEF of run 1.8-M equals that of layout run W2, whose timing
+excerpts (``runs/timing_paths.rst``, from run 1.8-R0) run 1.8-M compared
+line by line, and its record check passed against the figures of run
+1.8-R0. The port margins
 give setup and hold against each window at the worse of the two corners.
 
 The pattern bus's load of 10 pF is an assumption of the constraints. The
@@ -452,56 +499,56 @@ The SRAM's timing views are the kit's, at the slow, typical and fast
 corners. The fast corner uses the SRAM's -55 C view, since the kit has no
 -40 C one.
 
-9.2 Revision 2
---------------
+10.2 Revision 2
+---------------
 
 Revision 2 has the same targets under the same locked limits. The following
 table gives the figures of revision 2 that differ from those of revision 1,
-from its sign-off in run 1.7-M. Every other figure of revision 1 is met by
+from its sign-off in run 1.8-M. Every other figure of revision 1 is met by
 revision 2 as well, in the same run.
 
 ====================================  ======================  ==========================  ================
 Target                                Specified               Measured, revision 2        Run
 ====================================  ======================  ==========================  ================
-Hold, slow and fast corners           >= 0                    +0.038 ns worst (fast)      1.7-M, sign-off
-Power, sustained workload             --                      203.86 mW (pads 171.7 mW)   1.7-M, sign-off
-Utilization                           56 %                    55.45 %                     1.7-M, sign-off
-Static IR drop, core rails            <= 3 %                  0.81 % VDD                  1.7-M, sign-off
-Cells added by the ECO                synthesis of the        204 (199 from synthesis,    1.7-M, frozen
+Hold, slow and fast corners           >= 0                    +0.038 ns worst (fast)      1.8-M, sign-off
+Power, sustained workload             --                      203.86 mW (pads 171.7 mW)   1.8-M, sign-off
+Utilization                           56 %                    55.45 %                     1.8-M, sign-off
+Static IR drop, core rails            <= 3 %                  0.81 % VDD                  1.8-M, sign-off
+Cells added by the ECO                synthesis of the        204 (199 from synthesis,    1.8-M, frozen
                                       patch and stated        5 buffers); none moved,
                                       buffers, <= 214         resized or removed
 ====================================  ======================  ==========================  ================
 
-9.3 Revisions 3 and 4
----------------------
+10.3 Revisions 3 and 4
+----------------------
 
 Revisions 3 and 4 have the same targets under the same locked limits. The
 following table gives their figures that differ from those of revision 2,
-from their sign-offs in run 1.7-M. Every other figure of revisions 1 and 2
+from their sign-offs in run 1.8-M. Every other figure of revisions 1 and 2
 is met by both, in the same run.
 
 ====================================  ======================  ==========================  ================
 Target                                Specified               Measured, rev. 3 / rev. 4   Run
 ====================================  ======================  ==========================  ================
-Core clock, slow corner with OCV      117.5 MHz               setup +0.2275 / +0.2274 ns  1.7-M
-Hold, slow and fast corners           >= 0                    +0.038 / +0.046 ns (fast)   1.7-M
-Power, sustained workload             --                      203.87 / 203.90 mW          1.7-M
-Utilization                           56 %                    55.93 % / 55.93 %           1.7-M
-Static IR drop, core rails            <= 3 %                  0.81 % / 0.81 % VDD         1.7-M
-Spare cells                           groups on a grid over   1,463 cells in 77 groups,   D3, 1.7-M
+Core clock, slow corner with OCV      117.5 MHz               setup +0.2275 / +0.2274 ns  1.8-M
+Hold, slow and fast corners           >= 0                    +0.038 / +0.046 ns (fast)   1.8-M
+Power, sustained workload             --                      203.87 / 203.90 mW          1.8-M
+Utilization                           56 %                    55.93 % / 55.93 %           1.8-M
+Static IR drop, core rails            <= 3 %                  0.81 % / 0.81 % VDD         1.8-M
+Spare cells                           groups on a grid over   1,463 cells in 77 groups,   W2, 1.8-M
                                       every standard-cell     every register within
                                       region                  239.8 um of a spare flop
-Cells added, removed, moved,          spares and ties only /  1,463, 0, 0, 0 /            1.7-M, frozen
+Cells added, removed, moved,          spares and ties only /  1,463, 0, 0, 0 /            1.8-M, frozen
 resized                               none                    0, 0, 0, 0
-Layers changed by revision 4          metal and vias only     base layers and TopMetal2   1.7-M, frozen
+Layers changed by revision 4          metal and vias only     base layers and TopMetal2   1.8-M, frozen
                                                               kept
 ====================================  ======================  ==========================  ================
 
-10. Build and sign-off of the revisions
+11. Build and sign-off of the revisions
 =======================================
 
 ``make`` rebuilds all four revisions from the committed files, and ``make
-signoff`` signs off all four, each with its own configuration (section 9)
+signoff`` signs off all four, each with its own configuration (section 10)
 and the same locked limits. For revision 1 it rebuilds every stage and runs
 the sign-off command and the project's own checks: DC current and IR drop
 of all four rails, signal layers, the bus plan placed and routed, scan
@@ -531,8 +578,8 @@ its six sign-offs (the four revisions, the derivative and the speed grade)
 in three slots of two, one after the other in each slot. A slot goes on to
 its second sign-off after a failure of the first. The memory in use is
 logged every 10 s (``scripts/memory_log.sh``, ``build/signoff_memory.tsv``)
-and its peak printed at the end. Run 1.6-M peaked at 33.2 and run 1.7-M
-at 30.2 of 47.2 GB, without swap. The target fails if any sign-off or own
+and its peak printed at the end. Run 1.6-M peaked at 33.2, run 1.7-M at
+30.2 and run 1.8-M at 32.7 of 47.2 GB, without swap. The target fails if any sign-off or own
 check fails.
 ``make handoff`` writes the views of revisions 1, 2 and 4, each in its own
 build folder, and ``make spares-handoff-views`` those of revision 3.
@@ -552,7 +599,7 @@ signoff`` only.
 The chip is one flat level, so the sign-off's own timing is the flat timing
 of the whole chip.
 
-11. Open items and known weaknesses
+12. Open items and known weaknesses
 ===================================
 
 ``signoff/pending`` lists every miss with its figure and cause. One row
@@ -647,7 +694,7 @@ The following weaknesses are known and not mended:
   the locked testbench expects it. Revision 1 fails timing at 110 MHz, and
   only the part marking tells the three parts apart (finding F4).
 * The speed grade's pattern window keeps +0.032 ns of setup at the fast
-  corner and +0.058 ns at the slow (run D3). The forwarded clocks' delay is
+  corner and +0.058 ns at the slow (runs D3 and 1.8-M). The forwarded clocks' delay is
   built of whole ``sg13g2_dlygate4sd3_1`` cells of about 0.55 ns at the slow
   corner, and one more would take the window's slow-corner hold of
   +0.338 ns below zero (finding F7). The windows hold only within the
@@ -735,16 +782,22 @@ The following weaknesses are known and not mended:
   of revision 4 prove the result, and any later change ahead of revision 3
   must find them again.
 * The derivative's forwarded clock trims were chosen on the layout of
-  release 1.4 and were not chosen again for the layout of release 1.7.
+  release 1.4 and were not chosen again for the layouts of releases 1.7
+  and 1.8.
   They no longer decide a pass of the latency check (finding F11).
 * The chip's and the derivative's repair stage still inserts about 1,300
   hold buffers, because 1,372 endpoints of the chip stand under its margin
   of 0.15 ns on the flow's own extraction. The margin was not derived again
   from the sign-off's parasitics, as it was for the speed grade.
 * Revision 2's least hold margin is +0.038 ns at the fast corner, the
-  lowest of the chip's revisions (run D3-R).
+  lowest of the chip's revisions (runs D3-R and 1.8-M).
 * Four mutants of the 30 and three of the 20 in control logic survive,
   within the bars: lost resets of registers that are always written before
   they are read, the scan mux input that a tie cell holds low, a FIFO guard
   that the engines never reach, and three redundant control terms (design
   review findings, section 3, the control ones by reading alone).
+* The sign-off's DRC runs the kit's deck, which writes its rules of space
+  beside wide lines (M1.e, M1.f, M2.e to M5.f, TM2.bR) so that they find a
+  narrow line beside a wide one but not two wide lines. ``make
+  check-wide-space`` stands in for those eleven rules. The deck's other
+  rules were not examined for gaps of this kind.

@@ -738,3 +738,69 @@ the machine), ended with these lines:
 Every sign-off gave the verdict and the setup, hold and power figures of run
 1.7-M, record passing on each, and every final DEF equals that of 1.7-M.
 The SDF latency check gave the figures of the table above.
+
+Release 1.8
+===========
+
+Release 1.8 stands the core rings 5 um apart, as the kit's rule TM2.bR asks
+of their TopMetal2 lines, and adds the check of space beside wide lines to
+the own checks of every configuration (record of runs W1, W2 and 1.8-R0).
+Run 1.8-R0 recorded the main figures of the W2 layouts first with
+``--record``.
+
+Run 1.8-M, ``make -j6 signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=4
+NUM_THREADS=4`` in a clean checkout of the release commit f33eeb7 with an
+empty build folder and no swap space (20:02 to 21:59 UTC on 2026-12-26,
+116 min 44 s), rebuilt the four revisions, the derivative and the speed
+grade from the committed files and ran the six sign-offs with the release
+bars. A CI run shared the machine for its first 17 minutes. It ended with
+these lines:
+
+::
+
+    memory in use at most 32.7 of 47.2 GB over 700 samples
+    === sign-off of revisions 1 to 4, the compact derivative and the speed grade
+    angelica_seq           PASS
+    angelica_seq_eco1      PASS
+    angelica_seq_eco2      PASS
+    angelica_seq_eco3      PASS
+    angelica_seq_compact   PASS
+    angelica_seq_fast      PASS
+    build/angelica_seq/reports/own_checks.txt 28 passed, 0 failed
+    build/angelica_seq_eco1/reports/own_checks.txt 25 passed, 0 failed
+    build/angelica_seq_eco2/reports/own_checks.txt 25 passed, 0 failed
+    build/angelica_seq_eco3/reports/own_checks.txt 25 passed, 0 failed
+    build/angelica_seq_compact/reports/own_checks.txt 28 passed, 0 failed
+    build/angelica_seq_fast/reports/own_checks.txt 29 passed, 0 failed
+
+The following table gives each sign-off's last line and figures. Record
+passed on all six (19 of 19 items), against the figures of run 1.8-R0.
+
+===========================  =========================================================  ===========  ===========  =========
+Configuration                Verdict                                                    Setup (ns)   Hold (ns)    Power
+===========================  =========================================================  ===========  ===========  =========
+``angelica_seq``             SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.118588    +0.055473    203.78 mW
+``angelica_seq_eco1``        SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.118588    +0.038166    203.86 mW
+``angelica_seq_eco2``        SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.118586    +0.038176    203.87 mW
+``angelica_seq_eco3``        SIGNOFF PASS: 32 passed; n/a: rebuilt, levels              +0.118587    +0.046487    203.90 mW
+``angelica_seq_compact``     SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.126091    +0.098436    203.95 mW
+``angelica_seq_fast``        SIGNOFF PASS: 31 passed; n/a: frozen, rebuilt, levels      +0.031727    +0.067079    205.02 mW
+===========================  =========================================================  ===========  ===========  =========
+
+The worst setup of each configuration is its pattern window at the fast
+corner. The final DEF of each configuration equals that of the W2 layouts
+in the working build, byte for byte. The own check ``check-wide-space``
+passed on all six with 0 markers of each of its eleven rules, and
+``check-wide-space-broken`` found on each exactly the four line pairs that
+break TM2.bR or M2.e. The sign-off's drc check passed on all six (3 of 3
+items), as it had on the rings of release 1.7. The SDF latency check gave
+6.85 and 6.32 sample clocks at the slow and fast corners on revisions 1 to
+4, 6.82 and 6.31 on the derivative (forwarded clock pins 70 and 23 ps
+apart) and 6.86 and 6.32 on the speed grade, every trigger on one
+``clk_sample`` edge at all three outputs. The ``io_supply`` row stays in
+``signoff/pending`` under ``tool:`` (the IR check again noted IOVDD and
+IOVSS as not analysed); no check of the sign-off fails under it.
+
+CI (``bash .ci/run`` in a fresh clone of f33eeb7 with an empty home folder,
+beside the first 17 minutes of run 1.8-M at low priority) gave 34 passed,
+0 failed, in 16 min 54 s.
