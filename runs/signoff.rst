@@ -789,7 +789,28 @@ Configuration                Verdict                                            
 
 The worst setup of each configuration is its pattern window at the fast
 corner. The final DEF of each configuration equals that of the W2 layouts
-in the working build, byte for byte. The own check ``check-wide-space``
+in the working build, byte for byte. The wide-line space check's log on
+revision 1 (``build/angelica_seq/tests/wide_space.log``) ends:
+
+::
+
+    wide_space: M5.e 0 markers
+    wide_space: M5.f 0 markers
+    wide_space: TM2.bR 0 markers
+    wide_space: 0 markers in all
+
+and that of its bad-input case (``wide_space_cases.log``) lists the four
+pairs below the die and nothing else:
+
+::
+
+    wide_space: M2.e.wide from (100.00, -119.50) to (102.00, -119.28)
+    wide_space: M2.e.beside from (112.00, -119.50) to (114.00, -119.28)
+    wide_space: TM2.bR.wide from (100.00, -70.00) to (200.00, -66.00)
+    wide_space: TM2.bR.beside from (300.00, -70.00) to (400.00, -66.00)
+    wide_space: 4 markers in all
+
+The own check ``check-wide-space``
 passed on all six with 0 markers of each of its eleven rules, and
 ``check-wide-space-broken`` found on each exactly the four line pairs that
 break TM2.bR or M2.e. The sign-off's drc check passed on all six (3 of 3
